@@ -1,0 +1,129 @@
+Plan
+====
+
+gab connects one CPU cluster to the node's on-chip network. On the CPU side it
+takes uncached AXI4 reads and writes to the global window, translates each
+address through a 256-entry segment table, sends the request as flits to a
+remote node and returns the responses to the CPU in AXI order. On the network
+side a target engine serves loads, stores and 64-bit atomics from other nodes
+through a 256-bit AXI4 master to local memory. A register ring on its own clock
+configures the bridge and loads the segment table. The block is one flat ASAP7
+level with 17 SRAM macros, closed at 900 MHz at SS (0.63 V, 100 C). What is seen
+at its ports and registers is given in the interface document (Interface).
+
+Units
+-----
+
+=================== ========================================================== ==========================
+unit                function                                                   macros
+=================== ========================================================== ==========================
+gab_cpu_port        AW, W and AR skid registers, AR/AW arbitration, R and B    .
+                    output registers, ready gating
+gab_translate       segment lookup, remote address, checks, request header,    segment table 2 x 256x64
+                    ORT entry; admission of requests at edge 1
+gab_tags            free-tag bitmap and next-free register, ORT with its       ORT 1 x 256x64
+                    write buffer, per-ID tail table, successor links, head,
+                    half and complete bits, read timeouts
+gab_reorder         write-hold register, slot writes, head pick, slot read,    reorder 8 x 256x64
+                    R serializer
+gab_store_buffer    store entries in AW order, W assembly, header queue,       store data 2 x 64x256
+                    store flits, acknowledgements, B order, write timeouts
+gab_target          request-in decode, entries and payload, in-flight atomic   payload 2 x 64x256,
+                    table, memory master, atomic unit, response flits          response data 2 x 64x256
+gab_noc_tx          credit counter and output register of a sending channel    .
+gab_noc_rx          input buffer (8 flits) and credit return of a receiving    .
+                    channel
+gab_station         pipeline register or small queue on a long bus             .
+gab_flit_merge      request-out arbitration, loads first, packets whole        .
+gab_flit_split      response-in split: read responses, store acknowledgements  .
+gab_core_ctrl       configuration copy, epoch, timeout tick, open state        .
+gab_ring_node       ring packets, registers, segment staging, transfers        .
+gab_cdc_handshake   four-phase transfer from the ring domain to the core       .
+wrappers            gab_sram_256x64, gab_sram_tags, gab_sram_64x256,           .
+                    gab_clock_gate, gab_sync, gab_reset_sync
+=================== ========================================================== ==========================
+
+Internal streams
+~~~~~~~~~~~~~~~~
+
+Streams between units use ``valid`` and ``ready``. A transfer happens at an edge
+where both are 1. ``ready`` may depend on ``valid`` only where noted. Across the
+long buses of the strip the ready is taken from a register.
+
+=============================== ============================ ========================================
+stream                          from, to                     notes
+=============================== ============================ ========================================
+req_*                           cpu_port, translate          one AR or AW; taken at edge 1
+w_*                             cpu_port, store_buffer       W beats in AW order
+r_*                             reorder, cpu_port            R beats; r_ready comes from a register
+b_*                             store_buffer, cpu_port       B responses
+load_* (no ready)               translate, request station   one flit per credit; load_credit pulses
+                                                             when the station sends a flit on
+flit_*                          store_buffer, flit_merge     store packets
+rsp_*                           response station, reorder    READ_DATA and READ_ERROR flits
+ack_*                           flit_split, store_buffer     STORE_ACK and STORE_ERROR flits
+rqi_*, rso_*                    noc_rx, target, noc_tx       request-in and response-out flits
+=============================== ============================ ========================================
+
+Allocation at edge 1: ``gab_tags`` drives ``tag_available`` and a registered
+``tag_next``. ``gab_translate`` raises ``tag_take`` (with the AXI ID on
+``tag_take_id``) in the cycle in which it takes a read, and the tag belongs to
+that read from the next edge. ``gab_store_buffer`` drives ``entry_available`` and
+``entry_next`` in the same way for ``entry_take``. Each counts its reservation at
+the take, so the translate pipeline never stalls after edge 1. ``gab_translate``
+takes a read only with a free tag and a request-station credit (8 after reset),
+and a write only with a free store entry. A segment write from the ring holds the
+CPU request for its cycle.
+
+At edge 3 ``gab_translate`` issues, for a read, the ORT write (an
+``ort_entry_t``; with ``error`` set the tag is complete at once with SLVERR and no
+flit is sent) and, when valid, the READ flit on ``load_*``; for a write, the
+store on ``store_*`` (``store_error`` set for an invalid one).
+
+Request leg
+-----------
+
+Latency is counted in ``clk_core`` edges. Edge 0 is the edge at which the AR
+handshake is sampled.
+
+===== ========================================================= ==============
+edge  stage                                                     place
+===== ========================================================= ==============
+0     AR skid register (gab_cpu_port)                           CPU port
+1     segment SRAMs latch the index; next-free tag taken        lookup band
+2     segment entry and tag registered                          lookup band
+3     remote address, limit and permission; header flit         lookup band
+      registered; ORT write issued
+4     request station (8-entry queue, registered output)        middle
+5     noc_rqo output register (gab_noc_tx), after the merge     east edge
+===== ========================================================= ==============
+
+Response leg
+------------
+
+===== ========================================================= ==============
+edge  stage                                                     place
+===== ========================================================= ==============
+0     noc_rsi input buffer (gab_noc_rx), presented at once      east edge
+      when the buffer is empty
+1     response station (2-entry, registered ready)              middle
+2     reorder SRAMs write (or the write-hold register);          reorder band
+      half and complete bits set; if the tag is head of its
+      ID and the serializer is free, it is picked at this edge
+3     reorder SRAMs (all 8) and ORT latch the read address      reorder band
+4     512-bit slot and ORT fields registered in the serializer  reorder band
+5     R output register, first beat (gab_cpu_port)              CPU port
+===== ========================================================= ==============
+
+So ``gab_reorder`` shows the first beat on ``r_*`` in the cycle after edge
+``k + 2``, where ``k`` is the edge at which it took the read's last flit on
+``rsp_*``.
+
+SRAMs
+-----
+
+Every macro has one read-write port with no write mask. Its read data is valid
+only in the cycle after the read, so the reader registers it then. Where a read
+and a write want one SRAM in the same cycle, the read wins and the write waits in
+a hold register. An ORT read of a tag whose write is still held returns the held
+data.

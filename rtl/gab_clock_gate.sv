@@ -1,0 +1,8 @@
+module gab_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+endmodule

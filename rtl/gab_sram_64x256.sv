@@ -1,0 +1,10 @@
+module gab_sram_64x256 (
+  input  logic clk,
+  input  logic enable,
+  input  logic write,
+  input  logic [5:0] address,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data
+);
+
+endmodule
