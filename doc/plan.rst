@@ -127,3 +127,65 @@ only in the cycle after the read, so the reader registers it then. Where a read
 and a write want one SRAM in the same cycle, the read wins and the write waits in
 a hold register. An ORT read of a tag whose write is still held returns the held
 data.
+
+Throughput
+----------
+
+================================ ================================== ==================================
+resource                         use                                capacity
+================================ ================================== ==================================
+CPU port and translation         one AR or AW per cycle, in turn    1 request per cycle
+request station credits          one per READ flit, 8 in the loop   1 read per cycle
+ORT                              one write and one read per read    one single-beat read per 2 cycles
+reorder SRAMs                    two half writes and one read per   one 64-byte read per 3 cycles
+                                 read
+R channel                        one 16-byte beat per cycle         16 B per cycle
+tags                             256 x 64 B per tag loop            16.1 B per cycle at 1,016 cycles
+store entries                    64 per loop, not posted            4 B per cycle of 64-byte stores
+request out, response in         one flit per cycle each            32 B per cycle of response data
+================================ ================================== ==================================
+
+The tag loop is the remote round trip (1,000 cycles from the edge at which the
+router takes the READ flit to the edge at which the first response flit is
+presented) plus the time on chip: five edges from allocation to the flit's
+launch, one for the second response flit, five to the first R beat and four beats.
+That is about 1,016 cycles, so 256 tags carry 256 x 64 / 1,016 = 16.1 bytes per
+cycle and the R channel binds at 16. The load target therefore needs the
+serializer refilled every fourth cycle, with the slot read of the next read made
+while the current one is still sending.
+
+The request target is an acceptance rate: a burst of 192 requests (128 reads of 64
+bytes and 64 single-beat writes, interleaved) is accepted in 192 consecutive
+cycles, which stays inside the tags and store entries. Sustained, the 64 store
+entries allow about 64 writes per tag loop.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer (gab_reset_sync). Every other register uses a synchronous reset from
+the synchronized reset, so that each can become a scan flop. In ``shift`` mode
+``scan_mode`` bypasses the synchronizers.
+
+The minimum length of ``rst_core_n`` is 16 ``clk_core`` cycles. The synchronized
+reset falls with the input, every core register clears at the first edge, and the
+epoch advances at that edge. Two more edges release the synchronizer. The rest is
+margin for the channel ends, the cluster port and the memory port, which are
+reset by the same signal. The minimum length of ``rst_ring_n`` is 4 ``clk_ring``
+cycles: the first edge clears the ring registers, two more release the
+synchronizer, and one is margin.
+
+Readies and credit returns are ANDed with the raw reset input, so no port takes a
+transfer from the instant of assertion, before the synchronized reset has acted.
+
+The configuration (node identifier and timeout) is copied into the core domain
+and cleared by a core reset. After the release, the core asks the ring node for it
+and stays closed until it arrives, because a request must not leave with a wrong
+source node. The epoch has no reset, since its only purpose is to differ from the
+value before the last core reset, and a value from power-up serves.
+
+The transfer between the domains is a four-phase handshake. The source register
+holds its data until the acknowledge returns and has no reset, so a ring reset
+cannot change the data under a capture. A reset of either side in any phase ends
+in a clean state: the transfer is either applied, possibly twice, or not at all.
+Configuration and segment writes are idempotent, so a repeat is harmless.

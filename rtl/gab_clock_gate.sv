@@ -5,4 +5,11 @@ module gab_clock_gate (
   output logic gated_clk
 );
 
+  ICGx2_ASAP7_75t_R u_cell (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(test_enable),
+    .GCLK(gated_clk)
+  );
+
 endmodule

@@ -21,4 +21,112 @@ module gab_core_ctrl
   output logic [127:0] seg_write_data
 );
 
+  logic [1:0] transfer_kind;
+  logic config_load;
+
+  assign transfer_kind = transfer_data[137:136];
+  assign config_load = transfer_valid && transfer_kind == TRANSFER_CONFIG;
+
+  // segment writes
+  assign seg_write_valid = transfer_valid && transfer_kind == TRANSFER_SEGMENT;
+  assign seg_write_index = transfer_data[135:128];
+  assign seg_write_data = transfer_data[127:0];
+
+  // configuration copy
+  logic configured;
+  logic config_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      configured <= 1'b0;
+    end else if (config_load) begin
+      configured <= 1'b1;
+    end
+  end
+
+  assign config_request = !configured;
+
+  gab_clock_gate u_config_gate (
+    .clk(clk),
+    .enable(config_load | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    if (!rst_n) begin
+      node_id <= '0;
+      timeout <= '0;
+    end else begin
+      node_id <= transfer_data[11:0];
+      timeout <= transfer_data[31:16];
+    end
+  end
+
+  // epoch
+  // neither flop has a reset, so the count survives every reset and steps once per core reset
+  logic reset_seen_n;
+
+  always_ff @(posedge clk) begin
+    reset_seen_n <= rst_n;
+    if (!rst_n && reset_seen_n) begin
+      epoch <= epoch + 1'b1;
+    end
+  end
+
+  // open state
+  localparam int DELAY_W = $clog2(CREDIT_DELAY + 1);
+
+  logic [DELAY_W-1:0] release_count;
+  logic delay_done;
+
+  assign delay_done = release_count == DELAY_W'(CREDIT_DELAY);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_count <= '0;
+      open <= 1'b0;
+    end else begin
+      if (!delay_done) begin
+        release_count <= release_count + 1'b1;
+      end
+      open <= configured & delay_done;
+    end
+  end
+
+  // timeout tick
+  logic [7:0] prescale;
+  logic [15:0] unit_count;
+  logic unit_end;
+  logic period_end;
+  logic unit_clk;
+
+  assign unit_end = prescale == 8'hff;
+  assign period_end = timeout != '0 && {1'b0, unit_count} + 17'd1 >= {1'b0, timeout};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prescale <= '0;
+      tick <= 1'b0;
+    end else begin
+      prescale <= prescale + 1'b1;
+      tick <= unit_end & period_end;
+    end
+  end
+
+  gab_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(unit_end | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
+    if (!rst_n || period_end) begin
+      unit_count <= '0;
+    end else begin
+      unit_count <= unit_count + 1'b1;
+    end
+  end
+
 endmodule

@@ -7,4 +7,13 @@ module gab_sram_256x64 (
   output logic [63:0] read_data
 );
 
+  fakeram_256x64 u_macro (
+    .clk(clk),
+    .ce_in(enable),
+    .we_in(write),
+    .addr_in(address),
+    .wd_in(write_data),
+    .rd_out(read_data)
+  );
+
 endmodule

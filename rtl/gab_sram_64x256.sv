@@ -7,4 +7,13 @@ module gab_sram_64x256 (
   output logic [255:0] read_data
 );
 
+  fakeram7_64x256 u_macro (
+    .clk(clk),
+    .ce_in(enable),
+    .we_in(write),
+    .addr_in(address),
+    .wd_in(write_data),
+    .rd_out(read_data)
+  );
+
 endmodule

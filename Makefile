@@ -1,0 +1,25 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := check
+
+BUILD := build
+SIGNOFF := signoff run signoff/gab.toml
+
+.PHONY: check bench mutants model signoff early clean
+
+# checks run on every landing
+check: bench flow-check early
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	$(SIGNOFF) --only mutants --out $(BUILD)/signoff/mutants
+
+model:
+	model/run.sh $(BUILD)/model
+
+clean:
+	rm -rf $(BUILD)/*
+
+include flow/flow.mk
