@@ -189,7 +189,8 @@ together. Reads with different IDs return in any order, and beats of different
 reads never interleave.
 
 Up to 256 reads (the ``TAGS`` parameter) can be outstanding. When all tags are in
-use, ``cpu_arready`` stays 0.
+use, at most two more ARs are taken into the port's skid register, where they wait
+for a tag, and ``cpu_arready`` then stays 0.
 
 Writes
 ~~~~~~
@@ -201,7 +202,9 @@ request was not valid, the target reported an error, or the write timed out.
 Writes are not posted.
 
 B responses return in AW order, whatever their IDs. Up to 64 writes can be
-outstanding. When all store entries are in use, ``cpu_awready`` stays 0. An
+outstanding. When all store entries are in use, at most two more AWs are taken into
+the skid register, and ``cpu_awready`` then stays 0. A write waiting for an entry
+does not hold up reads behind it. An
 invalid write's beats are still accepted, and its B is sent after its last beat,
 in order.
 

@@ -49,4 +49,627 @@ module gab_store_buffer
   input  logic [40:0] ack_head
 );
 
+  localparam int QUEUE_DEPTH = 16;
+
+  typedef struct packed {
+    logic [5:0] entry;
+    logic error;
+    logic [11:0] dest;
+    logic [43:0] address;
+    logic [5:0] offset;
+    logic [7:0] len;
+    logic [2:0] size;
+  } header_t;
+
+  typedef enum logic [1:0] {
+    FLIT_STORE,
+    FLIT_HEADER,
+    FLIT_LOW,
+    FLIT_HIGH
+  } flit_kind_t;
+
+  logic [STORE_ENTRIES-1:0] in_use;
+  logic [STORE_ENTRIES-1:0] done;
+  logic [STORE_ENTRIES-1:0] failed;
+  logic [STORE_ENTRIES-1:0] timed_out;
+  logic [STORE_ENTRIES-1:0] queued;
+  logic [STORE_ENTRIES-1:0] answered;
+  logic [7:0] entry_id [STORE_ENTRIES];
+
+  header_t header_slot [QUEUE_DEPTH];
+  logic [63:0] strobe_slot [QUEUE_DEPTH];
+  header_t incoming;
+
+  logic [4:0] tail_pointer;
+  logic [4:0] w_pointer;
+  logic [4:0] data_pointer;
+  logic [4:0] send_pointer;
+
+  always_comb begin
+    incoming.entry = store_entry;
+    incoming.error = store_error;
+    incoming.dest = store_dest;
+    incoming.address = store_addr[47:4];
+    incoming.offset = store_offset;
+    incoming.len = store_len;
+    incoming.size = store_size;
+  end
+
+  // entry allocation
+  logic [5:0] allocation_pointer;
+  logic [5:0] allocation_candidate;
+  logic [4:0] queue_count;
+  logic [4:0] queue_count_next;
+  logic send_pop;
+
+  assign allocation_candidate = allocation_pointer + {5'd0, entry_take};
+  assign queue_count_next = queue_count + {4'd0, entry_take} - {4'd0, send_pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      allocation_pointer <= 6'd0;
+      queue_count <= 5'd0;
+      entry_available <= 1'b0;
+    end else begin
+      allocation_pointer <= allocation_candidate;
+      queue_count <= queue_count_next;
+      entry_available <= !in_use[allocation_candidate] && queue_count_next != 5'(QUEUE_DEPTH);
+    end
+  end
+
+  assign entry_next = allocation_pointer;
+
+  // header queue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_pointer <= 5'd0;
+    end else if (store_valid) begin
+      tail_pointer <= tail_pointer + 5'd1;
+    end
+  end
+
+  logic strobe_write;
+  logic [3:0] strobe_write_slot;
+  logic [63:0] assembly_strobe;
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_slot
+    logic header_clk;
+    logic strobe_clk;
+    header_t header_q;
+    logic [63:0] strobe_q;
+
+    gab_clock_gate u_header_gate (
+      .clk(clk),
+      .enable(store_valid && tail_pointer[3:0] == 4'(i)),
+      .test_enable(scan_en),
+      .gated_clk(header_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+      header_q <= incoming;
+    end
+
+    gab_clock_gate u_strobe_gate (
+      .clk(clk),
+      .enable(strobe_write && strobe_write_slot == 4'(i)),
+      .test_enable(scan_en),
+      .gated_clk(strobe_clk)
+    );
+
+    always_ff @(posedge strobe_clk) begin
+      strobe_q <= assembly_strobe;
+    end
+
+    assign header_slot[i] = header_q;
+    assign strobe_slot[i] = strobe_q;
+  end
+
+  // current write on the W side
+  logic w_active;
+  logic w_first;
+  logic w_final;
+  logic w_error;
+  logic [5:0] w_entry;
+  logic [5:0] beat_address;
+  logic [2:0] beat_size;
+  logic [7:0] beats_left;
+
+  logic beat_taken;
+  logic last_taken;
+  logic want_load;
+  logic [4:0] load_pointer;
+  logic load_queued;
+  logic load_arriving;
+  logic w_load;
+  logic [3:0] load_slot;
+  header_t queued_header;
+  logic [5:0] load_entry;
+  logic load_error;
+  logic [5:0] load_offset;
+  logic [7:0] load_len;
+  logic [2:0] load_size;
+  logic [5:0] load_mask;
+
+  assign w_ready = w_active;
+  assign beat_taken = w_valid & w_active;
+  assign last_taken = beat_taken & w_final;
+  assign want_load = !w_active | last_taken;
+  assign load_pointer = w_active ? w_pointer + 5'd1 : w_pointer;
+  assign load_queued = load_pointer != tail_pointer;
+  assign load_arriving = store_valid & load_pointer == tail_pointer;
+  assign w_load = want_load & (load_queued | load_arriving);
+  assign load_slot = load_pointer[3:0];
+  assign queued_header = header_slot[load_slot];
+  assign load_entry = load_queued ? queued_header.entry : store_entry;
+  assign load_error = load_queued ? queued_header.error : store_error;
+  assign load_offset = load_queued ? queued_header.offset : store_offset;
+  assign load_len = load_queued ? queued_header.len : store_len;
+  assign load_size = load_queued ? queued_header.size : store_size;
+  assign load_mask = 6'((7'd1 << load_size) - 7'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_active <= 1'b0;
+      w_pointer <= 5'd0;
+    end else if (want_load) begin
+      w_active <= w_load;
+      w_pointer <= load_pointer;
+    end
+  end
+
+  logic w_state_clk;
+
+  gab_clock_gate u_w_state_gate (
+    .clk(clk),
+    .enable(w_load | beat_taken),
+    .test_enable(scan_en),
+    .gated_clk(w_state_clk)
+  );
+
+  always_ff @(posedge w_state_clk) begin
+    if (w_load) begin
+      w_first <= 1'b1;
+      w_final <= load_len == 8'd0;
+      w_error <= load_error;
+      w_entry <= load_entry;
+      beat_address <= load_offset & ~load_mask;
+      beat_size <= load_size;
+      beats_left <= load_len;
+    end else begin
+      w_first <= 1'b0;
+      w_final <= beats_left == 8'd1;
+      beat_address <= beat_address + 6'(7'd1 << beat_size);
+      beats_left <= beats_left - 8'd1;
+    end
+  end
+
+  // beat assembly
+  // Narrow beats can share a lane, so data is merged byte by byte under the
+  // strobes and the strobes of a lane accumulate until the write is complete.
+  logic beat_kept;
+  logic [1:0] beat_lane;
+  logic [127:0] assembly_lane [4];
+
+  assign beat_kept = beat_taken & !w_error;
+  assign beat_lane = beat_address[5:4];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic lane_clk;
+    logic [127:0] lane_q;
+
+    gab_clock_gate u_lane_gate (
+      .clk(clk),
+      .enable(beat_kept && beat_lane == 2'(lane)),
+      .test_enable(scan_en),
+      .gated_clk(lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      for (int byte_index = 0; byte_index < 16; byte_index++) begin
+        if (w_strb[byte_index]) begin
+          lane_q[8*byte_index +: 8] <= w_data[8*byte_index +: 8];
+        end
+      end
+    end
+
+    assign assembly_lane[lane] = lane_q;
+  end
+
+  logic strobe_clk;
+  logic [63:0] strobe_kept;
+  logic [63:0] strobe_beat;
+
+  assign strobe_kept = w_first ? 64'd0 : assembly_strobe;
+  assign strobe_beat = 64'(w_strb) << {beat_lane, 4'd0};
+
+  gab_clock_gate u_assembly_strobe_gate (
+    .clk(clk),
+    .enable(beat_kept),
+    .test_enable(scan_en),
+    .gated_clk(strobe_clk)
+  );
+
+  always_ff @(posedge strobe_clk) begin
+    assembly_strobe <= strobe_kept | strobe_beat;
+  end
+
+  // store of a completed write
+  // The macros take the assembly register in the cycle after the last beat,
+  // so the next write's first beat can load it at the same edge.
+  // A single beat is written only to the macro that holds its lane, which
+  // leaves the other macro free for the sender in that cycle.
+  logic pending_valid;
+  logic pending_error;
+  logic pending_low;
+  logic pending_high;
+  logic [5:0] pending_entry;
+  logic [3:0] pending_slot;
+  logic write_low;
+  logic write_high;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+      data_pointer <= 5'd0;
+    end else begin
+      pending_valid <= last_taken;
+      if (pending_valid) begin
+        data_pointer <= data_pointer + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (last_taken) begin
+      pending_error <= w_error;
+      pending_low <= !w_first | !beat_lane[1];
+      pending_high <= !w_first | beat_lane[1];
+      pending_entry <= w_entry;
+      pending_slot <= w_pointer[3:0];
+    end
+  end
+
+  assign write_low = pending_valid & !pending_error & pending_low;
+  assign write_high = pending_valid & !pending_error & pending_high;
+  assign strobe_write = pending_valid & !pending_error;
+  assign strobe_write_slot = pending_slot;
+
+  // sender
+  // A write that timed out before its first flit is dropped here, after its
+  // beats have been drained. The buffer room looks at flit_ready in the same
+  // cycle, which lets two entries carry one flit per cycle.
+  logic [3:0] send_slot;
+  header_t send_header;
+  logic [63:0] send_strobes;
+  logic [1:0] send_phase;
+  logic send_have;
+  logic send_multi;
+  logic send_skip;
+  logic want_low;
+  logic want_high;
+  logic send_go;
+  logic send_flit;
+  logic send_last;
+  logic [1:0] send_lane;
+  logic read_low;
+  logic read_high;
+  logic flit_room;
+  logic flit_taken;
+  logic [1:0] flit_count;
+  logic stage_valid;
+
+  assign send_have = send_pointer != data_pointer;
+  assign send_slot = send_pointer[3:0];
+  assign send_header = header_slot[send_slot];
+  assign send_strobes = strobe_slot[send_slot];
+  assign send_multi = send_header.len != 8'd0;
+  assign send_lane = send_header.offset[5:4];
+  assign send_skip = send_header.error | (send_phase == 2'd0 & timed_out[send_header.entry]);
+  assign flit_taken = flit_valid & flit_ready;
+  assign flit_room = 3'(flit_count) + 3'(stage_valid) - 3'(flit_taken) <= 3'd1;
+  assign want_low = send_multi ? send_phase == 2'd1 : !send_lane[1];
+  assign want_high = send_multi ? send_phase == 2'd2 : send_lane[1];
+  assign send_go = send_have & (send_skip | (flit_room & !(want_low & write_low) & !(want_high & write_high)));
+  assign send_flit = send_go & !send_skip;
+  assign send_last = send_skip | !send_multi | send_phase == 2'd2;
+  assign send_pop = send_go & send_last;
+  assign read_low = send_flit & want_low;
+  assign read_high = send_flit & want_high;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_pointer <= 5'd0;
+      send_phase <= 2'd0;
+    end else if (send_go) begin
+      send_pointer <= send_pointer + {4'd0, send_last};
+      send_phase <= send_last ? 2'd0 : send_phase + 2'd1;
+    end
+  end
+
+  // store data macros, bytes 0 to 31 and 32 to 63
+  logic [255:0] read_low_data;
+  logic [255:0] read_high_data;
+
+  gab_sram_64x256 u_sram_store_0 (
+    .clk(clk),
+    .enable(write_low | read_low),
+    .write(write_low),
+    .address(write_low ? pending_entry : send_header.entry),
+    .write_data({assembly_lane[1], assembly_lane[0]}),
+    .read_data(read_low_data)
+  );
+
+  gab_sram_64x256 u_sram_store_1 (
+    .clk(clk),
+    .enable(write_high | read_high),
+    .write(write_high),
+    .address(write_high ? pending_entry : send_header.entry),
+    .write_data({assembly_lane[3], assembly_lane[2]}),
+    .read_data(read_high_data)
+  );
+
+  // macro read stage
+  flit_kind_t stage_kind;
+  logic [40:0] stage_head;
+  logic [43:0] stage_address;
+  logic [63:0] stage_strobes;
+  logic [1:0] stage_lane;
+  flit_kind_t send_kind;
+  head_t send_head;
+
+  always_comb begin
+    if (!send_multi) begin
+      send_kind = FLIT_STORE;
+    end else if (send_phase == 2'd0) begin
+      send_kind = FLIT_HEADER;
+    end else if (send_phase == 2'd1) begin
+      send_kind = FLIT_LOW;
+    end else begin
+      send_kind = FLIT_HIGH;
+    end
+  end
+
+  always_comb begin
+    send_head.dest = send_header.dest;
+    send_head.src = node_id;
+    send_head.opcode = send_multi ? OP_STORE64 : OP_STORE;
+    send_head.tag = {2'b00, send_header.entry};
+    send_head.first = send_phase == 2'd0;
+    send_head.last = send_last;
+    send_head.epoch = epoch;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= send_flit;
+    end
+  end
+
+  logic stage_clk;
+
+  gab_clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(send_flit),
+    .test_enable(scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_kind <= send_kind;
+    stage_head <= send_head;
+    stage_address <= send_header.address;
+    stage_strobes <= send_strobes;
+    stage_lane <= send_lane;
+  end
+
+  logic [255:0] stage_data;
+  logic [255:0] lane_pair;
+  logic [127:0] lane_data;
+
+  assign lane_pair = stage_lane[1] ? read_high_data : read_low_data;
+  assign lane_data = stage_lane[0] ? lane_pair[255:128] : lane_pair[127:0];
+
+  always_comb begin
+    case (stage_kind)
+      FLIT_STORE: stage_data = {lane_data, 64'd0, stage_strobes[16*stage_lane +: 16], stage_address, 4'd0};
+      FLIT_HEADER: stage_data = {128'd0, stage_strobes, 16'd0, stage_address[43:2], 6'd0};
+      FLIT_LOW: stage_data = read_low_data;
+      default: stage_data = read_high_data;
+    endcase
+  end
+
+  // flit output buffer
+  logic flit_push;
+  logic flit_load_0;
+  logic flit_shift;
+  logic flit_load_1;
+  logic [296:0] flit_slot_0;
+  logic [296:0] flit_slot_1;
+
+  assign flit_push = stage_valid;
+  assign flit_load_0 = flit_push & (flit_count == 2'd0 | (flit_count == 2'd1 & flit_taken));
+  assign flit_shift = flit_taken & flit_count == 2'd2;
+  assign flit_load_1 = flit_push & ((flit_count == 2'd1 & !flit_taken) | (flit_count == 2'd2 & flit_taken));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flit_count <= 2'd0;
+    end else begin
+      flit_count <= flit_count + {1'b0, flit_push} - {1'b0, flit_taken};
+    end
+  end
+
+  logic flit_clk_0;
+  logic flit_clk_1;
+
+  gab_clock_gate u_flit_gate_0 (
+    .clk(clk),
+    .enable(flit_load_0 | flit_shift),
+    .test_enable(scan_en),
+    .gated_clk(flit_clk_0)
+  );
+
+  gab_clock_gate u_flit_gate_1 (
+    .clk(clk),
+    .enable(flit_load_1),
+    .test_enable(scan_en),
+    .gated_clk(flit_clk_1)
+  );
+
+  always_ff @(posedge flit_clk_0) begin
+    flit_slot_0 <= flit_shift ? flit_slot_1 : {stage_head, stage_data};
+  end
+
+  always_ff @(posedge flit_clk_1) begin
+    flit_slot_1 <= {stage_head, stage_data};
+  end
+
+  assign flit_valid = flit_count != 2'd0;
+  assign {flit_head, flit_data} = flit_slot_0;
+
+  // acknowledgement register
+  head_t ack;
+  logic ack_usable;
+  logic ack_pending;
+  logic ack_error;
+  logic [5:0] ack_entry;
+
+  assign ack = ack_head;
+  assign ack_ready = 1'b1;
+  assign ack_usable = ack_valid && ack.epoch == epoch && ack.tag[7:6] == 2'b00
+    && (ack.opcode == OP_STORE_ACK || ack.opcode == OP_STORE_ERROR);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_pending <= 1'b0;
+    end else begin
+      ack_pending <= ack_usable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ack_usable) begin
+      ack_entry <= ack.tag[5:0];
+      ack_error <= ack.opcode == OP_STORE_ERROR;
+    end
+  end
+
+  // write responses in allocation order
+  logic [5:0] b_pointer;
+  logic b_candidate;
+  logic b_load;
+
+  assign b_candidate = in_use[b_pointer] & done[b_pointer] & !queued[b_pointer] & !answered[b_pointer];
+  assign b_load = b_candidate & (!b_valid | b_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_valid <= 1'b0;
+      b_pointer <= 6'd0;
+    end else begin
+      if (!b_valid | b_ready) begin
+        b_valid <= b_candidate;
+      end
+      if (b_load) begin
+        b_pointer <= b_pointer + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_load) begin
+      b_id <= entry_id[b_pointer];
+      b_resp <= failed[b_pointer] ? 2'b10 : 2'b00;
+    end
+  end
+
+  // entry table
+  // After its B a timed-out entry stays in use until the third tick after
+  // the timeout, so that a late acknowledgement cannot reach the next write.
+  for (genvar i = 0; i < STORE_ENTRIES; i++) begin : g_entry
+    logic in_use_q;
+    logic done_q;
+    logic failed_q;
+    logic timed_out_q;
+    logic queued_q;
+    logic answered_q;
+    logic [1:0] ticks;
+    logic [7:0] id_q;
+
+    logic take_hit;
+    logic store_hit;
+    logic pop_hit;
+    logic ack_hit;
+    logic b_hit;
+    logic timeout_hit;
+    logic answered_next;
+    logic [1:0] ticks_next;
+
+    assign take_hit = entry_take && allocation_pointer == 6'(i);
+    assign store_hit = store_valid && store_entry == 6'(i);
+    assign pop_hit = send_pop && send_header.entry == 6'(i);
+    assign ack_hit = ack_pending && ack_entry == 6'(i) && in_use_q && !done_q && !queued_q;
+    assign b_hit = b_load && b_pointer == 6'(i);
+    assign timeout_hit = tick && in_use_q && !done_q && !failed_q && ticks == 2'd2;
+    assign answered_next = answered_q | b_hit;
+
+    always_comb begin
+      ticks_next = ticks;
+      if (timeout_hit) begin
+        ticks_next = 2'd0;
+      end else if (tick && ticks != 2'd3) begin
+        ticks_next = ticks + 2'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        in_use_q <= 1'b0;
+        done_q <= 1'b0;
+        failed_q <= 1'b0;
+        timed_out_q <= 1'b0;
+        queued_q <= 1'b0;
+        answered_q <= 1'b0;
+        ticks <= 2'd0;
+      end else if (take_hit) begin
+        in_use_q <= 1'b1;
+        done_q <= 1'b0;
+        failed_q <= 1'b0;
+        timed_out_q <= 1'b0;
+        queued_q <= 1'b1;
+        answered_q <= 1'b0;
+        ticks <= 2'd0;
+      end else if (in_use_q) begin
+        in_use_q <= !(answered_next && (!timed_out_q || ticks_next == 2'd3));
+        done_q <= done_q | timeout_hit | ack_hit | (pop_hit & send_header.error);
+        failed_q <= failed_q | timeout_hit | (ack_hit & ack_error) | (store_hit & store_error);
+        timed_out_q <= timed_out_q | timeout_hit;
+        queued_q <= queued_q & !pop_hit;
+        answered_q <= answered_next;
+        ticks <= ticks_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (store_hit) begin
+        id_q <= store_id;
+      end
+    end
+
+    assign in_use[i] = in_use_q;
+    assign done[i] = done_q;
+    assign failed[i] = failed_q;
+    assign timed_out[i] = timed_out_q;
+    assign queued[i] = queued_q;
+    assign answered[i] = answered_q;
+    assign entry_id[i] = id_q;
+  end
+
+  logic unused_bits;
+
+  assign unused_bits = ^{w_last, store_addr[3:0], ack.dest, ack.src, ack.first, ack.last, send_header.size,
+    queued_header.dest, queued_header.address};
+
 endmodule
