@@ -386,7 +386,6 @@ module gab
   logic response_error;
   logic response_drop;
   logic hold_valid;
-  logic [7:0] hold_tag;
   logic pick_ready;
   logic slot_read;
   logic [7:0] slot_read_tag;
@@ -418,7 +417,6 @@ module gab
     .response_error(response_error),
     .response_drop(response_drop),
     .hold_valid(hold_valid),
-    .hold_tag(hold_tag),
     .pick_ready(pick_ready),
     .slot_read(slot_read),
     .slot_read_tag(slot_read_tag),
@@ -458,7 +456,6 @@ module gab
     .response_error(response_error),
     .response_drop(response_drop),
     .hold_valid(hold_valid),
-    .hold_tag(hold_tag),
     .pick_ready(pick_ready),
     .slot_read(slot_read),
     .slot_read_tag(slot_read_tag),
