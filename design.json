@@ -3,26 +3,33 @@
   "files": [
     "rtl/gab_pkg.sv",
     "rtl/gab.sv",
+    "rtl/gab_cdc_handshake.sv",
+    "rtl/gab_clock_gate.sv",
+    "rtl/gab_core_ctrl.sv",
     "rtl/gab_cpu_port.sv",
-    "rtl/gab_translate.sv",
-    "rtl/gab_tags.sv",
-    "rtl/gab_reorder.sv",
-    "rtl/gab_store_buffer.sv",
-    "rtl/gab_target.sv",
-    "rtl/gab_noc_tx.sv",
-    "rtl/gab_noc_rx.sv",
-    "rtl/gab_station.sv",
     "rtl/gab_flit_merge.sv",
     "rtl/gab_flit_split.sv",
-    "rtl/gab_core_ctrl.sv",
+    "rtl/gab_noc_rx.sv",
+    "rtl/gab_noc_tx.sv",
+    "rtl/gab_reorder.sv",
+    "rtl/gab_reset_sync.sv",
     "rtl/gab_ring_node.sv",
-    "rtl/gab_cdc_handshake.sv",
     "rtl/gab_sram_256x64.sv",
-    "rtl/gab_sram_tags.sv",
     "rtl/gab_sram_64x256.sv",
-    "rtl/gab_clock_gate.sv",
+    "rtl/gab_sram_tags.sv",
+    "rtl/gab_station.sv",
+    "rtl/gab_store_buffer.sv",
     "rtl/gab_sync.sv",
-    "rtl/gab_reset_sync.sv"
+    "rtl/gab_tags.sv",
+    "rtl/gab_target.sv",
+    "rtl/gab_target_atomic.sv",
+    "rtl/gab_target_atomic_table.sv",
+    "rtl/gab_target_buffer.sv",
+    "rtl/gab_target_decode.sv",
+    "rtl/gab_target_entry_queue.sv",
+    "rtl/gab_target_queue.sv",
+    "rtl/gab_target_response.sv",
+    "rtl/gab_translate.sv"
   ],
   "inc": [],
   "clocks": [
@@ -51,6 +58,12 @@
   "bench": {
     "top": "gab_tb",
     "files": [
+      "tb/gab_tb_pkg.sv",
+      "tb/gab_tb_cpu.sv",
+      "tb/gab_tb_network.sv",
+      "tb/gab_tb_request_in.sv",
+      "tb/gab_tb_memory.sv",
+      "tb/gab_tb_ring.sv",
       "tb/gab_tb.sv"
     ],
     "inc": [],
@@ -58,7 +71,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ordering +seed=2",
+      "+test=atomics +seed=3",
+      "+test=errors +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=config +seed=6",
+      "+test=reset_core +seed=7",
+      "+test=reset_ring +seed=8",
+      "+test=reset_both +seed=9",
+      "+test=reset_phase +seed=10"
     ]
   },
   "spec": "doc/plan.rst",

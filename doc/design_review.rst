@@ -76,7 +76,8 @@ Second review
    lost when the two ends leave reset at            open, at least 16 cycles after release, and
    different times.                                 both ends leave reset within 16 cycles of each
                                                     other (integration rule).
-17 Requests made just after a core reset    serious  The epoch is advanced at the start of the     bench ``reset_core``: an access offered in
-   carry the old epoch, because the epoch           reset in the core domain, so no value crosses   the first cycle after release
-   crossed from the ring domain late.               domains.
+17 Requests made just after a core reset    serious  The epoch is kept and advanced in the core     bench ``reset_core``: an access offered in
+   carry the old epoch, because the epoch           domain at the release, and the bridge opens     the first cycle after release
+   crossed from the ring domain late.               16 cycles or more later, so no request leaves
+                                                    with the old value.
 == ======================================== ======== ============================================== ==========================================

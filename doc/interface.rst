@@ -23,8 +23,8 @@ rst_core_n     in    1      core reset, asserted asynchronously
 rst_ring_n     in    1      ring reset, asserted asynchronously
 scan_mode      in    1      test mode: bypasses the reset synchronizers
 scan_en        in    1      scan shift enable, also the clock-gate test enable
-scan_in        in    25     scan chain inputs (24 in clk_core, scan_in[24] in clk_ring)
-scan_out       out   25     scan chain outputs, 0 in functional mode
+scan_in        in    31     scan chain inputs (30 in clk_core, scan_in[30] in clk_ring)
+scan_out       out   31     scan chain outputs, 0 in functional mode
 ============== ===== ====== ================================================
 
 In functional operation ``scan_mode`` and ``scan_en`` are 0.
@@ -120,8 +120,8 @@ rules), so transactions in progress there are abandoned.
 
 A core reset drops all work in progress: CPU requests are forgotten without a
 response, and remote requests at the target are dropped without a response. The
-segment table keeps its contents. The epoch (below) advances by one at the first
-``clk_core`` edge at which the reset is seen.
+segment table keeps its contents. The epoch (below) advances by one at the release,
+before the bridge opens.
 
 After the release of ``rst_core_n`` the bridge asks the ring domain for its
 configuration (node identifier and timeout). It is *open* once it has received a
@@ -142,7 +142,8 @@ Epoch
 ~~~~~
 
 A 3-bit epoch is kept in the core domain. Neither reset clears it, and its value
-after power-up is arbitrary. It advances by one at each core reset. Every
+after power-up is arbitrary. It advances by one at each core reset, at the first ``clk_core`` edge after the
+release and so before the bridge opens. Every
 request flit carries the current epoch. The target copies it into its response
 flits. A response whose epoch differs from the current one is dropped, so
 responses to requests made before a core reset are never matched to later
@@ -188,7 +189,7 @@ Reads with the same ``arid`` return in the order of their AR, each burst's beats
 together. Reads with different IDs return in any order, and beats of different
 reads never interleave.
 
-Up to 256 reads (the ``TAGS`` parameter) can be outstanding. When all tags are in
+Up to 128 reads (the ``TAGS`` parameter, 128 in this build; 256 is the other allowed value) can be outstanding. When all tags are in
 use, at most two more ARs are taken into the port's skid register, where they wait
 for a tag, and ``cpu_arready`` then stays 0.
 

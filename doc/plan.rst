@@ -169,7 +169,7 @@ the synchronized reset, so that each can become a scan flop. In ``shift`` mode
 
 The minimum length of ``rst_core_n`` is 16 ``clk_core`` cycles. The synchronized
 reset falls with the input, every core register clears at the first edge, and the
-epoch advances at that edge. Two more edges release the synchronizer. The rest is
+epoch advances at the first edge after the release. Two more edges release the synchronizer. The rest is
 margin for the channel ends, the cluster port and the memory port, which are
 reset by the same signal. The minimum length of ``rst_ring_n`` is 4 ``clk_ring``
 cycles: the first edge clears the ring registers, two more release the

@@ -1,7 +1,7 @@
 module gab
   import gab_pkg::*;
 #(
-  parameter int TAGS = 256
+  parameter int TAGS = 128
 ) (
   // clocks, resets and test
   input  logic clk_core,
@@ -11,9 +11,9 @@ module gab
   input  logic scan_en,
   input  logic scan_mode,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [24:0] scan_in,
+  input  logic [30:0] scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [24:0] scan_out,
+  output logic [30:0] scan_out,
 
   // CPU AXI4 slave: write address
   input  logic cpu_awvalid,

@@ -28,9 +28,31 @@ module gab_core_ctrl
   assign config_load = transfer_valid && transfer_kind == TRANSFER_CONFIG;
 
   // segment writes
-  assign seg_write_valid = transfer_valid && transfer_kind == TRANSFER_SEGMENT;
-  assign seg_write_index = transfer_data[135:128];
-  assign seg_write_data = transfer_data[127:0];
+  // the transfer data is the ring-side register, so it is captured here before any core logic uses it
+  logic segment_load;
+  logic segment_clk;
+
+  assign segment_load = transfer_valid && transfer_kind == TRANSFER_SEGMENT;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seg_write_valid <= 1'b0;
+    end else begin
+      seg_write_valid <= segment_load;
+    end
+  end
+
+  gab_clock_gate u_segment_gate (
+    .clk(clk),
+    .enable(segment_load),
+    .test_enable(scan_en),
+    .gated_clk(segment_clk)
+  );
+
+  always_ff @(posedge segment_clk) begin
+    seg_write_index <= transfer_data[135:128];
+    seg_write_data <= transfer_data[127:0];
+  end
 
   // configuration copy
   logic configured;
@@ -64,12 +86,14 @@ module gab_core_ctrl
   end
 
   // epoch
-  // neither flop has a reset, so the count survives every reset and steps once per core reset
+  // Neither flop has a reset, so the count survives every reset. It steps at the release, which is
+  // synchronous, because the assertion reaches these flops at an uncertain edge; the bridge is
+  // still closed then, so no request can leave with the old value.
   logic reset_seen_n;
 
   always_ff @(posedge clk) begin
     reset_seen_n <= rst_n;
-    if (!rst_n && reset_seen_n) begin
+    if (rst_n && !reset_seen_n) begin
       epoch <= epoch + 1'b1;
     end
   end

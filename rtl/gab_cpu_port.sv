@@ -72,7 +72,9 @@ module gab_cpu_port
   // port readies
   logic accept_ready;
 
-  assign accept_ready = open & rst_async_n;
+  // the raw reset gates only the port readies; at any edge where it is low the
+  // synchronized reset clears the skid state anyway
+  assign accept_ready = open;
 
   // write address skid register
   logic [1:0] aw_count;
@@ -87,8 +89,8 @@ module gab_cpu_port
   logic [60:0] aw_slot_0;
   logic [60:0] aw_slot_1;
 
-  assign cpu_awready = aw_ready_q & accept_ready;
-  assign aw_push = cpu_awvalid & cpu_awready;
+  assign cpu_awready = aw_ready_q & accept_ready & rst_async_n;
+  assign aw_push = cpu_awvalid & aw_ready_q & accept_ready;
   assign aw_pop = req_valid & req_ready & req_write;
   assign aw_count_next = aw_count + {1'b0, aw_push} - {1'b0, aw_pop};
   assign aw_load_0 = aw_push & (aw_count == 2'd0 | (aw_count == 2'd1 & aw_pop));
@@ -144,8 +146,8 @@ module gab_cpu_port
   logic [60:0] ar_slot_0;
   logic [60:0] ar_slot_1;
 
-  assign cpu_arready = ar_ready_q & accept_ready;
-  assign ar_push = cpu_arvalid & cpu_arready;
+  assign cpu_arready = ar_ready_q & accept_ready & rst_async_n;
+  assign ar_push = cpu_arvalid & ar_ready_q & accept_ready;
   assign ar_pop = req_valid & req_ready & !req_write;
   assign ar_count_next = ar_count + {1'b0, ar_push} - {1'b0, ar_pop};
   assign ar_load_0 = ar_push & (ar_count == 2'd0 | (ar_count == 2'd1 & ar_pop));
@@ -241,8 +243,8 @@ module gab_cpu_port
   logic [144:0] w_slot_0;
   logic [144:0] w_slot_1;
 
-  assign cpu_wready = w_ready_q & accept_ready;
-  assign w_push = cpu_wvalid & cpu_wready;
+  assign cpu_wready = w_ready_q & accept_ready & rst_async_n;
+  assign w_push = cpu_wvalid & w_ready_q & accept_ready;
   assign w_pop = w_valid & w_ready;
   assign w_count_next = w_count + {1'b0, w_push} - {1'b0, w_pop};
   assign w_load_0 = w_push & (w_count == 2'd0 | (w_count == 2'd1 & w_pop));

@@ -512,7 +512,7 @@ module gab_target
     if (!rst_n) begin
       write_response <= 1'b0;
     end else begin
-      write_response <= mem_bvalid && mem_bready;
+      write_response <= mem_bvalid;
     end
   end
 
@@ -535,7 +535,7 @@ module gab_target
     if (!rst_n) begin
       read_valid <= 1'b0;
     end else begin
-      read_valid <= mem_rvalid && mem_rready;
+      read_valid <= mem_rvalid;
     end
   end
 

@@ -1,0 +1,89 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name clk_core -period 1111 [get_ports clk_core]
+create_clock -name clk_ring -period 4000 [get_ports clk_ring]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the macros have one timing view for every corner, so they get twice the variation
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256 */fakeram7_128x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256 */fakeram7_128x64}]
+
+# scan_mode is static at 0 outside test, so the reset synchronizers are not bypassed
+set_case_analysis 0 [get_ports scan_mode]
+# scan_en is 0 in functional operation, and its shift paths are timed in the shift mode
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+set core [at_mean_arrival clk_core]
+set ring [at_mean_arrival clk_ring]
+
+# cpu cluster
+set_input_delay {*}$core -max 400 [get_ports -filter "direction == input" cpu_*]
+set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" cpu_*]
+set_output_delay {*}$core -max 400 [get_ports -filter "direction == output" cpu_*]
+set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" cpu_*]
+
+# router channels
+set_input_delay {*}$core -max 500 [get_ports -filter "direction == input" noc_*]
+set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" noc_*]
+set_output_delay {*}$core -max 500 [get_ports -filter "direction == output" noc_*]
+set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" noc_*]
+
+# local memory
+set_input_delay {*}$core -max 580 [get_ports -filter "direction == input" mem_*]
+set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" mem_*]
+set_output_delay {*}$core -max 580 [get_ports -filter "direction == output" mem_*]
+set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" mem_*]
+
+# register ring
+set_input_delay {*}$ring -max 1600 [get_ports ring_in_*]
+set_input_delay {*}$ring -min 0 [get_ports ring_in_*]
+set_output_delay {*}$ring -max 1600 [get_ports ring_out_*]
+set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
+
+# test pins, chain 30 on the ring clock
+set scan_core_in [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[30] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29]}]
+set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[30] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29]}]
+set_input_delay {*}$core -max 400 $scan_core_in
+set_input_delay {*}$core -min 0 $scan_core_in
+set_output_delay {*}$core -max 400 $scan_core_out
+set_output_delay {*}$core -min 0 $scan_core_out
+set_input_delay {*}$ring -max 400 [get_ports {scan_in[30]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[30]}]
+set_output_delay {*}$ring -max 400 [get_ports {scan_out[30]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[30]}]
+
+# resets
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_input_delay -clock clk_ring 0 [get_ports rst_ring_n]
+
+# rst_core_n is asserted asynchronously, clears the synchronizer and gates the readies and
+# credits at once. Its edge is unrelated to clk_core, so only a bound of one core period applies.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_core_n]
+# no hold relation exists for an asynchronous reset input
+set_false_path -hold -from [get_ports rst_core_n]
+
+# rst_ring_n reaches only its own synchronizer, whose first stage may go metastable by design
+set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_ring_n]
+# no hold relation exists for an asynchronous reset input
+set_false_path -hold -from [get_ports rst_ring_n]
+
+# clock domain crossings
+# Transfers from the ring node are held in their source register until the core acknowledges
+# through a two-flop synchronizer, and status into the ring passes gab_sync. The data must still
+# settle within one core period, so it is seen stable when the synchronized request arrives.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+# the clocks are asynchronous, so a hold check between them has no meaning
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+# the same bound keeps the core-to-ring synchronizer inputs and acknowledges within one core period
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+# the clocks are asynchronous, so a hold check between them has no meaning
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]

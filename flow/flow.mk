@@ -1,0 +1,91 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+BUILD ?= build
+PYTHON ?= python3
+SIGNOFF ?= signoff run signoff/gab.toml
+ORFS_FLOW ?= /opt/orfs/flow
+OPENROAD ?= openroad
+THREADS ?= 8
+TAGS ?= 128
+GAB := $(BUILD)/gab
+STAMPS := $(GAB)/stamps
+
+# synthesis keeps the platform's own exclusions and drops DFFHQx4, which has no scan twin
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS_MAKE = $(MAKE) --no-print-directory -C $(ORFS_FLOW) \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(abspath $(GAB)/orfs) \
+	NUM_CORES=$(THREADS) TAGS=$(TAGS) \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+ORFS_RESULTS = $(GAB)/orfs/results/asap7/gab/base
+
+STAGE_ENV = GAB_BUILD=$(abspath $(GAB)) GAB_THREADS=$(THREADS) GAB_TAGS=$(TAGS)
+OPENROAD_RUN = $(STAGE_ENV) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+
+.PHONY: synth floorplan pdn scan place flow-place flow-check early picture FORCE
+
+# content stamps: a stage runs again only when the hash of its inputs changes
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ echo "TAGS=$(TAGS) DONT_USE=$(DONT_USE)"; sha256sum $(2); } | sha256sum > $(STAMPS)/$(1).new
+	@if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).hash; then rm $(STAMPS)/$(1).new; else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).hash; fi
+endef
+
+SYNTH_INPUTS = design.json $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	flow/config.mk constraints/func.sdc
+FLOORPLAN_INPUTS = $(STAMPS)/synth.hash flow/common.tcl flow/floorplan.tcl
+PDN_INPUTS = $(STAMPS)/floorplan.hash flow/common.tcl flow/pdn.tcl
+SCAN_INPUTS = $(STAMPS)/pdn.hash flow/common.tcl flow/scan.tcl
+PLACE_INPUTS = $(STAMPS)/scan.hash flow/common.tcl flow/place.tcl constraints/func.sdc constraints/shift.sdc
+
+$(STAMPS)/synth.hash: FORCE
+	$(call stamp,synth,$(SYNTH_INPUTS))
+$(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
+	$(call stamp,floorplan,$(FLOORPLAN_INPUTS))
+$(STAMPS)/pdn.hash: $(STAMPS)/floorplan.hash FORCE
+	$(call stamp,pdn,$(PDN_INPUTS))
+$(STAMPS)/scan.hash: $(STAMPS)/pdn.hash FORCE
+	$(call stamp,scan,$(SCAN_INPUTS))
+$(STAMPS)/place.hash: $(STAMPS)/scan.hash FORCE
+	$(call stamp,place,$(PLACE_INPUTS))
+
+# synthesis
+$(GAB)/1_synth.v: $(STAMPS)/synth.hash
+	rm -rf $(GAB)/orfs
+	$(ORFS_MAKE) synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+synth: $(GAB)/1_synth.v
+
+# own stages
+$(GAB)/2_floorplan.odb: $(STAMPS)/floorplan.hash $(GAB)/1_synth.v
+	@mkdir -p $(GAB)/logs
+	$(OPENROAD_RUN) flow/floorplan.tcl 2>&1 | tee $(GAB)/logs/2_floorplan.log
+
+$(GAB)/3_pdn.odb: $(STAMPS)/pdn.hash $(GAB)/2_floorplan.odb
+	@mkdir -p $(GAB)/reports
+	$(OPENROAD_RUN) flow/pdn.tcl 2>&1 | tee $(GAB)/logs/3_pdn.log
+
+$(GAB)/3_scan.odb: $(STAMPS)/scan.hash $(GAB)/3_pdn.odb
+	$(OPENROAD_RUN) flow/scan.tcl 2>&1 | tee $(GAB)/logs/3_scan.log
+
+$(GAB)/4_place.odb: $(STAMPS)/place.hash $(GAB)/3_scan.odb
+	$(OPENROAD_RUN) flow/place.tcl 2>&1 | tee $(GAB)/logs/4_place.log
+
+floorplan: $(GAB)/2_floorplan.odb
+pdn: $(GAB)/3_pdn.odb
+scan: $(GAB)/3_scan.odb
+place: $(GAB)/4_place.odb
+flow-place: place
+
+# checks on the placed design
+flow-check: $(GAB)/4_place.odb
+	$(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(GAB)/logs/check_floorplan.log
+
+early: $(GAB)/4_place.odb
+	$(SIGNOFF) --early $(GAB)/4_place.odb --out $(BUILD)/signoff/early
+
+picture: $(GAB)/4_place.odb
+	klayout -b -r flow/picture.py -rd source=$(GAB)/4_place.def -rd image=$(GAB)/reports/gab_place.png
