@@ -140,7 +140,7 @@ ORT                              one write and one read per read    one single-b
 reorder SRAMs                    two half writes and one read per   one 64-byte read per 3 cycles
                                  read
 R channel                        one 16-byte beat per cycle         16 B per cycle
-tags                             256 x 64 B per tag loop            16.1 B per cycle at 1,016 cycles
+tags                             128 x 64 B per tag loop            8.1 B per cycle at 1,016 cycles
 store entries                    64 per loop, not posted            4 B per cycle of 64-byte stores
 request out, response in         one flit per cycle each            32 B per cycle of response data
 ================================ ================================== ==================================
@@ -149,10 +149,13 @@ The tag loop is the remote round trip (1,000 cycles from the edge at which the
 router takes the READ flit to the edge at which the first response flit is
 presented) plus the time on chip: five edges from allocation to the flit's
 launch, one for the second response flit, five to the first R beat and four beats.
-That is about 1,016 cycles, so 256 tags carry 256 x 64 / 1,016 = 16.1 bytes per
-cycle and the R channel binds at 16. The load target therefore needs the
-serializer refilled every fourth cycle, with the slot read of the next read made
-while the current one is still sending.
+That is about 1,016 cycles. With ``TAGS`` = 256, 256 x 64 / 1,016 = 16.1 bytes
+per cycle, so the R channel binds at 16, and the serializer must be refilled every
+fourth cycle, with the slot read of the next read made while the current one is
+still sending. The first synthesis counted 131,354 cells at 256 tags and 108,490
+at 128, and ``TAGS`` is 128 in this build, the size nearer the estimate of 50,000
+cells. The tags then bind at 128 x 64 / 1,016 = 8.1 bytes per cycle. The
+serializer is still built for 16.
 
 The request target is an acceptance rate: a burst of 192 requests (128 reads of 64
 bytes and 64 single-beat writes, interleaved) is accepted in 192 consecutive
