@@ -17,7 +17,7 @@ mutants:
 	$(SIGNOFF) --only mutants --out $(BUILD)/signoff/mutants
 
 model:
-	model/run.sh $(BUILD)/model
+	MODEL_BUILD=$(BUILD)/model MODEL_THREADS=4 model/run.sh
 
 clean:
 	rm -rf $(BUILD)/*

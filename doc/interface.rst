@@ -472,7 +472,10 @@ Integration rules
   cycles of each other, and the router's receivers grant their eight credits no
   sooner than 16 cycles after their release.
 - The router keeps the order of flits between one source and one destination on a
-  channel, and keeps the flits of a request packet together.
-- At most 7 core resets happen within the longest network round trip.
+  channel, and keeps the flits of a request packet together. A request packet cut
+  short by a reset of its source's channel end is closed by the router, so that it
+  never holds the path to a target.
+- At most 7 core resets happen within the longest life of a request in the network,
+  the round trip plus the target's longest service time.
 - TIMEOUT is set above the longest network round trip plus the target's longest
   service time.
