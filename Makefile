@@ -23,3 +23,4 @@ clean:
 	rm -rf $(BUILD)/*
 
 include flow/flow.mk
+include scripts/four_state.mk
