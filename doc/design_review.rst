@@ -68,10 +68,10 @@ Second review
 14 A node reset leaves other nodes' reads   serious  Reads and writes time out with SLVERR, and    bench ``config`` (timeouts) and
    and writes outstanding for ever.                 the tag or entry is held until no late          ``reset_ring`` (a remote node that never
                                                     response can arrive.                            answers)
-15 A read that fails its checks can be      serious  An ORT read of a tag whose write is still in  bench ``errors``; Murphi model of the
-   picked while its ORT write waits behind          the write buffer returns the buffered entry.    pipeline
-   another read, and returns the previous
-   user's ID.
+15 A read that fails its checks can be      serious  A tag is picked no sooner than the cycle     bench ``errors``; Murphi model of the
+   picked while its ORT write waits behind          after its ORT write, and a full write buffer    pipeline, which also found the buffer
+   another read, and returns the previous           takes the ORT ahead of the pick's read, so     overflow; assertion in gab_tags
+   user's ID.                                       the write always lands before the read.
 16 Credits granted as pulses at release are serious  Receivers grant credits once the bridge is    bench ``reset_core``
    lost when the two ends leave reset at            open, at least 16 cycles after release, and
    different times.                                 both ends leave reset within 16 cycles of each

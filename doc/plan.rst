@@ -21,10 +21,10 @@ gab_cpu_port        AW, W and AR skid registers, AR/AW arbitration, R and B    .
                     output registers, ready gating
 gab_translate       segment lookup, remote address, checks, request header,    segment table 2 x 256x64
                     ORT entry; admission of requests at edge 1
-gab_tags            free-tag bitmap and next-free register, ORT with its       ORT 1 x 256x64
-                    write buffer, per-ID tail table, successor links, head,
-                    half and complete bits, read timeouts
-gab_reorder         write-hold register, slot writes, head pick, slot read,    reorder 8 x 256x64
+gab_tags            free-tag bitmap and next-free register, ORT with its       ORT 1 x 128x64
+                    write buffer, each tag's AXI ID and tail bit, successor
+                    links, head, state and age of each tag, read timeouts
+gab_reorder         write-hold register, slot writes, head pick, slot read,    reorder 8 x 128x64
                     R serializer
 gab_store_buffer    store entries in AW order, W assembly, header queue,       store data 2 x 64x256
                     store flits, acknowledgements, B order, write timeouts
@@ -125,8 +125,21 @@ SRAMs
 Every macro has one read-write port with no write mask. Its read data is valid
 only in the cycle after the read, so the reader registers it then. Where a read
 and a write want one SRAM in the same cycle, the read wins and the write waits in
-a hold register. An ORT read of a tag whose write is still held returns the held
-data.
+a hold register.
+
+The ORT is written once per read at edge 3 and read once at the pick. Back-to-back
+ARs bring one write per cycle, so a one-entry write buffer that loses to every
+read would overflow when single-beat reads are picked every second cycle. When the
+buffer is full and another write arrives, the held write takes the ORT and the
+pick's read (of the ORT and the slot together) waits one cycle. The buffer always
+drains before the pick of its own tag, because a tag cannot be picked before the
+cycle after its ORT write, so no read needs the buffered data.
+
+The order links are kept per tag: each tag holds its AXI ID and a tail bit. A new
+read is compared with the tails in the cycle after its take and becomes its ID's
+tail at once; in the next cycle it is linked behind the old tail, or made head
+when there is none or the old tail is already picked. A read that fails its
+checks is complete at edge 3, after its head bit is settled.
 
 Throughput
 ----------

@@ -44,6 +44,18 @@ module gab_tags
 
   typedef logic [TAG_BITS-1:0] tag_t;
 
+  // tag state: a class in bits 3:2, and in bits 1:0 the arrived halves {high, low} while
+  // waiting, or {expired, error} once complete
+  localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [1:0] WAITING = 2'b01;
+  localparam logic [1:0] COMPLETE = 2'b10;
+  localparam logic [1:0] PICKED = 2'b11;
+
+  localparam logic [3:0] FREE = {IDLE, 2'b00};
+  localparam logic [3:0] TAKEN = {IDLE, 2'b01};
+  localparam logic [3:0] HELD = {IDLE, 2'b10};
+  localparam logic [3:0] EXPIRED = {COMPLETE, 2'b11};
+
   function automatic logic [4:0] first_of_sixteen(input logic [15:0] vector);
     first_of_sixteen = '0;
     for (int i = 15; i >= 0; i--) begin
@@ -52,52 +64,60 @@ module gab_tags
     end
   endfunction
 
+  function automatic logic [GROUP_BITS:0] first_group(input logic [GROUPS-1:0] vector);
+    first_group = '0;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (vector[g])
+        first_group = {1'b1, GROUP_BITS'(g)};
+    end
+  endfunction
+
   // lowest set bit, searched in groups of 16 to keep the depth down
   function automatic logic [TAG_BITS:0] find_first(input logic [TAGS-1:0] vector);
-    logic [15:0] group_any;
+    logic [GROUPS-1:0] group_any;
     logic [GROUPS-1:0][3:0] group_index;
-    logic [4:0] group_result;
-    logic [GROUP_BITS-1:0] group;
-    group_any = '0;
+    logic [GROUP_BITS:0] group;
     for (int g = 0; g < GROUPS; g++) begin
       {group_any[g], group_index[g]} = first_of_sixteen(vector[16*g +: 16]);
     end
-    group_result = first_of_sixteen(group_any);
-    group = group_result[GROUP_BITS-1:0];
-    find_first = {group_result[4], group, group_index[group]};
+    group = first_group(group_any);
+    find_first = {group[GROUP_BITS], group[GROUP_BITS-1:0], group_index[group[GROUP_BITS-1:0]]};
   endfunction
 
-  function automatic logic [TAGS-1:0] decode(input logic valid, input tag_t tag);
+  function automatic logic [TAGS-1:0] decode(input tag_t tag);
     decode = '0;
-    decode[tag] = valid;
+    decode[tag] = 1'b1;
   endfunction
 
   // per-tag state
+  logic [3:0] state [TAGS];
+  logic [1:0] age [TAGS];
+  logic [TAGS-1:0] head;
+  logic [TAGS-1:0] tail;
   logic [TAGS-1:0] busy;
   logic [TAGS-1:0] waiting;
   logic [TAGS-1:0] complete;
-  logic [TAGS-1:0] half_low;
-  logic [TAGS-1:0] half_high;
-  logic [TAGS-1:0] error;
-  logic [TAGS-1:0] head;
-  logic [TAGS-1:0] picked;
-  logic [TAGS-1:0] expired;
-  logic [TAGS-1:0] holding;
-  logic [1:0] age [TAGS];
+  logic [TAGS-1:0] linkable;
+  logic [TAGS-1:0] failed;
 
-  // order links
-  logic tail_valid [256];
-  logic [TAGS-1:0] tail;
-  tag_t tail_tag [256];
-  logic successor_valid [TAGS];
-  tag_t successor_tag [TAGS];
+  always_comb begin
+    for (int t = 0; t < TAGS; t++) begin
+      busy[t] = state[t] != FREE;
+      waiting[t] = state[t][3:2] == WAITING;
+      complete[t] = state[t][3:2] == COMPLETE;
+      linkable[t] = state[t] == TAKEN || waiting[t] || complete[t];
+      failed[t] = state[t][0];
+    end
+  end
 
   // next free tag
   logic next_valid;
   tag_t next_tag;
+  logic [TAGS-1:0] next_onehot;
   logic [TAG_BITS:0] free_search;
 
-  assign free_search = find_first(~busy & ~decode(next_valid, next_tag));
+  assign next_onehot = decode(next_tag);
+  assign free_search = find_first(~busy & ~(next_onehot & {TAGS{next_valid}}));
   assign tag_available = next_valid;
   assign tag_next = 8'(next_tag);
 
@@ -113,14 +133,16 @@ module gab_tags
 
   logic [TAGS-1:0] take_onehot;
 
-  assign take_onehot = decode(tag_take && next_valid, next_tag);
+  assign take_onehot = next_onehot & {TAGS{tag_take && next_valid}};
 
-  // linking one cycle after the take keeps the tail lookup off the take path
+  // order links, stage 1: find the tail of the ID among the live tags and make the new read
+  // its tail at once, so a read of the same ID in the next cycle already links behind it
   logic link_pending;
   tag_t link_tag;
   logic [7:0] link_id;
-  tag_t link_tail;
-  logic link_behind;
+  logic [TAGS-1:0][7:0] read_id;
+  logic [TAGS-1:0] tail_match;
+  logic [TAG_BITS:0] tail_found;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -134,87 +156,136 @@ module gab_tags
     link_id <= tag_take_id;
   end
 
-  // a tag already picked takes no successor, so a read behind it is head at once
-  assign link_tail = tail_tag[link_id];
-  assign link_behind = link_pending && tail_valid[link_id] && !picked[link_tail];
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TAGS; t++) begin
+      if (take_onehot[t])
+        read_id[t] <= tag_take_id;
+    end
+  end
 
-  // response flits
+  always_comb begin
+    tail_found = '0;
+    for (int t = 0; t < TAGS; t++) begin
+      tail_match[t] = link_pending && tail[t] && linkable[t] && read_id[t] == link_id;
+      if (tail_match[t])
+        tail_found = tail_found | {1'b1, TAG_BITS'(t)};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      assert ((tail_match & (tail_match - 1'b1)) == '0);
+  end
+
+  always_ff @(posedge clk) begin
+    tail <= (tail & ~tail_match & ~take_onehot) | (decode(link_tag) & {TAGS{link_pending}});
+  end
+
+  logic order_pending;
+  logic order_linked;
+  tag_t order_tail;
+  tag_t order_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_pending <= 1'b0;
+      order_linked <= 1'b0;
+    end else begin
+      order_pending <= link_pending;
+      order_linked <= link_pending && tail_found[TAG_BITS];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    order_tail <= tail_found[TAG_BITS-1:0];
+    order_tag <= link_tag;
+  end
+
+  // stage 2: link behind the old tail unless it is already picked. A pick reaches the tag
+  // state one cycle late, so the tag in pick_tag counts as picked during that cycle.
+  logic pick_activate;
+  tag_t pick_tag;
+  logic link_behind;
+  logic [TAGS-1:0] order_tail_onehot;
+  logic [TAGS-1:0] order_tag_onehot;
+
+  assign link_behind = order_linked && linkable[order_tail] && !(pick_activate && pick_tag == order_tail);
+  assign order_tail_onehot = decode(order_tail);
+  assign order_tag_onehot = decode(order_tag);
+
+  // response flits, checked against the state with the previous flit applied
+  logic event_valid;
+  tag_t event_tag;
+  logic [3:0] event_state;
   tag_t response_index;
   logic response_in_range;
+  logic [3:0] response_current;
   logic response_accept;
   logic response_completes;
-  logic [TAGS-1:0] accept_onehot;
+  logic response_expiring;
 
   assign response_index = response_tag[TAG_BITS-1:0];
   assign response_in_range = TAGS == 256 || response_tag < 8'(TAGS);
-  assign response_drop = !response_in_range || !waiting[response_index]
-                         || (!response_error && response_high && half_high[response_index])
-                         || (!response_error && !response_high && half_low[response_index]);
+  assign response_current = event_valid && event_tag == response_index ? event_state : state[response_index];
+  assign response_drop = !response_in_range || response_current[3:2] != WAITING
+                         || (!response_error && (response_high ? response_current[1] : response_current[0]));
   assign response_accept = response_valid && !response_drop;
-  assign response_completes = response_error
-                              || (response_high ? half_low[response_index] : half_high[response_index]);
-  assign accept_onehot = decode(response_accept, response_index);
-
-  // a read waits for flits from its table write, and one that failed its checks is complete there
-  logic ort_error;
-  logic [TAGS-1:0] ort_write_onehot;
-  logic [TAGS-1:0] timeout;
-
-  assign ort_error = ort_write_data[25];
-  assign ort_write_onehot = decode(ort_write_valid, ort_write_tag[TAG_BITS-1:0]);
-
-  always_comb begin
-    for (int t = 0; t < TAGS; t++) begin
-      timeout[t] = tick && waiting[t] && age[t] >= 2'd2 && !(accept_onehot[t] && response_completes);
-    end
-  end
+  assign response_completes = response_error || (response_high ? response_current[0] : response_current[1]);
+  assign response_expiring = tick && age[response_index][1];
 
   // pick among complete heads, round robin over groups of 16 from the last pick
   logic pick_pending;
-  logic pick_activate;
-  tag_t pick_tag;
+  logic pick_bypassed;
+  logic [TAGS-1:0] event_onehot;
   logic [TAGS-1:0] eligible;
-  logic [TAGS-1:0] above_last;
-  logic [TAG_BITS:0] search_above;
-  logic [TAG_BITS:0] search_all;
+  logic [GROUPS-1:0] group_any;
+  logic [GROUPS-1:0][3:0] group_first;
+  logic [GROUPS-1:0] group_above;
+  logic [GROUP_BITS:0] search_above;
+  logic [GROUP_BITS:0] search_all;
+  logic [GROUP_BITS-1:0] search_group;
+  tag_t search_tag;
+  logic search_found;
   logic bypass;
   logic pick_valid;
   tag_t pick_next;
-  logic [TAGS-1:0] pick_onehot;
+
+  assign event_onehot = decode(event_tag) & {TAGS{event_valid}};
 
   // picks are at least two cycles apart and the hold register drains at every edge without a
   // slot read, so a complete tag is in its slot by the time it is read
-  assign eligible = complete & head;
+  assign eligible = complete & head & ~event_onehot;
 
   always_comb begin
-    for (int t = 0; t < TAGS; t++) begin
-      above_last[t] = t / 16 > int'(pick_tag) / 16;
+    for (int g = 0; g < GROUPS; g++) begin
+      {group_any[g], group_first[g]} = first_of_sixteen(eligible[16*g +: 16]);
+      group_above[g] = group_any[g] && g > int'(pick_tag[TAG_BITS-1:4]);
     end
   end
 
-  assign search_above = find_first(eligible & above_last);
-  assign search_all = find_first(eligible);
+  assign search_above = first_group(group_above);
+  assign search_all = first_group(group_any);
+  assign search_group = search_above[GROUP_BITS] ? search_above[GROUP_BITS-1:0] : search_all[GROUP_BITS-1:0];
+  assign search_tag = {search_group, group_first[search_group]};
+  assign search_found = search_all[GROUP_BITS];
 
-  // a flit that completes a head tag is picked at the edge that writes it, unless it goes to the hold register
+  // a flit that completes a head tag is picked at the edge that takes it, unless it goes to the hold register
   assign bypass = response_accept && response_completes && head[response_index] && !hold_valid;
 
-  assign pick_valid = pick_ready && !pick_pending && (search_all[TAG_BITS] || bypass);
-
-  assign pick_next = search_above[TAG_BITS] ? search_above[TAG_BITS-1:0]
-                     : search_all[TAG_BITS] ? search_all[TAG_BITS-1:0]
-                     : response_index;
-
-  assign pick_onehot = decode(pick_valid, pick_next);
+  assign pick_valid = pick_ready && !pick_pending && (search_found || bypass);
+  assign pick_next = search_found ? search_tag : response_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_pending <= 1'b0;
       pick_activate <= 1'b0;
+      pick_bypassed <= 1'b0;
       pick_tag <= '0;
     end else begin
       pick_activate <= pick_valid;
       if (pick_valid) begin
         pick_pending <= 1'b1;
+        pick_bypassed <= !search_found;
         pick_tag <= pick_next;
       end else if (slot_read) begin
         pick_pending <= 1'b0;
@@ -222,98 +293,112 @@ module gab_tags
     end
   end
 
-  // the successor of a picked tag becomes head one cycle after the pick
-  logic [TAGS-1:0] activate_onehot;
-
-  assign activate_onehot = decode(pick_activate && successor_valid[pick_tag], successor_tag[pick_tag]);
-
-  // tag state
-  logic [TAGS-1:0] release_onehot;
-  logic [TAGS-1:0] link_head_onehot;
-
-  assign release_onehot = decode(release_valid, release_tag[TAG_BITS-1:0]);
-  assign link_head_onehot = decode(link_pending && !link_behind, link_tag);
+  // a flit is applied to the tag state one cycle after it is taken
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      event_valid <= 1'b0;
+    else
+      event_valid <= response_accept && (response_completes || !response_expiring);
+  end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      busy <= '0;
-      waiting <= '0;
-      complete <= '0;
-      half_low <= '0;
-      half_high <= '0;
-      error <= '0;
-      head <= '0;
-      picked <= '0;
-      expired <= '0;
-      holding <= '0;
-      for (int t = 0; t < TAGS; t++) begin
+    event_tag <= response_index;
+    if (response_completes)
+      event_state <= {pick_valid && !search_found ? PICKED : COMPLETE, 1'b0, response_error};
+    else
+      event_state <= {WAITING, response_current[1] || response_high, response_current[0] || !response_high};
+  end
+
+  // the successor of a picked tag becomes head one cycle after the pick
+  logic [TAGS-1:0] pick_onehot;
+  logic [TAGS-1:0] activate_onehot;
+  logic [TAGS-1:0] successor_valid;
+  logic [TAGS-1:0][TAG_BITS-1:0] successor_tag;
+
+  assign pick_onehot = decode(pick_tag) & {TAGS{pick_activate}};
+  assign activate_onehot = decode(successor_tag[pick_tag]) & {TAGS{pick_activate && successor_valid[pick_tag]}};
+
+  // tag state
+  logic ort_error;
+  logic [TAGS-1:0] ort_write_onehot;
+  logic [TAGS-1:0] release_onehot;
+  logic [TAGS-1:0] timeout;
+  logic [TAGS-1:0] event_hit;
+
+  assign ort_error = ort_write_data[25];
+  assign ort_write_onehot = decode(ort_write_tag[TAG_BITS-1:0]) & {TAGS{ort_write_valid}};
+  assign release_onehot = decode(release_tag[TAG_BITS-1:0]) & {TAGS{release_valid}};
+
+  // a flit that completes a tag at the edge of its third tick wins over the timeout
+  always_comb begin
+    for (int t = 0; t < TAGS; t++) begin
+      timeout[t] = tick && waiting[t] && age[t][1];
+      event_hit[t] = event_onehot[t] && (event_state[3] || (waiting[t] && !timeout[t]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TAGS; t++) begin
+      if (!rst_n)
+        state[t] <= FREE;
+      else if (take_onehot[t])
+        state[t] <= TAKEN;
+      else if (event_hit[t])
+        state[t] <= event_state;
+      else if (ort_write_onehot[t])
+        state[t] <= ort_error ? {COMPLETE, 2'b01} : {WAITING, 2'b00};
+      else if (timeout[t])
+        state[t] <= EXPIRED;
+      else if (pick_onehot[t])
+        state[t] <= {PICKED, state[t][1:0]};
+      else if (release_onehot[t] && state[t][1] && age[t] != 2'd3 && !(tick && age[t] == 2'd2))
+        state[t] <= HELD;
+      else if (release_onehot[t] || (state[t] == HELD && tick && age[t] == 2'd2))
+        state[t] <= FREE;
+    end
+  end
+
+  // ages count ticks from the take, and again from a timeout for the hold
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TAGS; t++) begin
+      if (take_onehot[t] || timeout[t])
         age[t] <= '0;
-      end
-    end else begin
-      for (int t = 0; t < TAGS; t++) begin
-        if (take_onehot[t]) begin
-          busy[t] <= 1'b1;
-          waiting[t] <= 1'b0;
-          complete[t] <= 1'b0;
-          half_low[t] <= 1'b0;
-          half_high[t] <= 1'b0;
-          error[t] <= 1'b0;
-          head[t] <= 1'b0;
-          picked[t] <= 1'b0;
-          expired[t] <= 1'b0;
-          holding[t] <= 1'b0;
-          age[t] <= '0;
-        end else begin
-          if (accept_onehot[t] && !response_error && response_high)
-            half_high[t] <= 1'b1;
-          if (accept_onehot[t] && !response_error && !response_high)
-            half_low[t] <= 1'b1;
+      else if (tick && age[t] != 2'd3)
+        age[t] <= age[t] + 2'd1;
+    end
+  end
 
-          if (ort_write_onehot[t]) begin
-            waiting[t] <= !ort_error;
-            complete[t] <= ort_error;
-            error[t] <= ort_error;
-          end else if (accept_onehot[t] && response_completes) begin
-            waiting[t] <= 1'b0;
-            complete[t] <= !pick_onehot[t];
-            error[t] <= response_error;
-          end else if (timeout[t]) begin
-            waiting[t] <= 1'b0;
-            complete[t] <= 1'b1;
-            error[t] <= 1'b1;
-            expired[t] <= 1'b1;
-          end else if (pick_onehot[t]) begin
-            complete[t] <= 1'b0;
-          end
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TAGS; t++) begin
+      if (take_onehot[t])
+        head[t] <= 1'b0;
+      else if ((order_tag_onehot[t] && order_pending && !link_behind) || activate_onehot[t])
+        head[t] <= 1'b1;
+    end
+  end
 
-          if (timeout[t])
-            age[t] <= '0;
-          else if (tick && age[t] != 2'd3)
-            age[t] <= age[t] + 2'd1;
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TAGS; t++) begin
+      if (take_onehot[t])
+        successor_valid[t] <= 1'b0;
+      else if (order_tail_onehot[t] && link_behind)
+        successor_valid[t] <= 1'b1;
+    end
+  end
 
-          if (pick_onehot[t])
-            picked[t] <= 1'b1;
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TAGS; t++) begin
+      if (order_tail_onehot[t] && link_behind)
+        successor_tag[t] <= order_tag;
+    end
+  end
 
-          if (pick_onehot[t])
-            head[t] <= 1'b0;
-          else if (link_head_onehot[t] || activate_onehot[t])
-            head[t] <= 1'b1;
-
-          // a timed-out tag stays busy until the third tick after its timeout
-          if (release_onehot[t]) begin
-            if (!expired[t] || age[t] == 2'd3 || (tick && age[t] == 2'd2)) begin
-              busy[t] <= 1'b0;
-              expired[t] <= 1'b0;
-            end else begin
-              holding[t] <= 1'b1;
-            end
-          end else if (holding[t] && tick && age[t] == 2'd2) begin
-            busy[t] <= 1'b0;
-            expired[t] <= 1'b0;
-            holding[t] <= 1'b0;
-          end
-        end
-      end
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(pick_activate && !pick_bypassed && !complete[pick_tag]));
+      assert (!(release_valid && state[release_tag[TAG_BITS-1:0]][3:2] != PICKED));
+      assert (!(release_valid && int'(release_tag) >= TAGS));
+      assert (!(ort_write_valid && int'(ort_write_tag) >= TAGS));
     end
   end
 
@@ -364,21 +449,12 @@ module gab_tags
     .read_data(ort_read_data)
   );
 
-  logic read_landing;
-  tag_t read_tag;
   logic read_error;
   logic [24:0] read_entry;
 
+  // a bypassed pick has its outcome still in the event register
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      read_landing <= 1'b0;
-    else
-      read_landing <= slot_read;
-  end
-
-  always_ff @(posedge clk) begin
-    read_tag <= pick_tag;
-    read_error <= error[pick_tag];
+    read_error <= pick_activate && pick_bypassed ? event_state[0] : failed[pick_tag];
   end
 
   // the buffer drains in the cycle after a write or the one after that, and a pick comes
@@ -394,75 +470,5 @@ module gab_tags
   assign pick_size = read_entry[18:16];
   assign pick_offset = read_entry[24:19];
   assign pick_error = read_error;
-
-  // clear the tail once the picked tag's ID is known
-  logic clear_pending;
-  tag_t clear_tag;
-  logic [7:0] clear_id;
-  logic clear_tail;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      clear_pending <= 1'b0;
-    else
-      clear_pending <= read_landing;
-  end
-
-  always_ff @(posedge clk) begin
-    clear_tag <= read_tag;
-    clear_id <= pick_id;
-  end
-
-  assign clear_tail = clear_pending && tail[clear_tag] && !(link_pending && link_id == clear_id);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int x = 0; x < 256; x++) begin
-        tail_valid[x] <= 1'b0;
-      end
-    end else begin
-      if (clear_tail)
-        tail_valid[clear_id] <= 1'b0;
-      if (link_pending)
-        tail_valid[link_id] <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (link_pending)
-      tail_tag[link_id] <= link_tag;
-  end
-
-  // a tag is the tail of its ID from its own link until the next read of that ID links or the tail is cleared
-  logic [TAGS-1:0] tail_set;
-  logic [TAGS-1:0] tail_reset;
-
-  assign tail_set = decode(link_pending, link_tag);
-  assign tail_reset = decode(link_pending && tail_valid[link_id], link_tail) | decode(clear_tail, clear_tag);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      tail <= '0;
-    else
-      tail <= (tail & ~tail_reset) | tail_set;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int t = 0; t < TAGS; t++) begin
-        successor_valid[t] <= 1'b0;
-      end
-    end else begin
-      if (tag_take && next_valid)
-        successor_valid[next_tag] <= 1'b0;
-      if (link_behind)
-        successor_valid[link_tail] <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (link_behind)
-      successor_tag[link_tail] <= link_tag;
-  end
 
 endmodule

@@ -149,11 +149,15 @@ module gab_translate
   assign burst_end = 16'(start_aligned) + burst_bytes;
   assign shape_ok = lookup_size <= 3'd4 && (lookup_burst == 2'b01 || lookup_len == 8'd0) && burst_end <= 16'd64;
 
+  // the lower part of the remote block address is added here, right behind the SRAM
+  logic [13:0] block_low;
+
   // verilator lint_off UNUSEDSIGNAL
   segment_t segment;
   // verilator lint_on UNUSEDSIGNAL
 
   assign segment = {segment_high, segment_low};
+  assign block_low = {1'b0, segment.base[18:6]} + {1'b0, lookup_offset[18:6]};
 
   logic check_valid;
   logic check_write;
@@ -167,7 +171,8 @@ module gab_translate
   logic check_segment_valid;
   logic check_allowed;
   logic [NODE_W-1:0] check_dest;
-  logic [47:6] check_base;
+  logic [47:19] check_base;
+  logic [13:0] check_block_low;
   logic [31:0] check_limit;
   logic check_clk;
 
@@ -197,19 +202,27 @@ module gab_translate
     check_segment_valid <= segment.valid;
     check_allowed <= lookup_write ? segment.write_allowed : segment.read_allowed;
     check_dest <= segment.dest;
-    check_base <= segment.base[47:6];
+    check_base <= segment.base[47:19];
+    check_block_low <= block_low;
     check_limit <= segment.limit;
   end
 
   // edge 3: limit, remote address and outputs
   logic [31:0] last_offset;
   logic request_ok;
+  logic [13:0] block_high;
+  logic [15:0] base_upper_next;
   logic [47:0] remote_address;
 
   // with the burst inside one 64-byte block, the last byte shares the upper offset bits
   assign last_offset = {check_offset[31:6], check_last_byte};
   assign request_ok = check_shape_ok && check_segment_valid && check_allowed && last_offset <= check_limit;
-  assign remote_address = {check_base, 6'b000000} + {16'h0000, check_offset};
+
+  // the upper base bits take only the carry, so their increment runs beside the add
+  assign block_high = {1'b0, check_base[31:19]} + {1'b0, check_offset[31:19]} + 14'(check_block_low[13]);
+  assign base_upper_next = check_base[47:32] + 16'd1;
+  assign remote_address = {block_high[13] ? base_upper_next : check_base[47:32], block_high[12:0],
+                           check_block_low[12:0], check_offset[5:0]};
 
   logic out_error;
   logic [7:0] out_id;
