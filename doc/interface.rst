@@ -155,8 +155,10 @@ CPU port
 
 The port accepts AXI4 reads and writes to the global window. Write data must not
 be sent ahead of its write address: ``cpu_wready`` rises only for beats whose
-write address has been accepted. At most one request (AR or AW) is accepted per
-cycle. When both are offered, they are taken in turn.
+write address has been accepted. AR and AW each have a two-entry skid register,
+so one AR and one AW may be accepted in the same cycle. Translation takes one
+request per cycle from the two registers, in turn when both wait, so the port
+sustains one request per cycle.
 
 A request is *valid* when all of these hold. Otherwise it gets SLVERR and nothing
 is sent to the network.
@@ -439,7 +441,7 @@ case                                     outcome
 reads with one AXI ID                    R in AR order
 writes, any IDs                          B in AW order
 read and write to one address            order is free
-two requests in one cycle (AR and AW)    one is taken, the other in the next cycle
+AR and AW accepted in one cycle         both are taken; translated one after the other
 read and write to the same segment entry the entry is shared, both translated with it
 segment write while requests translate   requests before the write's cycle use the old entry
 tag reuse                                after the previous read's last R beat, and after the
