@@ -32,28 +32,34 @@ In functional operation ``scan_mode`` and ``scan_en`` are 0.
 CPU port (AXI4 slave)
 ~~~~~~~~~~~~~~~~~~~~~
 
-============================ ===== ===== =====================================
-port                         dir   width description
-============================ ===== ===== =====================================
-cpu_awvalid, cpu_awready     in,out 1    write address handshake
-cpu_awid                     in    8
-cpu_awaddr                   in    40    bits 39:32 select the segment
-cpu_awlen, cpu_awsize        in    8, 3
-cpu_awburst                  in    2
-cpu_wvalid, cpu_wready       in,out 1    write data handshake
-cpu_wdata, cpu_wstrb         in    128, 16
-cpu_wlast                    in    1
-cpu_bvalid, cpu_bready       out,in 1    write response handshake
-cpu_bid, cpu_bresp           out   8, 2
-cpu_arvalid, cpu_arready     in,out 1    read address handshake
-cpu_arid                     in    8
-cpu_araddr                   in    40
-cpu_arlen, cpu_arsize        in    8, 3
-cpu_arburst                  in    2
-cpu_rvalid, cpu_rready       out,in 1    read data handshake
-cpu_rid, cpu_rdata           out   8, 128
-cpu_rresp, cpu_rlast         out   2, 1
-============================ ===== ===== =====================================
+========================== ======= ====== ==================================
+port                       dir     width  description
+========================== ======= ====== ==================================
+cpu_awvalid, cpu_awready   in, out 1      write address handshake
+cpu_awid                   in      8
+cpu_awaddr                 in      40     bits 39:32 select the segment
+cpu_awlen                  in      8
+cpu_awsize                 in      3
+cpu_awburst                in      2
+cpu_wvalid, cpu_wready     in, out 1      write data handshake
+cpu_wdata                  in      128
+cpu_wstrb                  in      16
+cpu_wlast                  in      1
+cpu_bvalid, cpu_bready     out, in 1      write response handshake
+cpu_bid                    out     8
+cpu_bresp                  out     2
+cpu_arvalid, cpu_arready   in, out 1      read address handshake
+cpu_arid                   in      8
+cpu_araddr                 in      40
+cpu_arlen                  in      8
+cpu_arsize                 in      3
+cpu_arburst                in      2
+cpu_rvalid, cpu_rready     out, in 1      read data handshake
+cpu_rid                    out     8
+cpu_rdata                  out     128
+cpu_rresp                  out     2
+cpu_rlast                  out     1
+========================== ======= ====== ==================================
 
 Network channels
 ~~~~~~~~~~~~~~~~
@@ -61,14 +67,14 @@ Network channels
 Each of the four channels has the same four signals. ``X`` is ``rqo`` (request
 out), ``rsi`` (response in), ``rqi`` (request in) or ``rso`` (response out).
 
-================ =================== ===== ===================================
-port             dir (rqo, rso / rsi, rqi) width description
-================ =================== ===== ===================================
-noc_X_valid      out / in            1     one flit in this cycle
-noc_X_head       out / in            41    head of the flit
-noc_X_data       out / in            256   payload of the flit
-noc_X_credit     in / out            1     one credit returned in this cycle
-================ =================== ===== ===================================
+============= ======================== ====== ===================================
+port          dir (rqo rso / rsi rqi)  width  description
+============= ======================== ====== ===================================
+noc_X_valid   out / in                 1      one flit in this cycle
+noc_X_head    out / in                 41     head of the flit
+noc_X_data    out / in                 256    payload of the flit
+noc_X_credit  in / out                 1      one credit returned in this cycle
+============= ======================== ====== ===================================
 
 Local-memory port (AXI4 master)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -441,7 +447,7 @@ case                                     outcome
 reads with one AXI ID                    R in AR order
 writes, any IDs                          B in AW order
 read and write to one address            order is free
-AR and AW accepted in one cycle         both are taken; translated one after the other
+AR and AW accepted in one cycle          both are taken; translated one after the other
 read and write to the same segment entry the entry is shared, both translated with it
 segment write while requests translate   requests before the write's cycle use the old entry
 tag reuse                                after the previous read's last R beat, and after the
