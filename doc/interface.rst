@@ -351,8 +351,8 @@ Requests are issued to memory in the order in which they arrived. Before it is
 issued, each request is compared with the atomics in flight (at most 16) on its
 64-byte block address, and waits while one matches. An atomic is in flight from
 its issue until its memory write has its response. An atomic also waits while 16
-are in flight, and its memory read waits until every earlier memory write has its
-response. Up to 64 requests can be in progress. The target stops taking flits
+are in flight, and its memory read waits until every memory write issued before it,
+an earlier atomic's write included, has its response. Up to 64 requests can be in progress. The target stops taking flits
 (and so returns no credits) while it has no room.
 
 ======================== ===================================================================
@@ -413,7 +413,11 @@ cycles to pass a node. A read or write with a hop of 0 is for this node: the nod
 carries it out and sends on a response (command 2 with the register's value, or
 command 3 with the written data), with hop 0 and the same address. A read or write
 with a nonzero hop is sent on with the hop lowered by one. Responses are sent on
-unchanged. While the ring is in reset the node sends no packets.
+unchanged. While the ring is in reset the node sends no packets. The release
+passes the node's reset synchronizer, so the node takes packets from the third
+``clk_ring`` edge at which ``rst_ring_n`` is sampled high. Packets offered at the
+first two such edges are lost. The ring controller, which is reset by the same
+signal, sends nothing in that time.
 
 ========== ======== ===== ========= =============================================
 address    name     type  reset     description
@@ -450,7 +454,9 @@ read and write to one address            order is free
 AR and AW accepted in one cycle          both are taken; translated one after the other
 read and write to the same segment entry the entry is shared, both translated with it
 segment write while requests translate   requests before the write's cycle use the old entry
-tag reuse                                after the previous read's last R beat, and after the
+tag reuse                                once the previous read's last R beat has entered the
+                                         port's two-entry R output buffer (at most two of its
+                                         beats still wait for ``cpu_rready``), and after the
                                          timeout hold of a timed-out read
 store entry reuse                        after the previous write's B, and after the timeout
                                          hold of a timed-out write

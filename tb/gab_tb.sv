@@ -1,0 +1,1501 @@
+module gab_tb;
+  import gab_pkg::*;
+  import gab_tb_pkg::*;
+
+  logic clk_core;
+  logic clk_ring;
+  logic rst_core_n;
+  logic rst_ring_n;
+  logic scan_en;
+  logic scan_mode;
+  logic [30:0] scan_in;
+  logic [30:0] scan_out;
+
+  logic cpu_awvalid;
+  logic cpu_awready;
+  logic [7:0] cpu_awid;
+  logic [39:0] cpu_awaddr;
+  logic [7:0] cpu_awlen;
+  logic [2:0] cpu_awsize;
+  logic [1:0] cpu_awburst;
+  logic cpu_wvalid;
+  logic cpu_wready;
+  logic [127:0] cpu_wdata;
+  logic [15:0] cpu_wstrb;
+  logic cpu_wlast;
+  logic cpu_bvalid;
+  logic cpu_bready;
+  logic [7:0] cpu_bid;
+  logic [1:0] cpu_bresp;
+  logic cpu_arvalid;
+  logic cpu_arready;
+  logic [7:0] cpu_arid;
+  logic [39:0] cpu_araddr;
+  logic [7:0] cpu_arlen;
+  logic [2:0] cpu_arsize;
+  logic [1:0] cpu_arburst;
+  logic cpu_rvalid;
+  logic cpu_rready;
+  logic [7:0] cpu_rid;
+  logic [127:0] cpu_rdata;
+  logic [1:0] cpu_rresp;
+  logic cpu_rlast;
+
+  logic noc_rqo_valid;
+  logic [255:0] noc_rqo_data;
+  logic [40:0] noc_rqo_head;
+  logic noc_rqo_credit;
+  logic noc_rsi_valid;
+  logic [255:0] noc_rsi_data;
+  logic [40:0] noc_rsi_head;
+  logic noc_rsi_credit;
+  logic noc_rqi_valid;
+  logic [255:0] noc_rqi_data;
+  logic [40:0] noc_rqi_head;
+  logic noc_rqi_credit;
+  logic noc_rso_valid;
+  logic [255:0] noc_rso_data;
+  logic [40:0] noc_rso_head;
+  logic noc_rso_credit;
+
+  logic mem_awvalid;
+  logic mem_awready;
+  logic [5:0] mem_awid;
+  logic [47:0] mem_awaddr;
+  logic [7:0] mem_awlen;
+  logic [2:0] mem_awsize;
+  logic [1:0] mem_awburst;
+  logic mem_wvalid;
+  logic mem_wready;
+  logic [255:0] mem_wdata;
+  logic [31:0] mem_wstrb;
+  logic mem_wlast;
+  logic mem_bvalid;
+  logic mem_bready;
+  logic [5:0] mem_bid;
+  logic [1:0] mem_bresp;
+  logic mem_arvalid;
+  logic mem_arready;
+  logic [5:0] mem_arid;
+  logic [47:0] mem_araddr;
+  logic [7:0] mem_arlen;
+  logic [2:0] mem_arsize;
+  logic [1:0] mem_arburst;
+  logic mem_rvalid;
+  logic mem_rready;
+  logic [5:0] mem_rid;
+  logic [255:0] mem_rdata;
+  logic [1:0] mem_rresp;
+  logic mem_rlast;
+
+  logic ring_in_valid;
+  logic [47:0] ring_in_data;
+  logic ring_out_valid;
+  logic [47:0] ring_out_data;
+
+  gab dut (.*);
+
+  gab_tb_cpu cpu (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .awvalid(cpu_awvalid),
+    .awready(cpu_awready),
+    .awid(cpu_awid),
+    .awaddr(cpu_awaddr),
+    .awlen(cpu_awlen),
+    .awsize(cpu_awsize),
+    .awburst(cpu_awburst),
+    .wvalid(cpu_wvalid),
+    .wready(cpu_wready),
+    .wdata(cpu_wdata),
+    .wstrb(cpu_wstrb),
+    .wlast(cpu_wlast),
+    .bvalid(cpu_bvalid),
+    .bready(cpu_bready),
+    .bid(cpu_bid),
+    .bresp(cpu_bresp),
+    .arvalid(cpu_arvalid),
+    .arready(cpu_arready),
+    .arid(cpu_arid),
+    .araddr(cpu_araddr),
+    .arlen(cpu_arlen),
+    .arsize(cpu_arsize),
+    .arburst(cpu_arburst),
+    .rvalid(cpu_rvalid),
+    .rready(cpu_rready),
+    .rid(cpu_rid),
+    .rdata(cpu_rdata),
+    .rresp(cpu_rresp),
+    .rlast(cpu_rlast)
+  );
+
+  gab_tb_network network (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .rqo_valid(noc_rqo_valid),
+    .rqo_head(noc_rqo_head),
+    .rqo_data(noc_rqo_data),
+    .rqo_credit(noc_rqo_credit),
+    .rsi_valid(noc_rsi_valid),
+    .rsi_head(noc_rsi_head),
+    .rsi_data(noc_rsi_data),
+    .rsi_credit(noc_rsi_credit)
+  );
+
+  gab_tb_request_in request_in (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .rqi_valid(noc_rqi_valid),
+    .rqi_head(noc_rqi_head),
+    .rqi_data(noc_rqi_data),
+    .rqi_credit(noc_rqi_credit),
+    .rso_valid(noc_rso_valid),
+    .rso_head(noc_rso_head),
+    .rso_data(noc_rso_data),
+    .rso_credit(noc_rso_credit)
+  );
+
+  gab_tb_memory memory (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .awvalid(mem_awvalid),
+    .awready(mem_awready),
+    .awid(mem_awid),
+    .awaddr(mem_awaddr),
+    .awlen(mem_awlen),
+    .awsize(mem_awsize),
+    .awburst(mem_awburst),
+    .wvalid(mem_wvalid),
+    .wready(mem_wready),
+    .wdata(mem_wdata),
+    .wstrb(mem_wstrb),
+    .wlast(mem_wlast),
+    .bvalid(mem_bvalid),
+    .bready(mem_bready),
+    .bid(mem_bid),
+    .bresp(mem_bresp),
+    .arvalid(mem_arvalid),
+    .arready(mem_arready),
+    .arid(mem_arid),
+    .araddr(mem_araddr),
+    .arlen(mem_arlen),
+    .arsize(mem_arsize),
+    .arburst(mem_arburst),
+    .rvalid(mem_rvalid),
+    .rready(mem_rready),
+    .rid(mem_rid),
+    .rdata(mem_rdata),
+    .rresp(mem_rresp),
+    .rlast(mem_rlast)
+  );
+
+  gab_tb_ring ring (
+    .clk(clk_ring),
+    .rst_n(rst_ring_n),
+    .in_valid(ring_in_valid),
+    .in_data(ring_in_data),
+    .out_valid(ring_out_valid),
+    .out_data(ring_out_data)
+  );
+
+  string test_name;
+  int unsigned seed;
+  real core_period;
+  longint watchdog_cycles;
+
+  // clocks
+  initial begin
+    clk_core = 0;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.111;
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    clk_ring = 0;
+    #0.37;
+    forever #2.0 clk_ring = ~clk_ring;
+  end
+
+  always @(posedge clk_core) cycle <= cycle + 1;
+  always @(posedge clk_ring) ring_cycle <= ring_cycle + 1;
+
+  // functional mode, with scan inputs that must not matter
+  initial begin
+    scan_en = 0;
+    scan_mode = 0;
+    scan_in = '0;
+  end
+
+  always @(posedge clk_core) scan_in <= 31'($urandom);
+
+  always @(posedge clk_core)
+    if (cycle > watchdog_cycles) fail($sformatf("watchdog: run %s did not finish in %0d cycles", test_name, watchdog_cycles));
+
+  // what the ports show during and after a core reset
+  int core_reset_edges;
+  longint core_released_edge;
+  bit core_was_low;
+
+  initial begin
+    core_reset_edges = 0;
+    core_released_edge = 0;
+    core_was_low = 1;
+  end
+
+  function automatic bit any_ready();
+    return cpu_awready || cpu_wready || cpu_arready || noc_rsi_credit || noc_rqi_credit || mem_bready || mem_rready;
+  endfunction
+
+  function automatic bit any_valid();
+    return cpu_bvalid || cpu_rvalid || noc_rqo_valid || noc_rso_valid || mem_awvalid || mem_wvalid || mem_arvalid;
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_reset_edges++;
+      core_was_low = 1;
+      if (any_ready())
+        fail("a ready or credit output is 1 during core reset (Interface, Reset and start-up)");
+      if (core_reset_edges >= 3 && any_valid())
+        fail("a valid output is 1 two edges into a core reset (Interface, Reset and start-up)");
+    end else begin
+      if (core_was_low) core_released_edge = cycle;
+      core_was_low = 0;
+      core_reset_edges = 0;
+      if (cycle < core_released_edge + CREDIT_DELAY - 1
+          && (cpu_awready || cpu_wready || cpu_arready || noc_rsi_credit || noc_rqi_credit))
+        fail("the bridge opened less than 16 cycles after the core reset was released");
+    end
+    if (scan_out != '0 && core_released_edge > 0)
+      fail("scan_out is not 0 in functional mode");
+    history_core_blocked[int'(cycle % HISTORY)] = !rst_core_n || transfer_pending
+                                                  || cycle < core_released_edge + 64;
+  end
+
+  // resets: asserted at a random point of a cycle, released just after an edge of their own clock
+  // A release written at the edge itself would reach the design at that edge in Verilator, one edge
+  // short of the minimum length, so it is driven 0.1 ns later.
+  task automatic core_reset(int length);
+    @(posedge clk_core);
+    #(core_period * (0.1 + 0.8 * real'(random_below(1000)) / 1000.0));
+    rst_core_n = 0;
+    if (epoch_known) epoch_now = epoch_now + 3'd1;
+    #0.01;
+    if (any_ready())
+      fail("a ready or credit output is 1 at the instant of a core reset (Interface, Reset and start-up)");
+    repeat (length) @(posedge clk_core);
+    #0.1;
+    rst_core_n = 1;
+  endtask
+
+  task automatic assert_core_reset_now(int length);
+    rst_core_n = 0;
+    if (epoch_known) epoch_now = epoch_now + 3'd1;
+    #0.01;
+    if (any_ready())
+      fail("a ready or credit output is 1 at the instant of a core reset (Interface, Reset and start-up)");
+    repeat (length) @(posedge clk_core);
+    #0.1;
+    rst_core_n = 1;
+  endtask
+
+  task automatic ring_reset(int length);
+    @(posedge clk_ring);
+    #(4.0 * (0.1 + 0.8 * real'(random_below(1000)) / 1000.0));
+    assert_ring_reset_now(length);
+  endtask
+
+  task automatic assert_ring_reset_now(int length);
+    rst_ring_n = 0;
+    ring_release_at = ring_cycle + longint'(length) - 1;
+    reset_ring_model();
+    repeat (length) @(posedge clk_ring);
+    #0.1;
+    rst_ring_n = 1;
+  endtask
+
+  // register ring, with the registers as the bench expects them
+  logic [NODE_W-1:0] model_node;
+  logic [15:0] model_timeout;
+  logic [31:0] model_stage [4];
+  bit model_overrun;
+
+  function automatic void reset_ring_model();
+    model_node = '0;
+    model_timeout = TIMEOUT_RESET;
+    for (int w = 0; w < 4; w++)
+      model_stage[w] = '0;
+    model_overrun = 0;
+  endfunction
+
+  function automatic logic [31:0] register_expected(logic [9:0] address, output logic [31:0] mask);
+    mask = '1;
+    case (address)
+      REG_ID: return ID_VALUE;
+      REG_NODE: begin
+        mask = 32'h0000_0FFF;
+        return {20'd0, model_node};
+      end
+      REG_TIMEOUT: begin
+        mask = 32'h0000_FFFF;
+        return {16'd0, model_timeout};
+      end
+      REG_STATUS: begin
+        mask = 32'hFFFF_FFFC;
+        return {29'd0, model_overrun, 2'b00};
+      end
+      10'h004, 10'h005, 10'h006, 10'h007: return model_stage[address - REG_SEGMENT_DATA0];
+      REG_SEGMENT_INDEX: begin
+        mask = '0;
+        return '0;
+      end
+      default: return '0;
+    endcase
+  endfunction
+
+  function automatic ring_request new_ring_request(logic [3:0] hop, logic [1:0] command, logic [9:0] address,
+                                                  logic [31:0] data, logic [RING_W-1:0] expected,
+                                                  logic [RING_W-1:0] mask);
+    ring_request request;
+    request = new();
+    request.packet = {hop, command, address, data};
+    request.expected = expected;
+    request.mask = mask;
+    request.due = -1;
+    return request;
+  endfunction
+
+  function automatic ring_request ring_packet(logic [3:0] hop, logic [1:0] command, logic [9:0] address,
+                                             logic [31:0] data, logic [RING_W-1:0] expected, logic [RING_W-1:0] mask);
+    ring_request request;
+    request = new_ring_request(hop, command, address, data, expected, mask);
+    ring_queue.push_back(request);
+    return request;
+  endfunction
+
+  task automatic ring_wait(ring_request request);
+    int waited;
+    waited = 0;
+    while (!request.done) begin
+      @(posedge clk_ring);
+      waited++;
+      if (waited > 400) fail($sformatf("ring request %012h never answered", request.packet));
+    end
+  endtask
+
+  task automatic register_read(logic [9:0] address, output logic [31:0] value, output bit lost);
+    ring_request request;
+    logic [31:0] mask;
+    logic [31:0] expected;
+    expected = register_expected(address, mask);
+    request = ring_packet(4'd0, RING_READ, address, 32'd0, {4'd0, RING_READ_DATA, address, expected}, {16'hFFFF, mask});
+    ring_wait(request);
+    lost = request.lost;
+    value = request.seen[31:0];
+  endtask
+
+  task automatic read_register(logic [9:0] address, output logic [31:0] value);
+    bit lost;
+    register_read(address, value, lost);
+    if (lost) fail($sformatf("ring read of %03h lost", address));
+  endtask
+
+  function automatic void note_register_write(logic [9:0] address, logic [31:0] data);
+    case (address)
+      REG_NODE: model_node = data[NODE_W-1:0];
+      REG_TIMEOUT: model_timeout = data[15:0];
+      REG_STATUS: if (data[2]) model_overrun = 0;
+      10'h004, 10'h005, 10'h006, 10'h007: model_stage[address - REG_SEGMENT_DATA0] = data;
+      default: ;
+    endcase
+  endfunction
+
+  task automatic register_write(logic [9:0] address, logic [31:0] data, output bit lost);
+    ring_request request;
+    request = ring_packet(4'd0, RING_WRITE, address, data, {4'd0, RING_WRITE_ACK, address, data}, '1);
+    ring_wait(request);
+    lost = request.lost;
+    if (!lost) note_register_write(address, data);
+  endtask
+
+  task automatic write_register(logic [9:0] address, logic [31:0] data);
+    bit lost;
+    register_write(address, data, lost);
+    if (lost) fail($sformatf("ring write of %03h lost", address));
+  endtask
+
+  task automatic wait_transfer_done();
+    logic [31:0] status;
+    for (int tries = 0; tries < 200; tries++) begin
+      read_register(REG_STATUS, status);
+      if (!status[0]) return;
+    end
+    fail("STATUS[0] stays set: a transfer to the core never completes");
+  endtask
+
+  task automatic set_node(logic [NODE_W-1:0] node);
+    wait_transfer_done();
+    transfer_pending = 1;
+    write_register(REG_NODE, {20'd0, node});
+    wait_transfer_done();
+    transfer_pending = 0;
+    bridge_node = node;
+  endtask
+
+  // call only with no request waiting for the network
+  task automatic set_timeout(logic [15:0] value);
+    wait_transfer_done();
+    transfer_pending = 1;
+    write_register(REG_TIMEOUT, {16'd0, value});
+    wait_transfer_done();
+    transfer_pending = 0;
+    timeout_floor = (value == 0) ? 64'd1 << 40 : 2 * 256 * longint'(value);
+  endtask
+
+  task automatic stage_segment(segment_t entry);
+    for (int w = 0; w < 4; w++)
+      if (model_stage[w] != entry[32*w +: 32])
+        write_register(REG_SEGMENT_DATA0 + 10'(w), entry[32*w +: 32]);
+  endtask
+
+  task automatic write_segment(logic [7:0] index, segment_t entry);
+    wait_transfer_done();
+    stage_segment(entry);
+    segment_previous[index] = segment_current[index];
+    segment_current[index] = entry;
+    segment_changing[index] = 1;
+    transfer_pending = 1;
+
+    // requests accepted just before the write may still be in the translate pipeline, so either entry is allowed
+    wait_cycles(16);
+    write_register(REG_SEGMENT_INDEX, {24'd0, index});
+    wait_transfer_done();
+    segment_changing[index] = 0;
+    transfer_pending = 0;
+  endtask
+
+  task automatic configure();
+    logic [7:0] segments[$];
+    set_node(BRIDGE_NODE);
+    set_timeout(TIMEOUT_RESET);
+    segments = '{SEG_A, SEG_WRAP, SEG_READ_ONLY, SEG_WRITE_ONLY, SEG_INVALID, SEG_ERROR, SEG_SILENT, SEG_LATE,
+                 SEG_SHORT, SEG_FLAKY, SEG_SWAP, SEG_FAR};
+    foreach (segments[i])
+      write_segment(segments[i], standard_segment(segments[i]));
+  endtask
+
+  task automatic wait_open(int limit);
+    int waited;
+    waited = 0;
+    while (!(network_open && target_open)) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) fail("bridge did not open after the core reset");
+    end
+  endtask
+
+  task automatic power_up();
+    rst_core_n = 0;
+    rst_ring_n = 0;
+    reset_ring_model();
+    repeat (3) @(posedge clk_core);
+    fork
+      begin
+        repeat (6) @(posedge clk_ring);
+        #0.1;
+        rst_ring_n = 1;
+      end
+      begin
+        repeat (24) @(posedge clk_core);
+        #0.1;
+        rst_core_n = 1;
+      end
+    join
+    wait_open(600);
+    configure();
+  endtask
+
+  // traffic
+  bit cpu_traffic;
+  int cpu_traffic_percent;
+  bit cpu_traffic_errors;
+  bit cpu_traffic_swap;
+  bit target_traffic;
+  int target_traffic_percent;
+  bit target_traffic_errors;
+  bit ring_traffic;
+  bit stream_reads;
+  int stream_count;
+
+  initial begin
+    cpu_traffic = 0;
+    cpu_traffic_percent = 50;
+    cpu_traffic_errors = 0;
+    cpu_traffic_swap = 0;
+    target_traffic = 0;
+    target_traffic_percent = 30;
+    target_traffic_errors = 0;
+    ring_traffic = 0;
+    stream_reads = 0;
+    stream_count = 0;
+  end
+
+  always @(posedge clk_core) begin
+    if (cpu_traffic && rst_core_n && cpu_read_queue.size() + cpu_write_queue.size() < 4 && chance(cpu_traffic_percent))
+      random_cpu_request(cpu_traffic_errors, cpu_traffic_swap);
+    if (target_traffic && rst_core_n && target_queue.size() < 4 && chance(target_traffic_percent))
+      random_target_request(target_traffic_errors);
+    if (stream_reads && cpu_read_queue.size() < 8) begin
+      cpu_read_queue.push_back(make_read(8'(stream_count % 64), {SEG_A, 32'(stream_count) * 64}, 8'd3, 3'd4, 2'd1));
+      stream_count++;
+    end
+  end
+
+  always @(posedge clk_ring)
+    if (ring_traffic && ring_queue.size() == 0 && chance(25))
+      void'(ring_packet(4'd0, RING_READ, REG_ID, 32'd0, {4'd0, RING_READ_DATA, REG_ID, ID_VALUE}, '1));
+
+  function automatic read_record cpu_read(logic [7:0] id, logic [39:0] address, logic [7:0] len, logic [2:0] size,
+                                          logic [1:0] burst);
+    read_record read;
+    read = make_read(id, address, len, size, burst);
+    cpu_read_queue.push_back(read);
+    return read;
+  endfunction
+
+  function automatic write_record cpu_write(logic [7:0] id, logic [39:0] address, logic [7:0] len, logic [2:0] size,
+                                            logic [1:0] burst);
+    write_record write;
+    write = make_write(id, address, len, size, burst, 1);
+    cpu_write_queue.push_back(write);
+    return write;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_cpu_idle(int limit);
+    int waited;
+    waited = 0;
+    while (cpu_read_queue.size() > 0 || cpu_write_queue.size() > 0 || cpu_reads_open > 0 || cpu_writes_open > 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("CPU requests did not complete: %0d reads and %0d writes open", cpu_reads_open, cpu_writes_open));
+    end
+  endtask
+
+  task automatic wait_target_idle(int limit);
+    int waited;
+    waited = 0;
+    while (target_queue.size() > 0 || target_requests_waiting() > 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("requests at the target did not complete: %0d waiting", target_requests_waiting()));
+    end
+  endtask
+
+  task automatic wait_network_idle(int limit);
+    int waited;
+    waited = 0;
+    while (network_responses_waiting > 0 || network_held_flits > 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) fail("the network model still holds responses");
+    end
+  endtask
+
+  task automatic wait_read(read_record read, int limit);
+    int waited;
+    waited = 0;
+    while (!read.done) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) fail($sformatf("read ID %02h address %010h did not complete", read.id, read.address));
+    end
+  endtask
+
+  // isolated reads, where both latency bounds apply
+  task automatic latency_probes(int count, int spacing = 80);
+    int saved_rready;
+    int saved_stall;
+    int saved_gap;
+    int saved_withhold;
+    wait_cpu_idle(30000);
+    saved_rready = cpu_rready_percent;
+    saved_stall = cpu_stall_percent;
+    saved_gap = cpu_gap_percent;
+    saved_withhold = network_withhold_percent;
+    cpu_rready_percent = 100;
+    cpu_stall_percent = 0;
+    cpu_gap_percent = 0;
+    network_withhold_percent = 0;
+    wait_cycles(80);
+    for (int i = 0; i < count; i++) begin
+      void'(cpu_read(8'hF0 + 8'(i % 16), {SEG_A, 32'h0100_0000 + 32'(i) * 64}, 8'd3, 3'd4, 2'd1));
+      wait_cycles(spacing);
+    end
+    wait_cpu_idle(30000);
+    cpu_rready_percent = saved_rready;
+    cpu_stall_percent = saved_stall;
+    cpu_gap_percent = saved_gap;
+    network_withhold_percent = saved_withhold;
+  endtask
+
+  // end of a run
+  function automatic void check_local_memory();
+    foreach (local_reference[word])
+      if (word_known(word) && local_word(word) != local_reference[word])
+        fail($sformatf("local memory at %012h holds %064h, expected %064h", word * 32, local_word(word),
+                       local_reference[word]));
+    foreach (local_memory[word])
+      if (!local_reference.exists(word) && word_known(word) && local_memory[word] != local_default(word))
+        fail($sformatf("local memory at %012h was written, and no request wrote it", word * 32));
+  endfunction
+
+  function automatic void check_nothing_unsent();
+    foreach (unsent_reads[i])
+      if (!unsent_reads[i].abandoned && !unsent_reads[i].error_seen)
+        fail($sformatf("read ID %02h address %010h completed without its READ flit", unsent_reads[i].id,
+                       unsent_reads[i].address));
+    foreach (unsent_writes[i])
+      if (!unsent_writes[i].abandoned && !unsent_writes[i].error_seen)
+        fail($sformatf("write ID %02h address %010h completed without its store flits", unsent_writes[i].id,
+                       unsent_writes[i].address));
+  endfunction
+
+  task automatic finish_run();
+    cpu_traffic = 0;
+    target_traffic = 0;
+    ring_traffic = 0;
+    stream_reads = 0;
+    network_withhold_percent = 0;
+    rso_withhold_percent = 0;
+    network_hold = 0;
+    wait_cpu_idle(60000);
+    wait_target_idle(60000);
+    wait_network_idle(6000);
+    while (ring_queue.size() > 0) @(posedge clk_ring);
+    wait_cycles(100);
+    drop_silent_requests();
+    if (network_rqo_credits != CHANNEL_CREDITS)
+      fail($sformatf("bridge holds %0d noc_rqo credits at rest, expected 8", network_rqo_credits));
+    if (network_rsi_credits != CHANNEL_CREDITS)
+      fail($sformatf("%0d noc_rsi credits returned at rest, expected 8", network_rsi_credits));
+    if (target_rqi_credits != CHANNEL_CREDITS)
+      fail($sformatf("%0d noc_rqi credits returned at rest, expected 8", target_rqi_credits));
+    if (target_rso_credits != CHANNEL_CREDITS)
+      fail($sformatf("bridge holds %0d noc_rso credits at rest, expected 8", target_rso_credits));
+    check_nothing_unsent();
+    check_local_memory();
+    if (request_checks == 0 || response_checks == 0)
+      fail("no read met the conditions of the latency bounds");
+    $display("latency: %0d request legs, worst %0d cycles; %0d response legs, worst %0d cycles",
+             request_checks, worst_request, response_checks, worst_response);
+    if (test_name == "workload") begin
+      $display("FIGURE read_request_cycles %0d", worst_request);
+      $display("FIGURE read_response_cycles %0d", worst_response);
+    end
+    @(negedge clk_core);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // runs
+  task automatic run_workload();
+    longint beats;
+    longint bytes_per_kcycle;
+    longint requests_per_kcycle;
+    logic [31:0] offset;
+    power_up();
+    network_round_trip_fixed = 1;
+    memory_ready_percent = 90;
+    target_traffic = 1;
+    target_traffic_percent = 15;
+    latency_probes(16, 40);
+
+    // 192 requests offered back to back
+    cpu_early_data = 1;
+    cpu_first_accept = -1;
+    cpu_accepts = 0;
+    for (int i = 0; i < 64; i++) begin
+      void'(cpu_read(8'(i % 32), {SEG_A, 32'h0200_0000 + 32'(2 * i) * 64}, 8'd3, 3'd4, 2'd1));
+      void'(cpu_read(8'(i % 32 + 32), {SEG_A, 32'h0200_0000 + 32'(2 * i + 1) * 64}, 8'd3, 3'd4, 2'd1));
+      offset = 32'h8000_0000 + 32'(i) * 32'h40;
+      void'(cpu_write(writer_id(SEG_A, offset), {SEG_A, offset}, 8'd0, 3'd4, 2'd1));
+    end
+    while (cpu_accepts < 192) begin
+      @(posedge clk_core);
+      if (cycle - cpu_first_accept > 5000 && cpu_first_accept >= 0) fail("the 192-request burst was not accepted");
+    end
+    requests_per_kcycle = 1000 * 192 / (cpu_last_accept - cpu_first_accept + 1);
+    wait_cpu_idle(20000);
+    cpu_early_data = 0;
+
+    // sustained 64-byte reads over many IDs
+    stream_reads = 1;
+    wait_cycles(2500);
+    beats = cpu_r_beats;
+    wait_cycles(4000);
+    bytes_per_kcycle = (cpu_r_beats - beats) * 16 * 1000 / 4000;
+    stream_reads = 0;
+    wait_cpu_idle(20000);
+
+    $display("FIGURE load_bytes_per_kcycle %0d", bytes_per_kcycle);
+    $display("FIGURE requests_per_kcycle %0d", requests_per_kcycle);
+    finish_run();
+  endtask
+
+  task automatic same_id_stores();
+    logic [39:0] block_address;
+    route_t route;
+    logic [511:0] expected;
+    logic [511:0] data;
+    logic [63:0] strobes;
+    write_record write;
+    write_record writes[$];
+    block_address = {SEG_WRAP, 32'h9000_0040};
+    route = route_through(segment_current[SEG_WRAP], block_address, 8'd3, 3'd4, 2'd1, 1);
+    expected = remote_block(route.dest, route.remote);
+    for (int i = 0; i < 12; i++) begin
+      if (i % 3 == 2)
+        write = cpu_write(8'h77, block_address, 8'd3, 3'd4, 2'd1);
+      else
+        write = cpu_write(8'h77, block_address + 40'h10, 8'd0, 3'd4, 2'd1);
+      writes.push_back(write);
+      merged_block(write, data, strobes);
+      for (int b = 0; b < 64; b++)
+        if (strobes[b]) expected[8*b +: 8] = data[8*b +: 8];
+      random_cpu_request(0, 0);
+    end
+    foreach (writes[i])
+      while (!writes[i].done) @(posedge clk_core);
+    if (remote_block(route.dest, route.remote) != expected)
+      fail("same-ID stores to one address left the wrong final value at the remote node");
+    void'(cpu_read(8'h77, block_address, 8'd3, 3'd4, 2'd1));
+  endtask
+
+  task automatic run_ordering();
+    logic [5:0] start;
+    logic [7:0] len;
+    logic [2:0] size;
+    logic [1:0] burst;
+    logic [7:0] segment;
+    power_up();
+    latency_probes(4);
+    network_delay_min = 5;
+    network_delay_max = 300;
+    network_interleave_percent = 70;
+    cpu_rready_percent = 70;
+    cpu_bready_percent = 70;
+    cpu_gap_percent = 20;
+    cpu_early_data = 1;
+    memory_ready_percent = 60;
+    memory_read_delay_max = 30;
+    memory_write_delay_max = 30;
+    target_traffic = 1;
+    target_traffic_percent = 20;
+    cpu_traffic = 1;
+    cpu_traffic_percent = 60;
+    wait_cycles(3000);
+    cpu_traffic = 0;
+
+    // same-ID reads over three nodes
+    for (int i = 0; i < 40; i++) begin
+      random_shape(start, len, size, burst);
+      segment = (i % 3 == 0) ? SEG_A : ((i % 3 == 1) ? SEG_WRAP : SEG_FAR);
+      void'(cpu_read(8'h42, {segment, random_offset(segment, 0)} | 40'(start), len, size, burst));
+    end
+
+    same_id_stores();
+    wait_cpu_idle(30000);
+    finish_run();
+  endtask
+
+  function automatic logic [OPCODE_W-1:0] atomic_kind(int which);
+    return (which % 3 == 0) ? OP_FETCH_ADD : ((which % 3 == 1) ? OP_SWAP : OP_COMPARE_SWAP);
+  endfunction
+
+  task automatic run_atomics();
+    logic [47:0] address;
+    logic [63:0] stored;
+    logic [127:0] data;
+    int behind;
+    int seventeenth;
+    target_request request;
+    power_up();
+    latency_probes(2);
+    memory_ready_percent = 70;
+    memory_read_delay_max = 10;
+    memory_write_delay_max = 40;
+
+    // a store then an atomic to one word, back to back
+    for (int round = 0; round < 18; round++) begin
+      address = LOCAL_PLAIN + 48'h1_0000 + 48'(round) * 64 + 48'(round % 4) * 8;
+      stored = {$urandom, $urandom};
+      data = {stored, stored};
+      request = target_store(address, address[3] ? 16'hFF00 : 16'h00FF, data);
+      if (request == null) fail("bench: store refused");
+      request = target_atomic(atomic_kind(round), address, {$urandom, $urandom}, (round % 2 == 0) ? stored : ~stored);
+      if (request == null) fail("bench: atomic refused");
+      wait_cycles(int'(random_below(30)));
+    end
+    wait_target_idle(20000);
+
+    // atomics, a read and a store meeting on one line
+    for (int round = 0; round < 6; round++) begin
+      address = LOCAL_PLAIN + 48'h1_8000 + 48'(round % 2) * 64;
+      for (int i = 0; i < 6; i++)
+        void'(target_atomic(atomic_kind(i + round), address + 48'(i % 8) * 8, {$urandom, $urandom}, '0));
+      void'(target_read(address));
+      void'(target_store(address + 48'h20, 16'hFFFF, random_128()));
+      void'(target_atomic(OP_FETCH_ADD, address + 48'h20, 64'd1, '0));
+      void'(target_atomic(OP_SWAP, address + 48'h28, 64'd2, '0));
+      wait_cycles(int'(random_below(40)));
+    end
+    wait_target_idle(20000);
+
+    // sixteen atomics in flight, a seventeenth, and a read behind it
+    memory_read_delay_min = 120;
+    memory_read_delay_max = 160;
+    memory_log_reads = 1;
+    memory_read_log.delete();
+    for (int i = 0; i < 17; i++)
+      void'(target_atomic(atomic_kind(i), LOCAL_PLAIN + 48'h2_0000 + 48'(i) * 64, {$urandom, $urandom}, '0));
+    void'(target_read(LOCAL_PLAIN + 48'h3_0000));
+    wait_target_idle(20000);
+    behind = -1;
+    seventeenth = -1;
+    foreach (memory_read_log[i]) begin
+      if (memory_read_log[i] == LOCAL_PLAIN + 48'h3_0000) behind = i;
+      if (memory_read_log[i][47:6] == (LOCAL_PLAIN[47:6] + 42'h800 + 42'd16)) seventeenth = i;
+    end
+    if (behind < 0 || seventeenth < 0) fail("bench: the reads of the seventeen-atomic case are missing at memory");
+    if (behind < seventeenth)
+      fail("a read overtook the seventeenth atomic waiting at the head of the request order");
+    memory_log_reads = 0;
+    memory_read_delay_min = 0;
+    memory_read_delay_max = 10;
+
+    // misaligned atomics touch no memory
+    for (int i = 0; i < 6; i++)
+      void'(target_atomic(atomic_kind(i), LOCAL_SENTINEL + 48'h40 + 48'(i + 1), {$urandom, $urandom}, '0));
+    wait_target_idle(5000);
+
+    target_traffic = 1;
+    target_traffic_percent = 50;
+    cpu_traffic = 1;
+    cpu_traffic_percent = 20;
+    wait_cycles(3000);
+    finish_run();
+  endtask
+
+  task automatic boundary_requests();
+    logic [7:0] id;
+    id = 8'h5A;
+    void'(cpu_read(id, {SEG_SHORT, 32'h0000_3FE0}, 8'd0, 3'd3, 2'd1));
+    void'(cpu_read(id, {SEG_SHORT, 32'h0000_3FE1}, 8'd0, 3'd3, 2'd1));
+    void'(cpu_read(id, {SEG_SHORT, 32'h0000_3FE7}, 8'd0, 3'd0, 2'd1));
+    void'(cpu_read(id, {SEG_SHORT, 32'h0000_3FE8}, 8'd0, 3'd0, 2'd1));
+    void'(cpu_read(id, {SEG_SHORT, 32'h0000_3FC0}, 8'd1, 3'd4, 2'd1));
+    void'(cpu_read(id, {SEG_SHORT, 32'h0000_3FC0}, 8'd2, 3'd4, 2'd1));
+    void'(cpu_read(id, {SEG_A, 32'h0000_013F}, 8'd0, 3'd1, 2'd1));
+    void'(cpu_read(id, {SEG_A, 32'h0000_013E}, 8'd1, 3'd1, 2'd1));
+    void'(cpu_read(id, {SEG_A, 32'h0000_0140}, 8'd0, 3'd5, 2'd1));
+    void'(cpu_read(id, {SEG_A, 32'h0000_0180}, 8'd0, 3'd7, 2'd1));
+    void'(cpu_read(id, {SEG_A, 32'h0000_01C0}, 8'd0, 3'd4, 2'd0));
+    void'(cpu_read(id, {SEG_A, 32'h0000_0200}, 8'd0, 3'd4, 2'd2));
+    void'(cpu_read(id, {SEG_A, 32'h0000_0240}, 8'd0, 3'd4, 2'd3));
+    void'(cpu_read(id, {SEG_A, 32'h0000_0280}, 8'd1, 3'd2, 2'd0));
+    void'(cpu_read(id, {SEG_A, 32'h0000_02C0}, 8'd3, 3'd2, 2'd2));
+    void'(cpu_read(id, {SEG_INVALID, 32'h0000_0300}, 8'd0, 3'd4, 2'd1));
+    void'(cpu_read(id, {SEG_WRITE_ONLY, 32'h0000_0340}, 8'd0, 3'd4, 2'd1));
+    void'(cpu_read(id, {SEG_READ_ONLY, 32'h0000_0380}, 8'd3, 3'd4, 2'd1));
+    void'(cpu_read(id, {SEG_ERROR, 32'h0000_03C0}, 8'd3, 3'd4, 2'd1));
+    void'(cpu_read(id, {SEG_A, 32'h0000_0400}, 8'd15, 3'd2, 2'd1));
+    void'(cpu_read(id, {SEG_A, 32'h0000_0441}, 8'd62, 3'd0, 2'd1));
+    void'(cpu_read(id, {SEG_A, 32'h0000_0481}, 8'd63, 3'd0, 2'd1));
+
+    void'(cpu_write(8'h21, {SEG_SHORT, 32'h0000_3FE0}, 8'd0, 3'd3, 2'd1));
+    void'(cpu_write(8'h22, {SEG_SHORT, 32'h0000_3FE8}, 8'd0, 3'd0, 2'd1));
+    void'(cpu_write(8'h23, {SEG_A, 32'h8100_0030}, 8'd1, 3'd4, 2'd1));
+    void'(cpu_write(8'h24, {SEG_A, 32'h8100_0080}, 8'd0, 3'd6, 2'd1));
+    void'(cpu_write(8'h25, {SEG_A, 32'h8100_00C0}, 8'd1, 3'd3, 2'd2));
+    void'(cpu_write(8'h26, {SEG_A, 32'h8100_0100}, 8'd0, 3'd4, 2'd3));
+    void'(cpu_write(8'h27, {SEG_INVALID, 32'h8100_0140}, 8'd0, 3'd4, 2'd1));
+    void'(cpu_write(8'h28, {SEG_READ_ONLY, 32'h0080_0000}, 8'd0, 3'd4, 2'd1));
+    void'(cpu_write(8'h29, {SEG_WRITE_ONLY, 32'h0080_0040}, 8'd3, 3'd4, 2'd1));
+    void'(cpu_write(8'h2A, {SEG_ERROR, 32'h8100_0180}, 8'd3, 3'd4, 2'd1));
+    void'(cpu_write(8'h2B, {SEG_A, 32'h8100_0203}, 8'd4, 3'd0, 2'd1));
+    void'(cpu_write(8'h2C, {SEG_WRAP, 32'hFFFF_FFC0}, 8'd3, 3'd4, 2'd1));
+  endtask
+
+  task automatic bad_responses();
+    logic [OPCODE_W-1:0] not_responses[6];
+    head_t head;
+    read_record read;
+    read_record twin;
+    read_record repeated;
+    write_record write;
+    not_responses = '{OP_READ, OP_STORE, OP_FETCH_ADD, 4'd7, 4'd14, 4'd15};
+    wait_cpu_idle(30000);
+    wait_network_idle(3000);
+
+    // flits for a free tag and a free store entry
+    for (int tag = 16; tag < 20; tag++) begin
+      if (tag_in_use(8'(tag))) continue;
+      head = '{dest: bridge_node, src: NODE_A, opcode: OP_READ_DATA, tag: 8'(tag), first: 1'b1, last: 1'b0,
+               epoch: epoch_now};
+      injected_heads.push_back(head);
+      injected_payloads.push_back(random_256());
+      head.first = 0;
+      head.last = 1;
+      injected_heads.push_back(head);
+      injected_payloads.push_back(random_256());
+    end
+    for (int entry = 5; entry < 7; entry++) begin
+      head = '{dest: bridge_node, src: NODE_A, opcode: OP_STORE_ACK, tag: 8'(entry), first: 1'b1, last: 1'b1,
+               epoch: epoch_now};
+      injected_heads.push_back(head);
+      injected_payloads.push_back('0);
+    end
+    wait_cycles(60);
+
+    // a stale copy ahead of the real response, and a repeated first half
+    twin = cpu_read(8'h61, {SEG_A, 32'h0200_0000}, 8'd3, 3'd4, 2'd1);
+    twin.stale_twin = 1;
+    write = cpu_write(8'h62, {SEG_A, 32'h8100_0400}, 8'd0, 3'd4, 2'd1);
+    write.stale_twin = 1;
+    repeated = cpu_read(8'h63, {SEG_A, 32'h0200_0040}, 8'd3, 3'd4, 2'd1);
+    repeated.duplicate_half = 1;
+
+    // opcodes that are no response, with the tag of a read in flight
+    read = cpu_read(8'h64, {SEG_LATE, 32'h0000_1000}, 8'd3, 3'd4, 2'd1);
+    while (!read.sent) @(posedge clk_core);
+    foreach (not_responses[i]) begin
+      head = '{dest: bridge_node, src: NODE_LATE, opcode: not_responses[i], tag: read.tag, first: 1'b1, last: 1'b1,
+               epoch: epoch_now};
+      injected_heads.push_back(head);
+      injected_payloads.push_back(random_256());
+    end
+    wait_cpu_idle(5000);
+  endtask
+
+  task automatic malformed_packets(int count);
+    for (int i = 0; i < count; i++) begin
+      case (i % 5)
+        0: void'(target_malformed(BODY_ALONE));
+        1: begin
+          void'(target_malformed(STORE64_CUT));
+          void'(target_read(LOCAL_PLAIN + 48'h7_0000 + 48'(i) * 64));
+        end
+        2: void'(target_malformed(READ_TOO_LONG));
+        3: void'(target_malformed(STORE64_TOO_SHORT));
+        default: void'(target_malformed(NOT_A_REQUEST));
+      endcase
+      wait_cycles(20 + int'(random_below(40)));
+    end
+  endtask
+
+  task automatic run_errors();
+    power_up();
+    latency_probes(2);
+    network_delay_max = 60;
+    memory_ready_percent = 70;
+    boundary_requests();
+    wait_cpu_idle(30000);
+
+    cpu_traffic = 1;
+    cpu_traffic_errors = 1;
+    cpu_traffic_percent = 50;
+    wait_cycles(2500);
+    cpu_traffic = 0;
+    wait_cpu_idle(30000);
+
+    bad_responses();
+
+    target_traffic = 1;
+    target_traffic_errors = 1;
+    target_traffic_percent = 40;
+    malformed_packets(40);
+    wait_cycles(500);
+    finish_run();
+  endtask
+
+  task automatic run_backpressure();
+    power_up();
+    latency_probes(2);
+    network_delay_max = 100;
+    network_withhold_percent = 1;
+    network_withhold_min = 100;
+    network_withhold_max = 600;
+    rso_withhold_percent = 1;
+    rso_withhold_min = 100;
+    rso_withhold_max = 500;
+    cpu_rready_percent = 60;
+    cpu_bready_percent = 60;
+    cpu_stall_percent = 1;
+    cpu_gap_percent = 10;
+    cpu_early_data = 1;
+    memory_ready_percent = 50;
+    memory_stall_percent = 1;
+    target_gap_percent = 30;
+    cpu_traffic = 1;
+    cpu_traffic_percent = 50;
+    target_traffic = 1;
+    target_traffic_percent = 40;
+    wait_cycles(8000);
+    finish_run();
+  endtask
+
+  // two reads that tell an old entry, a new entry and a mix of the two apart
+  task automatic probe_entry(logic [7:0] index, output int which);
+    read_record far;
+    read_record near;
+    far = cpu_read(8'h3C, {index, 32'h0000_2000}, 8'd0, 3'd4, 2'd1);
+    near = cpu_read(8'h3C, {index, 32'h0000_0100}, 8'd0, 3'd4, 2'd1);
+    wait_read(near, 5000);
+    if (far.chosen != near.chosen)
+      fail($sformatf("segment entry %02h holds a mix of two entries", index));
+    which = far.chosen;
+  endtask
+
+  task automatic register_checks();
+    logic [9:0] unused[4];
+    logic [31:0] value;
+    ring_request request;
+    unused = '{10'h009, 10'h00F, 10'h100, 10'h3FF};
+    read_register(REG_ID, value);
+    read_register(REG_NODE, value);
+    read_register(REG_TIMEOUT, value);
+    read_register(REG_STATUS, value);
+    if (value[1:0] != 2'b10) fail($sformatf("STATUS %08h with the core open and no transfer", value));
+    write_register(REG_SEGMENT_DATA0, 32'hA5A5_0001);
+    write_register(REG_SEGMENT_DATA0 + 10'd1, 32'h5A5A_0002);
+    write_register(REG_SEGMENT_DATA0 + 10'd2, 32'hFFFF_0003);
+    write_register(REG_SEGMENT_DATA0 + 10'd3, 32'h0000_0004);
+    for (int w = 0; w < 4; w++)
+      read_register(REG_SEGMENT_DATA0 + 10'(w), value);
+    write_register(REG_ID, 32'h1234_5678);
+    read_register(REG_ID, value);
+    write_register(REG_STATUS, 32'h0000_0003);
+    read_register(REG_STATUS, value);
+    foreach (unused[i]) begin
+      write_register(unused[i], 32'hDEAD_BEEF);
+      read_register(unused[i], value);
+    end
+
+    // packets for other nodes pass with the hop lowered, responses pass unchanged
+    request = ring_packet(4'd3, RING_READ, REG_ID, 32'h0, {4'd2, RING_READ, REG_ID, 32'h0}, '1);
+    request = ring_packet(4'd1, RING_WRITE, REG_NODE, 32'h777, {4'd0, RING_WRITE, REG_NODE, 32'h777}, '1);
+    request = ring_packet(4'd0, RING_READ_DATA, REG_NODE, 32'h1111, {4'd0, RING_READ_DATA, REG_NODE, 32'h1111}, '1);
+    request = ring_packet(4'd5, RING_WRITE_ACK, REG_TIMEOUT, 32'h2222, {4'd5, RING_WRITE_ACK, REG_TIMEOUT, 32'h2222}, '1);
+    request = ring_packet(4'd15, RING_WRITE, REG_SEGMENT_INDEX, 32'h3, {4'd14, RING_WRITE, REG_SEGMENT_INDEX, 32'h3}, '1);
+    ring_wait(request);
+    read_register(REG_NODE, value);
+    read_register(REG_STATUS, value);
+  endtask
+
+  task automatic segment_overrun();
+    segment_t entry;
+    ring_request first;
+    ring_request second;
+    logic [31:0] value;
+    int which;
+    wait_transfer_done();
+    entry = make_segment(1, 1, 1, NODE_D, 48'h0000_2222_0000, 32'h0000_FFFF);
+    stage_segment(entry);
+    segment_previous[8'h20] = segment_current[8'h20];
+    segment_current[8'h20] = entry;
+    segment_changing[8'h20] = 1;
+    transfer_pending = 1;
+    first = ring_packet(4'd0, RING_WRITE, REG_SEGMENT_INDEX, 32'h20, {4'd0, RING_WRITE_ACK, REG_SEGMENT_INDEX, 32'h20}, '1);
+    second = ring_packet(4'd0, RING_WRITE, REG_SEGMENT_INDEX, {24'd0, SEG_SWAP},
+                         {4'd0, RING_WRITE_ACK, REG_SEGMENT_INDEX, 24'd0, SEG_SWAP}, '1);
+    ring_wait(second);
+    model_overrun = 1;
+    wait_transfer_done();
+    segment_changing[8'h20] = 0;
+    transfer_pending = 0;
+    read_register(REG_STATUS, value);
+    write_register(REG_STATUS, 32'h0000_0004);
+    read_register(REG_STATUS, value);
+    probe_entry(8'h20, which);
+    probe_entry(SEG_SWAP, which);
+    wait_cpu_idle(5000);
+  endtask
+
+  task automatic check_timed_out(read_record read, longint tick);
+    wait_read(read, int'(8 * tick));
+    if (!read.error_seen)
+      fail($sformatf("read to node %03h was answered, expected a timeout", read.routes[0].dest));
+    if (read.done_at - read.accepted > 3 * tick + 40)
+      fail($sformatf("read timed out %0d cycles after acceptance, TIMEOUT tick %0d (Interface, Timeouts)",
+                     read.done_at - read.accepted, tick));
+  endtask
+
+  task automatic run_config();
+    read_record silent;
+    read_record late;
+    read_record waiting;
+    write_record silent_write;
+    write_record late_write;
+    power_up();
+    latency_probes(2);
+    register_checks();
+    segment_overrun();
+
+    // segment writes while requests translate
+    cpu_traffic = 1;
+    cpu_traffic_swap = 1;
+    cpu_traffic_percent = 70;
+    target_traffic = 1;
+    for (int i = 0; i < 8; i++) begin
+      write_segment(SEG_SWAP, (i % 2 == 0) ? make_segment(1, 1, 1, NODE_B, 48'h0000_0BB0_0040, 32'hFFFF_FFFF)
+                                           : standard_segment(SEG_SWAP));
+      write_segment(8'h40 + 8'(i), make_segment(1, 1, 1, NODE_A, 48'h0000_4000_0000, 32'hFFFF));
+      wait_cycles(int'(random_below(200)));
+    end
+    cpu_traffic = 0;
+    target_traffic = 0;
+    wait_cpu_idle(20000);
+
+    // a new node identifier reaches the core
+    set_node(12'h2C7);
+    target_traffic = 1;
+    for (int i = 0; i < 8; i++)
+      void'(cpu_read(8'(i), {SEG_FAR, 32'h0000_4000 + 32'(i) * 64}, 8'd3, 3'd4, 2'd1));
+    wait_cycles(300);
+    target_traffic = 0;
+    wait_cpu_idle(20000);
+    wait_target_idle(20000);
+    set_node(BRIDGE_NODE);
+
+    // timeouts at a tick of 256 cycles
+    set_timeout(16'd1);
+    silent = cpu_read(8'h31, {SEG_SILENT, 32'h0000_0040}, 8'd3, 3'd4, 2'd1);
+    late = cpu_read(8'h32, {SEG_LATE, 32'h0000_0080}, 8'd3, 3'd4, 2'd1);
+    silent_write = cpu_write(8'h33, {SEG_SILENT, 32'h8000_0040}, 8'd0, 3'd4, 2'd1);
+    late_write = cpu_write(8'h34, {SEG_LATE, 32'h8000_0080}, 8'd3, 3'd4, 2'd1);
+    check_timed_out(silent, 256);
+    check_timed_out(late, 256);
+    while (!late_write.done || !silent_write.done) @(posedge clk_core);
+    if (!late_write.error_seen || !silent_write.error_seen) fail("a write to a node that never answers got OKAY");
+    wait_network_idle(3000);
+    for (int i = 0; i < 40; i++)
+      void'(cpu_read(8'(i), {SEG_A, 32'h0300_0000 + 32'(i) * 64}, 8'd3, 3'd4, 2'd1));
+    wait_cpu_idle(5000);
+    wait_cycles(1600);
+    for (int i = 0; i < 300; i++)
+      void'(cpu_read(8'(i), {SEG_A, 32'h0310_0000 + 32'(i) * 64}, 8'd0, 3'd4, 2'd1));
+    wait_cpu_idle(20000);
+
+    // a TIMEOUT of 0 stops the tick
+    set_timeout(16'd0);
+    waiting = cpu_read(8'h35, {SEG_SILENT, 32'h0000_00C0}, 8'd0, 3'd4, 2'd1);
+    wait_cycles(3000);
+    if (waiting.done) fail("a read timed out with TIMEOUT 0");
+    set_timeout(16'd1);
+    wait_read(waiting, 3 * 256 + 200);
+    if (!waiting.error_seen) fail("a read to a node that never answers got OKAY");
+    wait_cpu_idle(5000);
+    set_timeout(TIMEOUT_RESET);
+    finish_run();
+  endtask
+
+  // a STORE64 cut off by a core reset after its header
+  task automatic truncated_store_at_requester();
+    write_record write;
+    read_record held[$];
+    route_t route;
+    head_t header;
+    logic [511:0] original;
+    int waited;
+    wait_cpu_idle(20000);
+    wait_network_idle(3000);
+    network_hold = 1;
+    network_release = 0;
+    for (int i = 0; i < 7; i++)
+      held.push_back(cpu_read(8'h50, {SEG_A, 32'h0400_0000 + 32'(i) * 64}, 8'd0, 3'd4, 2'd1));
+    while (network_held_flits < 7) @(posedge clk_core);
+    write = cpu_write(8'h51, {SEG_A, 32'h8400_0000}, 8'd3, 3'd4, 2'd1);
+    route = route_through(segment_current[SEG_A], {SEG_A, 32'h8400_0000}, 8'd3, 3'd4, 2'd1, 1);
+    original = remote_block(route.dest, route.remote);
+
+    // with one credit left the header may go alone, else two more credits let the packet start
+    waited = 0;
+    forever begin
+      @(posedge clk_core);
+      header = head_t'(noc_rqo_head);
+      if (noc_rqo_valid && header.opcode == OP_STORE64 && header.first) break;
+      waited++;
+      if (waited == 200) network_release = 2;
+      if (waited > 3000) fail("the STORE64 header was never sent");
+    end
+    #(core_period * 0.3);
+    assert_core_reset_now(16);
+    network_hold = 0;
+    wait_open(600);
+    wait_cycles(20);
+    if (remote_block(route.dest, route.remote) != original)
+      fail("a STORE64 cut by a core reset changed remote memory");
+    void'(cpu_write(8'h52, {SEG_A, 32'h8400_0000}, 8'd0, 3'd4, 2'd1));
+    void'(cpu_read(8'h53, {SEG_A, 32'h0400_1000}, 8'd3, 3'd4, 2'd1));
+    wait_cpu_idle(5000);
+  endtask
+
+  task automatic truncated_store_at_target();
+    target_request header;
+    logic [47:0] address;
+    address = LOCAL_PLAIN + 48'h5_0000;
+    wait_target_idle(20000);
+    header = target_store64_header(address);
+    while (!header.sent) @(posedge clk_core);
+    wait_cycles(3);
+    core_reset(16);
+    wait_open(600);
+    void'(target_read(address));
+    void'(target_store(LOCAL_PLAIN + 48'h5_0040, 16'hFFFF, random_128()));
+    void'(target_read(address + 48'h80));
+    wait_target_idle(5000);
+  endtask
+
+  task automatic reset_mid_traffic();
+    read_record first_read;
+    write_record first_write;
+    cpu_traffic = 1;
+    target_traffic = 1;
+    wait_cycles(400 + int'(random_below(300)));
+    cpu_traffic = 0;
+    target_traffic = 0;
+    fork
+      core_reset(16);
+      begin
+        wait_cycles(3);
+        first_read = cpu_read(8'h11, {SEG_A, 32'h0500_0000}, 8'd3, 3'd4, 2'd1);
+        first_write = cpu_write(8'h12, {SEG_A, 32'h8500_0000}, 8'd0, 3'd4, 2'd1);
+        void'(target_read(LOCAL_PLAIN + 48'h6_0000));
+      end
+    join
+    wait_open(600);
+    for (int i = 0; i < 24; i++)
+      void'(cpu_read(8'(i), {SEG_A, 32'h0500_1000 + 32'(i) * 64}, 8'd3, 3'd4, 2'd1));
+    wait_read(first_read, 5000);
+    if (first_read.error_seen) fail("the read offered in the first cycle after the core reset failed");
+    while (!first_write.done) @(posedge clk_core);
+    if (first_write.error_seen) fail("the write offered in the first cycle after the core reset failed");
+    cpu_traffic = 1;
+    target_traffic = 1;
+    wait_cycles(800);
+    cpu_traffic = 0;
+    target_traffic = 0;
+    wait_cpu_idle(20000);
+    wait_target_idle(20000);
+  endtask
+
+  task automatic run_reset_core();
+    power_up();
+    latency_probes(2);
+    network_delay_min = 100;
+    network_delay_max = 300;
+    memory_read_delay_max = 40;
+    memory_write_delay_max = 40;
+    memory_ready_percent = 60;
+    cpu_traffic_percent = 60;
+    target_traffic_percent = 40;
+    reset_mid_traffic();
+    truncated_store_at_requester();
+    truncated_store_at_target();
+    reset_mid_traffic();
+    network_delay_min = 5;
+    network_delay_max = 40;
+    latency_probes(2);
+    finish_run();
+  endtask
+
+  task automatic run_reset_ring();
+    ring_request first;
+    logic [31:0] value;
+    read_record flaky[$];
+    write_record flaky_writes[$];
+    power_up();
+    latency_probes(2);
+    network_delay_max = 120;
+    cpu_traffic = 1;
+    target_traffic = 1;
+    ring_traffic = 1;
+    wait_cycles(300);
+
+    // ring reset alone, and a ring access in its first cycle after release
+    first = new_ring_request(4'd0, RING_READ, REG_ID, 32'h0, {4'd0, RING_READ_DATA, REG_ID, ID_VALUE}, '1);
+    ring_traffic = 0;
+    fork
+      ring_reset(4);
+      begin
+        while (rst_ring_n) @(posedge clk_ring);
+        ring_queue.delete();
+        ring_queue.push_back(first);
+      end
+    join
+    ring_wait(first);
+    if (first.lost) fail("ring access in the first cycle after the ring reset was lost");
+    read_register(REG_NODE, value);
+    read_register(REG_TIMEOUT, value);
+    read_register(REG_STATUS, value);
+    if (!value[1]) fail("STATUS[1] reads 0 while the core runs on after a ring reset");
+    wait_cycles(300);
+    cpu_traffic = 0;
+    target_traffic = 0;
+    wait_cpu_idle(20000);
+    wait_target_idle(20000);
+    set_node(BRIDGE_NODE);
+
+    // a remote node that resets drops what it holds, and those requests time out
+    set_timeout(16'd1);
+    network_delay_min = 100;
+    network_delay_max = 200;
+    for (int i = 0; i < 8; i++) begin
+      flaky.push_back(cpu_read(8'h70 + 8'(i), {SEG_FLAKY, 32'h0000_1000 + 32'(i) * 64}, 8'd3, 3'd4, 2'd1));
+      flaky_writes.push_back(cpu_write(8'h78 + 8'(i), {SEG_FLAKY, 32'h8000_1000 + 32'(i) * 64}, 8'd0, 3'd4, 2'd1));
+    end
+    wait_cycles(60);
+    flaky_node_down = 1;
+    wait_cycles(20);
+    flaky_node_down = 0;
+    foreach (flaky[i]) begin
+      wait_read(flaky[i], 3000);
+      if (!flaky[i].error_seen && !flaky[i].answered) fail("a read dropped by its node completed with OKAY");
+    end
+    wait_cpu_idle(5000);
+    for (int i = 0; i < 4; i++)
+      void'(cpu_read(8'h70 + 8'(i), {SEG_FLAKY, 32'h0000_2000 + 32'(i) * 64}, 8'd3, 3'd4, 2'd1));
+    wait_cpu_idle(5000);
+    network_delay_min = 5;
+    network_delay_max = 40;
+    set_timeout(TIMEOUT_RESET);
+    finish_run();
+  endtask
+
+  task automatic run_reset_both();
+    power_up();
+    latency_probes(2);
+    network_delay_max = 150;
+    memory_ready_percent = 70;
+    for (int round = 0; round < 5; round++) begin
+      void'($urandom(seed + 7919 * (round + 1)));
+      cpu_traffic = 1;
+      target_traffic = 1;
+      ring_traffic = 1;
+      cpu_traffic_errors = chance(50);
+      wait_cycles(200 + int'(random_below(600)));
+      cpu_traffic = 0;
+      target_traffic = 0;
+      ring_traffic = 0;
+      fork
+        core_reset(16);
+        begin
+          wait_cycles(int'(random_below(3)));
+          ring_reset(4);
+        end
+      join
+      bridge_node = '0;
+      wait_open(600);
+      set_node(BRIDGE_NODE);
+      set_timeout(TIMEOUT_RESET);
+      cpu_traffic = 1;
+      target_traffic = 1;
+      wait_cycles(300);
+      cpu_traffic = 0;
+      target_traffic = 0;
+      wait_cpu_idle(20000);
+      wait_target_idle(20000);
+    end
+    latency_probes(2);
+    finish_run();
+  endtask
+
+  task automatic run_reset_phase();
+    segment_t entries [2];
+    ring_request index_write;
+    int current;
+    int which;
+    int outcomes [2][2];
+    logic [7:0] index;
+    outcomes = '{'{0, 0}, '{0, 0}};
+    power_up();
+    latency_probes(2);
+    network_delay_min = 3;
+    network_delay_max = 8;
+    index = 8'h30;
+    entries[0] = make_segment(1, 1, 1, NODE_A, 48'h0000_2000_0000, 32'h0000_0FFF);
+    entries[1] = make_segment(1, 1, 1, NODE_B, 48'h0000_3000_0000, 32'h000F_FFFF);
+    write_segment(index, entries[0]);
+    current = 0;
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = 0; offset < 48; offset++) begin
+        wait_transfer_done();
+        stage_segment(entries[1 - current]);
+        segment_previous[index] = entries[current];
+        segment_current[index] = entries[1 - current];
+        segment_changing[index] = 1;
+        transfer_pending = 1;
+        index_write = ring_packet(4'd0, RING_WRITE, REG_SEGMENT_INDEX, {24'd0, index},
+                                  {4'd0, RING_WRITE_ACK, REG_SEGMENT_INDEX, 24'd0, index}, '1);
+        while (index_write.due < 0) @(posedge clk_core);
+        @(posedge clk_ring);
+        wait_cycles(offset);
+        #(core_period * real'(random_below(1000)) / 1000.0);
+        if (kind == 0) begin
+          assert_core_reset_now(16);
+          wait_open(600);
+        end else begin
+          assert_ring_reset_now(4);
+          set_node(BRIDGE_NODE);
+        end
+        wait_transfer_done();
+        if (!index_write.done) fail("bench: INDEX write still in flight");
+        probe_entry(index, which);
+        outcomes[kind][which]++;
+        if (which == 0) current = 1 - current;
+        segment_current[index] = entries[current];
+        segment_changing[index] = 0;
+        transfer_pending = 0;
+      end
+
+    $display("reset_phase: core reset %0d new, %0d old; ring reset %0d new, %0d old", outcomes[0][0], outcomes[0][1],
+             outcomes[1][0], outcomes[1][1]);
+
+    // the transfer still works afterwards
+    write_segment(index, entries[1 - current]);
+    probe_entry(index, which);
+    if (which != 0) fail("segment write after the reset sweep did not take effect");
+    finish_run();
+  endtask
+
+  initial begin
+    clear_bench_state();
+    reset_ring_model();
+    rst_core_n = 0;
+    rst_ring_n = 0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    if (!$value$plusargs("watchdog=%d", watchdog_cycles)) watchdog_cycles = 200000;
+    case (test_name)
+      "workload": run_workload();
+      "ordering": run_ordering();
+      "atomics": run_atomics();
+      "errors": run_errors();
+      "backpressure": run_backpressure();
+      "config": run_config();
+      "reset_core": run_reset_core();
+      "reset_ring": run_reset_ring();
+      "reset_both": run_reset_both();
+      "reset_phase": run_reset_phase();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+endmodule
