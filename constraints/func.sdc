@@ -50,12 +50,16 @@ set_output_delay {*}$ring -max 1600 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
 # test pins, chain 30 on the ring clock
-set scan_core_in [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[30] scan_in[25] scan_in[26] scan_in[27] scan_in[28] scan_in[29]}]
-set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[30] scan_out[25] scan_out[26] scan_out[27] scan_out[28] scan_out[29]}]
-set_input_delay {*}$core -max 400 $scan_core_in
-set_input_delay {*}$core -min 0 $scan_core_in
-set_output_delay {*}$core -max 400 $scan_core_out
-set_output_delay {*}$core -min 0 $scan_core_out
+set core_scan_in {scan_en scan_mode}
+set core_scan_out {}
+for {set chain 0} {$chain < 30} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 400 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max 400 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$ring -max 400 [get_ports {scan_in[30]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[30]}]
 set_output_delay {*}$ring -max 400 [get_ports {scan_out[30]}]
@@ -75,6 +79,16 @@ set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_ring_n]
 # no hold relation exists for an asynchronous reset input
 set_false_path -hold -from [get_ports rst_ring_n]
+
+# reset synchronizers, found as the registers of each clock with an asynchronous clear
+set core_reset_sync [get_cells -of_objects [all_registers -clock clk_core -async_pins]]
+set ring_reset_sync [get_cells -of_objects [all_registers -clock clk_ring -async_pins]]
+# The clear arc is not timed into the core. The reset falls at no set point of the clock,
+# so a register may take it at the first or second edge, and the 16-cycle minimum length
+# covers both. The release is timed as a clk_core path from the synchronizer output.
+set_disable_timing -from RESETN -to QN $core_reset_sync
+# The same holds in the ring domain, whose minimum reset length is 4 clk_ring cycles.
+set_disable_timing -from RESETN -to QN $ring_reset_sync
 
 # clock domain crossings
 # Transfers from the ring node are held in their source register until the core acknowledges

@@ -40,3 +40,12 @@ set_input_delay {*}$ring -max 2500 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 2500 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
+
+# reset synchronizers, found as the registers of each clock with an asynchronous clear
+set core_reset_sync [get_cells -of_objects [all_registers -clock clk_core -async_pins]]
+set ring_reset_sync [get_cells -of_objects [all_registers -clock clk_ring -async_pins]]
+# The tester holds both resets released during shift, and scan_mode bypasses the
+# synchronizers, so their clear arcs are left untimed as in the functional mode.
+set_disable_timing -from RESETN -to QN $core_reset_sync
+# the same for the ring domain
+set_disable_timing -from RESETN -to QN $ring_reset_sync

@@ -23,14 +23,15 @@ foreach inst [$block getInsts] {
 }
 
 # The die is 4:1 and the core sits a margin inside it, so with Wc = 4 Hc + 6 m the core
-# height solves (4 Hc + 6 m) Hc = A, then rounds up to whole rows.
+# height solves (4 Hc + 6 m) Hc = A. It then rounds up to a multiple of 8 rows (2.16 um),
+# which puts both core edges on the 0.048 um M4 track grid that the macro pins need.
 set utilization 0.48
 set margin 2.16
 set row_height 0.27
 set site_width 0.054
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [expr {(-6 * $margin + sqrt(36 * $margin * $margin + 16 * $core_area)) / 8}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_height [expr {ceil($core_height / (8 * $row_height)) * 8 * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
 set die_width [expr {4 * $die_height}]
 set core_width [expr {floor(($die_width - 2 * $margin) / $site_width) * $site_width}]
@@ -43,14 +44,14 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # macro rows
-# Zone positions are the 490 um plan and scale with the core width. Each pair stands back
-# to back with a 7 um pin channel on its outer sides. North macros keep R0 and MY, south
-# macros MX and R180, so that the read data pins at the macro foot face the central band.
+# Zone positions are the 490 um plan and scale with the core width. Each pair of columns
+# stands back to back with a 7 um pin channel on its outer sides. North macros keep R0 and
+# MY, south macros MX and R180, so that the read data pins at the macro foot face the band.
 set scale [expr {$core_width / 490.0}]
-set channel 7.0
-set core_left $margin
-set core_bottom $margin
-set core_top [expr {$margin + $core_height}]
+set channel [expr {int(7.0 * $dbu)}]
+set site [expr {int($site_width * $dbu)}]
+set track [expr {int(0.048 * $dbu)}]
+set core [$block getCoreArea]
 
 # A wrapper instance is u_sram_<purpose>_<n>, or u_sram_<purpose> inside generate block <n>,
 # whose brackets the netlist may escape.
@@ -72,43 +73,70 @@ proc macro_of {name} {
   return [lindex $found 0]
 }
 
-proc place_row {names zone_x side} {
-  set x [expr {$::core_left + $zone_x * $::scale + $::channel}]
-  set index 0
+proc plan_x {x} {
+  return [expr {[$::core xMin] + int($x * $::scale * $::dbu)}]
+}
+
+# Positions are computed in database units, x on the site grid and y on the M4 track grid,
+# and placed with -exact. place_macro otherwise rounds y to the track itself, which lifted
+# the north row 0.03 um above the core.
+proc place_column {names x side pins} {
+  set x [expr {[$::core xMin] + (($x - [$::core xMin] + $::site - 1) / $::site) * $::site}]
+  set offset 0
   foreach name $names {
     set inst [macro_of $name]
-    set master [$inst getMaster]
-    set width [expr {double([$master getWidth]) / $::dbu}]
-    set height [expr {double([$master getHeight]) / $::dbu}]
-    set pins_east [expr {$index % 2}]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
     if {$side eq "north"} {
-      set y [expr {$::core_top - $height}]
-      set orient [expr {$pins_east ? "MY" : "R0"}]
+      set y [expr {[$::core yMax] - $offset - $height}]
+      set orient [expr {$pins eq "east" ? "MY" : "R0"}]
     } else {
-      set y $::core_bottom
-      set orient [expr {$pins_east ? "R180" : "MX"}]
+      set y [expr {[$::core yMin] + $offset}]
+      set orient [expr {$pins eq "east" ? "R180" : "MX"}]
     }
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
-    set x [expr {$x + $width}]
-    if {$pins_east} {
-      set x [expr {$x + 2 * $::channel}]
+    if {$y % $::track != 0} {
+      fail "$name at y [expr {double($y) / $::dbu}] is off the M4 track grid"
     }
-    incr index
-  }
-}
-
-place_row {segment_0 segment_1} 40 north
-place_row {ort} 40 south
-place_row {slot_0 slot_1 slot_2 slot_3} 90 north
-place_row {slot_4 slot_5 slot_6 slot_7} 90 south
-place_row {store_0 store_1} 333 north
-place_row {payload_0 payload_1 response_0 response_1} 243 south
-
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+    place_macro -macro_name [$inst getName] -orientation $orient -exact \
+      -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+    set box [$inst getBBox]
+    if {[$box xMin] != $x || [$box yMin] != $y || [$box getDX] != $width || [$box getDY] != $height} {
+      fail "$name was placed at ([$box xMin] [$box yMin]), not ($x $y)"
+    }
     $inst setPlacementStatus FIRM
+    set offset [expr {$offset + $height}]
+  }
+  return [expr {$x + $width}]
+}
+
+# Pairs of columns from a zone start, pins west then east, each column listed from the
+# core edge inwards.
+proc place_pairs {columns zone_x side} {
+  set x [expr {[plan_x $zone_x] + $::channel}]
+  foreach {west east} $columns {
+    set x [place_column $west $x $side west]
+    set x [expr {[place_column $east $x $side east] + 2 * $::channel}]
   }
 }
+
+# lookup band
+place_pairs {segment_0 segment_1} 40 north
+
+# reorder field
+# The 128x64 slot macros stand two high, so the eight of them take about 48 um of the
+# strip instead of 95. The 512-bit read bus and the write data then reach the serializer
+# over half the width, and only the upper macros' pins run 21.6 um along their channel.
+place_pairs {{slot_0 slot_1} {slot_2 slot_3}} 90 north
+place_pairs {{slot_4 slot_5} {slot_6 slot_7}} 90 south
+
+# The ORT is read into the serializer, so it faces the reorder field with its pins east
+# and its channel ends where the field's channel begins.
+set ort_width [[[macro_of ort] getMaster] getWidth]
+place_column {ort} [expr {[plan_x 90] - $channel - $ort_width}] south east
+
+# target field
+place_pairs {store_0 store_1} 333 north
+place_pairs {payload_0 payload_1 response_0 response_1} 243 south
 
 # soft blockages over the pin channels
 # The placer would otherwise pack logic against the macro pins and the hold buffers
@@ -118,11 +146,11 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set orient [$inst getOrient]
   if {$orient in {R0 MX}} {
-    set x1 [expr {[$box xMin] - int($channel * $dbu)}]
+    set x1 [expr {[$box xMin] - $channel}]
     set x2 [$box xMin]
   } else {
     set x1 [$box xMax]
-    set x2 [expr {[$box xMax] + int($channel * $dbu)}]
+    set x2 [expr {[$box xMax] + $channel}]
   }
   set blockage [odb::dbBlockage_create $block $x1 [$box yMin] $x2 [$box yMax]]
   $blockage setSoft
@@ -147,14 +175,14 @@ foreach bterm [$block getBTerms] {
     default { lappend north $name }
   }
 }
-proc plan_x {x} {
-  return [expr {$::core_left + $x * $::scale}]
+proc edge_x {x} {
+  return [expr {double([plan_x $x]) / $::dbu}]
 }
-place_pin -pin_name clk_core -layer M7 -location [list [plan_x 245] $die_height] -pin_size {0.064 0.4}
+place_pin -pin_name clk_core -layer M7 -location [list [edge_x 245] $die_height] -pin_size {0.064 0.4}
 set_io_pin_constraint -pin_names $west -region left:*
 set_io_pin_constraint -pin_names $east -region right:*
-set_io_pin_constraint -pin_names $south -region bottom:[plan_x 243]-[plan_x 403]
-set_io_pin_constraint -pin_names $north -region top:[plan_x 190]-[plan_x 320]
+set_io_pin_constraint -pin_names $south -region bottom:[edge_x 243]-[edge_x 403]
+set_io_pin_constraint -pin_names $north -region top:[edge_x 190]-[edge_x 320]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
 
 write_db $build/2_floorplan.odb

@@ -24,7 +24,7 @@ ORFS_RESULTS = $(GAB)/orfs/results/asap7/gab/base
 STAGE_ENV = GAB_BUILD=$(abspath $(GAB)) GAB_THREADS=$(THREADS) GAB_TAGS=$(TAGS)
 OPENROAD_RUN = $(STAGE_ENV) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: synth floorplan pdn scan place flow-place flow-check early picture FORCE
+.PHONY: synth floorplan pdn scan global_place place flow-place flow-check place-check early picture FORCE
 
 # content stamps: a stage runs again only when the hash of its inputs changes
 define stamp
@@ -33,12 +33,14 @@ define stamp
 	@if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).hash; then rm $(STAMPS)/$(1).new; else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).hash; fi
 endef
 
+# The netlist takes its clock period from config.mk, so a constraint edit starts no new synthesis.
 SYNTH_INPUTS = design.json $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-	flow/config.mk constraints/func.sdc
+	flow/config.mk
 FLOORPLAN_INPUTS = $(STAMPS)/synth.hash flow/common.tcl flow/floorplan.tcl
 PDN_INPUTS = $(STAMPS)/floorplan.hash flow/common.tcl flow/pdn.tcl
 SCAN_INPUTS = $(STAMPS)/pdn.hash flow/common.tcl flow/scan.tcl
-PLACE_INPUTS = $(STAMPS)/scan.hash flow/common.tcl flow/place.tcl constraints/func.sdc constraints/shift.sdc
+GLOBAL_PLACE_INPUTS = $(STAMPS)/scan.hash flow/common.tcl flow/global_place.tcl constraints/func.sdc
+PLACE_INPUTS = $(STAMPS)/global_place.hash flow/common.tcl flow/place.tcl constraints/func.sdc
 
 $(STAMPS)/synth.hash: FORCE
 	$(call stamp,synth,$(SYNTH_INPUTS))
@@ -48,7 +50,9 @@ $(STAMPS)/pdn.hash: $(STAMPS)/floorplan.hash FORCE
 	$(call stamp,pdn,$(PDN_INPUTS))
 $(STAMPS)/scan.hash: $(STAMPS)/pdn.hash FORCE
 	$(call stamp,scan,$(SCAN_INPUTS))
-$(STAMPS)/place.hash: $(STAMPS)/scan.hash FORCE
+$(STAMPS)/global_place.hash: $(STAMPS)/scan.hash FORCE
+	$(call stamp,global_place,$(GLOBAL_PLACE_INPUTS))
+$(STAMPS)/place.hash: $(STAMPS)/global_place.hash FORCE
 	$(call stamp,place,$(PLACE_INPUTS))
 
 # synthesis
@@ -71,21 +75,31 @@ $(GAB)/3_pdn.odb: $(STAMPS)/pdn.hash $(GAB)/2_floorplan.odb
 $(GAB)/3_scan.odb: $(STAMPS)/scan.hash $(GAB)/3_pdn.odb
 	$(OPENROAD_RUN) flow/scan.tcl 2>&1 | tee $(GAB)/logs/3_scan.log
 
-$(GAB)/4_place.odb: $(STAMPS)/place.hash $(GAB)/3_scan.odb
+$(GAB)/4_1_global.odb: $(STAMPS)/global_place.hash $(GAB)/3_scan.odb
+	$(OPENROAD_RUN) flow/global_place.tcl 2>&1 | tee $(GAB)/logs/4_1_global.log
+
+$(GAB)/4_place.odb: $(STAMPS)/place.hash $(GAB)/4_1_global.odb
 	$(OPENROAD_RUN) flow/place.tcl 2>&1 | tee $(GAB)/logs/4_place.log
 
 floorplan: $(GAB)/2_floorplan.odb
 pdn: $(GAB)/3_pdn.odb
 scan: $(GAB)/3_scan.odb
+global_place: $(GAB)/4_1_global.odb
 place: $(GAB)/4_place.odb
-flow-place: place
+flow-place: global_place
 
-# checks on the placed design
-flow-check: $(GAB)/4_place.odb
-	$(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(GAB)/logs/check_floorplan.log
+# landing checks on the globally placed design
+# The stage itself stops on an SDC warning or an unconstrained endpoint. The floorplan check
+# then covers macros, keep-outs, pins, layers, supply pins and scan flops.
+flow-check: $(GAB)/4_1_global.odb
+	GAB_CHECK_ODB=$(abspath $(GAB)/4_1_global.odb) $(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(GAB)/logs/check_floorplan.log
 
-early: $(GAB)/4_place.odb
-	$(SIGNOFF) --early $(GAB)/4_place.odb --out $(BUILD)/signoff/early
+early: $(GAB)/4_1_global.odb
+	$(SIGNOFF) --early $(GAB)/4_1_global.odb --out $(BUILD)/signoff/early
+
+# the same check on the timing-repaired placement
+place-check: $(GAB)/4_place.odb
+	$(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(GAB)/logs/check_floorplan_place.log
 
 picture: $(GAB)/4_place.odb
 	klayout -b -r flow/picture.py -rd source=$(GAB)/4_place.def -rd image=$(GAB)/reports/gab_place.png

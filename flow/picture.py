@@ -46,12 +46,13 @@ view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
-styles = {"die": ("#000000", 1), "cells": ("#7fa7d9", 0), "macros": ("#c0504d", 0), "blockages": ("#f2c14e", 9), "straps": ("#9bbb59", 9)}
+styles = {"die": ("#000000", "#000000", 1), "cells": ("#7fa7d9", "#7fa7d9", 0), "macros": ("#c0504d", "#5a1f1d", 0),
+          "blockages": ("#f2c14e", "#f2c14e", 9), "straps": ("#9bbb59", "#9bbb59", 9)}
 for layer in view.each_layer():
     name = layer.source_name
-    color, pattern = styles[name]
-    layer.fill_color = int(color[1:], 16)
-    layer.frame_color = int(color[1:], 16)
+    fill, frame, pattern = styles[name]
+    layer.fill_color = int(fill[1:], 16)
+    layer.frame_color = int(frame[1:], 16)
     layer.dither_pattern = pattern
     layer.width = 1
 view.zoom_fit()

@@ -1,37 +1,28 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 3_scan.odb
+load_stage 4_1_global.odb
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
 
-# constraints, read strictly
-# A warning while the SDC is read means a name that matched nothing, so the stage stops.
 set_wire_parasitics
-utl::teeStringBegin
 read_sdc $project/constraints/func.sdc
-set sdc_log [utl::teeStringEnd]
-if {[regexp {WARNING STA} $sdc_log]} {
-  fail "constraints/func.sdc raised warnings"
-}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
-# every endpoint constrained
-check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -multiple_clock -loops > $reports/check_setup.rpt
-if {[file size $reports/check_setup.rpt] > 0} {
-  fail "check_setup found problems, see $reports/check_setup.rpt"
-}
-
-# global placement
-# Timing-driven mode spent over ten minutes in its virtual repair at 130,000 cells, so the
-# placement is wirelength driven and timing is repaired after it.
-global_placement -density 0.55 -pad_left 1 -pad_right 1
-
-# electrical repair and legalization
+# electrical repair
+# The functional mode holds scan_en at 0, and repair_design leaves a constant net alone, so
+# the case is lifted while the 27,000 scan enable loads get their buffer tree.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# setup repair
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+detailed_placement -max_displacement {30 60}
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_utilization 70
+detailed_placement -max_displacement {30 60}
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 
@@ -51,5 +42,10 @@ report_tns > $reports/place_tns.rpt
 report_checks -path_delay max -group_path_count 20 -format end > $reports/place_endpoints.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $reports/place_paths.rpt
 report_checks -path_delay min -group_path_count 5 > $reports/place_hold.rpt
-report_design_area > $reports/place_area.rpt
+utl::teeStringBegin
+report_design_area
+set area_report [utl::teeStringEnd]
+set file [open $reports/place_area.rpt w]
+puts -nonewline $file $area_report
+close $file
 puts "placed: wns [sta::format_time [sta::worst_slack_cmd max] 1] ps, tns [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"

@@ -35,7 +35,9 @@ puts [format "utilization %.1f %%" [expr {100 * $utilization}]]
 check {$utilization >= 0.45 && $utilization <= 0.58} [format "utilization %.1f %% is outside 45 to 58 %%" [expr {100 * $utilization}]]
 
 # macros
-# North macros stand R0 or MY and south macros MX or R180, flush with their core edge.
+# Every macro stands upright, R0 or MY in the north half and MX or R180 in the south half.
+# It is flush with its core edge or stacked on a macro of the same column that is, with y
+# on the M4 track grid and x on the site grid.
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -43,25 +45,60 @@ foreach inst [$block getInsts] {
   }
 }
 check {[llength $macros] == 17} "[llength $macros] macros, not 17"
-set edge_tolerance [expr {int(0.1 * $dbu)}]
+set site [expr {int(0.054 * $dbu)}]
+set track [expr {int(0.048 * $dbu)}]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set edges {}
+set supported {}
 foreach inst $macros {
   set name [$inst getName]
   set box [$inst getBBox]
   set orient [$inst getOrient]
   check {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} "$name is not fixed"
   check {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]} "$name lies outside the core"
-  if {abs([$box yMax] - [$core yMax]) <= $edge_tolerance} {
+  check {([$box xMin] - [$core xMin]) % $site == 0} "$name at x [um [$box xMin]] is off the site grid"
+  check {[$box yMin] % $track == 0} "$name at y [um [$box yMin]] is off the M4 track grid"
+  set north [expr {[$box yMin] + [$box yMax] > 2 * $middle}]
+  if {$north} {
     check {$orient in {R0 MY}} "$name is $orient in the north row"
-  } elseif {abs([$box yMin] - [$core yMin]) <= $edge_tolerance} {
-    check {$orient in {MX R180}} "$name is $orient in the south row"
+    set edge [$box yMax]
+    set core_edge [$core yMax]
   } else {
-    check 0 "$name is flush with neither the north nor the south core edge"
+    check {$orient in {MX R180}} "$name is $orient in the south row"
+    set edge [$box yMin]
+    set core_edge [$core yMin]
+  }
+  dict set edges $inst [list $north $edge]
+  if {$edge == $core_edge} {
+    dict set supported $inst 1
   }
   foreach other $macros {
     if {$other eq $inst} continue
     set box2 [$other getBBox]
     check {[$box xMax] <= [$box2 xMin] || [$box2 xMax] <= [$box xMin] || [$box yMax] <= [$box2 yMin] || [$box2 yMax] <= [$box yMin]} "$name overlaps [$other getName]"
   }
+}
+
+# a stacked macro rests on one of its own column that is already supported
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst $macros {
+    if {[dict exists $supported $inst]} continue
+    lassign [dict get $edges $inst] north edge
+    set box [$inst getBBox]
+    foreach other [dict keys $supported] {
+      set box2 [$other getBBox]
+      set touching [expr {$north ? [$box2 yMin] == $edge : [$box2 yMax] == $edge}]
+      if {$touching && [$box2 xMin] == [$box xMin] && [$box2 xMax] == [$box xMax] && [$other getOrient] eq [$inst getOrient]} {
+        dict set supported $inst 1
+        set changed 1
+      }
+    }
+  }
+}
+foreach inst $macros {
+  check {[dict exists $supported $inst]} "[$inst getName] is flush with neither its core edge nor a macro of its column"
 }
 
 # keep-outs
@@ -150,6 +187,20 @@ foreach layer {M8 M9} {
     }
   }
   check {[lsort [dict keys $nets]] eq {VDD VSS}} "$layer carries [dict keys $nets], not VDD and VSS"
+}
+
+# supplies
+# Every instance has its supply pins on VDD and VSS.
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $expected} {
+      check 0 "[$inst getName] has [[$iterm getMTerm] getName] unconnected"
+    }
+  }
 }
 
 # scan flops
