@@ -12,6 +12,7 @@
     "rtl/gab_noc_rx.sv",
     "rtl/gab_noc_tx.sv",
     "rtl/gab_reorder.sv",
+    "rtl/gab_reset_stage.sv",
     "rtl/gab_reset_sync.sv",
     "rtl/gab_ring_node.sv",
     "rtl/gab_sram_256x64.sv",

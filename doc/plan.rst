@@ -179,7 +179,10 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer (gab_reset_sync). Every other register uses a synchronous reset from
+synchronizer (gab_reset_sync). In the core, each unit takes its reset from a
+register of its own (gab_reset_stage) behind the synchronizer, so that the release
+does not have to cross the strip in one cycle. Units therefore clear at the second
+edge after the assertion and leave reset one edge after the core control. Every other register uses a synchronous reset from
 the synchronized reset, so that each can become a scan flop. In ``shift`` mode
 ``scan_mode`` bypasses the synchronizers.
 

@@ -142,6 +142,125 @@ module gab
     .rst_out_n(ring_rst_n)
   );
 
+  // one reset register per unit, so that the release reaches each unit from nearby;
+  // the minimum reset length covers the extra edge
+  logic cpu_port_rst_n;
+
+  gab_reset_stage u_cpu_port_reset (
+    .clk(clk_core),
+    .rst_in_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(cpu_port_rst_n)
+  );
+
+  logic translate_rst_n;
+
+  gab_reset_stage u_translate_reset (
+    .clk(clk_core),
+    .rst_in_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(translate_rst_n)
+  );
+
+  logic tags_rst_n;
+
+  gab_reset_stage u_tags_reset (
+    .clk(clk_core),
+    .rst_in_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(tags_rst_n)
+  );
+
+  logic reorder_rst_n;
+
+  gab_reset_stage u_reorder_reset (
+    .clk(clk_core),
+    .rst_in_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(reorder_rst_n)
+  );
+
+  logic store_buffer_rst_n;
+
+  gab_reset_stage u_store_buffer_reset (
+    .clk(clk_core),
+    .rst_in_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(store_buffer_rst_n)
+  );
+
+  logic request_station_rst_n;
+
+  gab_reset_stage u_request_station_reset (
+    .clk(clk_core),
+    .rst_in_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(request_station_rst_n)
+  );
+
+  logic flit_merge_rst_n;
+
+  gab_reset_stage u_flit_merge_reset (
+    .clk(clk_core),
+    .rst_in_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(flit_merge_rst_n)
+  );
+
+  logic rqo_rst_n;
+
+  gab_reset_stage u_rqo_reset (
+    .clk(clk_core),
+    .rst_in_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(rqo_rst_n)
+  );
+
+  logic rsi_rst_n;
+
+  gab_reset_stage u_rsi_reset (
+    .clk(clk_core),
+    .rst_in_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(rsi_rst_n)
+  );
+
+  logic response_station_rst_n;
+
+  gab_reset_stage u_response_station_reset (
+    .clk(clk_core),
+    .rst_in_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(response_station_rst_n)
+  );
+
+  logic rqi_rst_n;
+
+  gab_reset_stage u_rqi_reset (
+    .clk(clk_core),
+    .rst_in_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(rqi_rst_n)
+  );
+
+  logic target_rst_n;
+
+  gab_reset_stage u_target_reset (
+    .clk(clk_core),
+    .rst_in_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(target_rst_n)
+  );
+
+  logic rso_rst_n;
+
+  gab_reset_stage u_rso_reset (
+    .clk(clk_core),
+    .rst_in_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(rso_rst_n)
+  );
+
   // chains are stitched in the layout
   assign scan_out = '0;
 
@@ -252,7 +371,7 @@ module gab
 
   gab_cpu_port u_cpu_port (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(cpu_port_rst_n),
     .scan_en(scan_en),
     .rst_async_n(rst_core_n),
     .open(open),
@@ -339,7 +458,7 @@ module gab
     .TAGS(TAGS)
   ) u_translate (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(translate_rst_n),
     .scan_en(scan_en),
     .node_id(node_id),
     .epoch(epoch),
@@ -401,7 +520,7 @@ module gab
     .TAGS(TAGS)
   ) u_tags (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(tags_rst_n),
     .scan_en(scan_en),
     .tick(tick),
     .tag_available(tag_available),
@@ -437,7 +556,7 @@ module gab
     .TAGS(TAGS)
   ) u_reorder (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(reorder_rst_n),
     .scan_en(scan_en),
     .epoch(epoch),
     .rsp_valid(rsp_valid),
@@ -479,7 +598,7 @@ module gab
 
   gab_store_buffer u_store_buffer (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(store_buffer_rst_n),
     .scan_en(scan_en),
     .node_id(node_id),
     .epoch(epoch),
@@ -530,7 +649,7 @@ module gab
     .DEPTH(CHANNEL_CREDITS)
   ) u_request_station (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(request_station_rst_n),
     .scan_en(scan_en),
     .in_valid(load_valid),
     .in_ready(),
@@ -545,7 +664,7 @@ module gab
 
   gab_flit_merge u_flit_merge (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(flit_merge_rst_n),
     .scan_en(scan_en),
     .load_valid(request_valid),
     .load_ready(request_ready),
@@ -563,7 +682,7 @@ module gab
 
   gab_noc_tx u_rqo (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(rqo_rst_n),
     .scan_en(scan_en),
     .in_valid(rqo_valid),
     .in_ready(rqo_ready),
@@ -587,7 +706,7 @@ module gab
 
   gab_noc_rx u_rsi (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(rsi_rst_n),
     .scan_en(scan_en),
     .rst_async_n(rst_core_n),
     .open(open),
@@ -620,7 +739,7 @@ module gab
     .DEPTH(2)
   ) u_response_station (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(response_station_rst_n),
     .scan_en(scan_en),
     .in_valid(read_valid),
     .in_ready(read_ready),
@@ -642,7 +761,7 @@ module gab
 
   gab_noc_rx u_rqi (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(rqi_rst_n),
     .scan_en(scan_en),
     .rst_async_n(rst_core_n),
     .open(open),
@@ -658,7 +777,7 @@ module gab
 
   gab_target u_target (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(target_rst_n),
     .scan_en(scan_en),
     .rst_async_n(rst_core_n),
     .node_id(node_id),
@@ -703,7 +822,7 @@ module gab
 
   gab_noc_tx u_rso (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(rso_rst_n),
     .scan_en(scan_en),
     .in_valid(rso_valid),
     .in_ready(rso_ready),
