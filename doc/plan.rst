@@ -208,3 +208,77 @@ holds its data until the acknowledge returns and has no reset, so a ring reset
 cannot change the data under a capture. A reset of either side in any phase ends
 in a clean state: the transfer is either applied, possibly twice, or not at all.
 Configuration and segment writes are idempotent, so a repeat is harmless.
+
+Floorplan
+---------
+
+The block is a 4:1 strip, with the cluster on the west and the router on the
+east. Data flows west to east for requests and east to west for responses, so
+the units stand in that order: CPU port, lookup band, reorder field, stations at
+the middle, the store buffer and the target, and the network interface at the
+east edge. The outline comes from the synthesized area at 48 % utilization
+(standard cells and macros over the core). The core height is rounded up to a
+whole number of 8-row groups (17.28 um), which puts both core edges on the M4
+track grid of the macro pins.
+
+At the synthesis of the current design (TAGS = 128, 14,298 um2 of cells and
+13,991 um2 of macros), the core is 496.80 x 120.96 um and the die 501.12 x
+125.28 um. The outline is fixed at RTL freeze.
+
+=============== ============================= ================ ==============================
+zone (x, um)    north row                     central band     south row
+=============== ============================= ================ ==============================
+0 to 45         .                             CPU port         .
+45 to 90        segment table pair            translate, tags  ORT (pins east)
+90 to 150       slot 0 to 3, two high         write hold,      slot 4 to 7, two high
+                                              serializer
+150 to 250      ring node, clock root         stations         .
+250 to 420      store pair (347 to 413)       store buffer,    payload and response data
+                                              target           pairs (256 to 403)
+420 to 497      .                             channel ends     .
+=============== ============================= ================ ==============================
+
+Macros stand upright in back-to-back pairs (R0 with pins west, MY with pins
+east; MX and R180 in the south row), flush with the north or south core edge, with
+pin channels of about 7 um. The eight 128x64 slot macros are half as tall as the
+256x64 ones, so they stand two high, which makes the reorder field about 47 um
+wide and halves the reach of the 512-bit read bus. Positions are computed on the
+site and track grids and placed exactly, and the floorplan stage stops if a macro
+lands elsewhere.
+
+Pins follow the edges: ``cpu_*`` west, ``noc_*`` east on M4 and M6, ``mem_*``
+south under the target macros on M5 and M7, and the ring, clocks, resets and scan
+pins north near the middle, with ``clk_core`` at the middle of the north edge.
+
+Clocking
+--------
+
+``clk_core`` enters at the middle of the north edge and ``clk_ring`` beside it.
+The ``clk_core`` tree is planned with LVT or SLVT clock buffers and gates, an
+east-west trunk on M6 and north-south branches on M7 at double width and
+spacing. The SRAM clock pins hang on the register tree, not on a separate macro
+tree. The targets are 350 ps of insertion delay and 80 ps of skew at every
+corner. The tree has not been built yet.
+
+Bus plan
+--------
+
+These are the planned buses. Their stage-to-stage delays are taken from flat
+extracted timing once the block is routed.
+
+====================== ===== ================================ ======= ============== =======
+bus                    width from, to                         length  stations       layers
+====================== ===== ================================ ======= ============== =======
+request header         89    translate, request out           400 um  request        M4, M6
+                                                                      station
+W beats                145   CPU port, store buffer           300 um  none           M4, M6
+response in            297   response in, reorder write hold  350 um  response       M4, M6
+                                                                      station
+R beats                138   serializer, CPU port             100 um  none           M4
+reorder read           512   slot macros, serializer          30 um   none           M4, M5
+request in, response   297   channel ends, target             100 um  none           M4, M6
+out
+``mem_`` W and R       290   target, south edge               60 um   none           M5, M7
+ring to segment table  138   ring node, core control,         170 um  transfer       M4, M6
+                             translate                                register
+====================== ===== ================================ ======= ============== =======

@@ -58,9 +58,8 @@ still applies to their RESETN pins and to the gated readies and credits
 (``noc_rsi_credit`` has 190.9 ps of slack after placement). The early sign-off
 run accepted the four disabled arcs and the constraints in both modes.
 
-The scan list in ``func.sdc`` named ``scan_in[30]`` in place of ``scan_in[24]``,
-so chain 24 had no input delay in the functional mode. The list is now built by
-a loop.
+The scan port lists in ``func.sdc`` are now built by a loop over the 30 core
+chains.
 
 Global placement
 ----------------
