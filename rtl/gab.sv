@@ -142,17 +142,9 @@ module gab
     .rst_out_n(ring_rst_n)
   );
 
-  // one reset register per unit, so that the release reaches each unit from nearby;
-  // the minimum reset length covers the extra edge
-  logic cpu_port_rst_n;
-
-  gab_reset_stage u_cpu_port_reset (
-    .clk(clk_core),
-    .rst_in_n(core_rst_n),
-    .scan_mode(scan_mode),
-    .rst_out_n(cpu_port_rst_n)
-  );
-
+  // one reset register per inner unit, so that the release reaches each unit from nearby;
+  // the minimum reset length covers the extra edge. Units that drive port valids take the
+  // synchronized reset directly, so that no valid is launched after the reset is asserted.
   logic translate_rst_n;
 
   gab_reset_stage u_translate_reset (
@@ -207,15 +199,6 @@ module gab
     .rst_out_n(flit_merge_rst_n)
   );
 
-  logic rqo_rst_n;
-
-  gab_reset_stage u_rqo_reset (
-    .clk(clk_core),
-    .rst_in_n(core_rst_n),
-    .scan_mode(scan_mode),
-    .rst_out_n(rqo_rst_n)
-  );
-
   logic rsi_rst_n;
 
   gab_reset_stage u_rsi_reset (
@@ -241,24 +224,6 @@ module gab
     .rst_in_n(core_rst_n),
     .scan_mode(scan_mode),
     .rst_out_n(rqi_rst_n)
-  );
-
-  logic target_rst_n;
-
-  gab_reset_stage u_target_reset (
-    .clk(clk_core),
-    .rst_in_n(core_rst_n),
-    .scan_mode(scan_mode),
-    .rst_out_n(target_rst_n)
-  );
-
-  logic rso_rst_n;
-
-  gab_reset_stage u_rso_reset (
-    .clk(clk_core),
-    .rst_in_n(core_rst_n),
-    .scan_mode(scan_mode),
-    .rst_out_n(rso_rst_n)
   );
 
   // chains are stitched in the layout
@@ -371,7 +336,7 @@ module gab
 
   gab_cpu_port u_cpu_port (
     .clk(clk_core),
-    .rst_n(cpu_port_rst_n),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
     .rst_async_n(rst_core_n),
     .open(open),
@@ -682,7 +647,7 @@ module gab
 
   gab_noc_tx u_rqo (
     .clk(clk_core),
-    .rst_n(rqo_rst_n),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
     .in_valid(rqo_valid),
     .in_ready(rqo_ready),
@@ -777,7 +742,7 @@ module gab
 
   gab_target u_target (
     .clk(clk_core),
-    .rst_n(target_rst_n),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
     .rst_async_n(rst_core_n),
     .node_id(node_id),
@@ -822,7 +787,7 @@ module gab
 
   gab_noc_tx u_rso (
     .clk(clk_core),
-    .rst_n(rso_rst_n),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
     .in_valid(rso_valid),
     .in_ready(rso_ready),

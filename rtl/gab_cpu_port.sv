@@ -348,41 +348,29 @@ module gab_cpu_port
   assign cpu_rvalid = r_count != 2'd0;
   assign {cpu_rid, cpu_rdata, cpu_rresp, cpu_rlast} = r_slot_0;
 
-  // write response output buffer
-  logic [1:0] b_count;
-  logic [1:0] b_count_next;
+  // write response output register
+  // b_ready is 1 only while this register is empty, so the store buffer can
+  // tell when the CPU has taken a B and free its entry only then.
   logic b_push;
   logic b_pop;
-  logic [9:0] b_slot_0;
-  logic [9:0] b_slot_1;
 
+  assign b_ready = !cpu_bvalid;
   assign b_push = b_valid & b_ready;
   assign b_pop = cpu_bvalid & cpu_bready;
-  assign b_count_next = b_count + {1'b0, b_push} - {1'b0, b_pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      b_count <= 2'd0;
-      b_ready <= 1'b0;
+      cpu_bvalid <= 1'b0;
     end else begin
-      b_count <= b_count_next;
-      b_ready <= b_count_next != 2'd2;
+      cpu_bvalid <= b_push | (cpu_bvalid & !b_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (b_pop & b_count == 2'd2) begin
-      b_slot_0 <= b_slot_1;
-    end else if (b_push & (b_count == 2'd0 | (b_count == 2'd1 & b_pop))) begin
-      b_slot_0 <= {b_id, b_resp};
-    end
-
-    if (b_push & ((b_count == 2'd1 & !b_pop) | (b_count == 2'd2 & b_pop))) begin
-      b_slot_1 <= {b_id, b_resp};
+    if (b_push) begin
+      cpu_bid <= b_id;
+      cpu_bresp <= b_resp;
     end
   end
-
-  assign cpu_bvalid = b_count != 2'd0;
-  assign {cpu_bid, cpu_bresp} = b_slot_0;
 
 endmodule

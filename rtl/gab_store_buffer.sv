@@ -585,6 +585,28 @@ module gab_store_buffer
     end
   end
 
+  // B taken by the CPU
+  // The CPU port holds one B and raises b_ready once the CPU has taken it.
+  // Entries are freed only then, because an entry whose B still waits at the
+  // port counts against the 64 open writes.
+  logic port_holding;
+  logic delivered;
+  logic [5:0] delivered_pointer;
+
+  assign delivered = port_holding & b_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_holding <= 1'b0;
+      delivered_pointer <= 6'd0;
+    end else begin
+      port_holding <= (b_valid & b_ready) | (port_holding & !b_ready);
+      if (delivered) begin
+        delivered_pointer <= delivered_pointer + 6'd1;
+      end
+    end
+  end
+
   // entry table
   // After its B a timed-out entry stays in use until the third tick after
   // the timeout, so that a late acknowledgement cannot reach the next write.
@@ -595,6 +617,7 @@ module gab_store_buffer
     logic timed_out_q;
     logic queued_q;
     logic answered_q;
+    logic delivered_q;
     logic [1:0] ticks;
     logic [7:0] id_q;
 
@@ -605,6 +628,7 @@ module gab_store_buffer
     logic b_hit;
     logic timeout_hit;
     logic answered_next;
+    logic delivered_next;
     logic [1:0] ticks_next;
 
     assign take_hit = entry_take && allocation_pointer == 6'(i);
@@ -614,6 +638,7 @@ module gab_store_buffer
     assign b_hit = b_load && b_pointer == 6'(i);
     assign timeout_hit = tick && in_use_q && !done_q && !failed_q && ticks == 2'd2;
     assign answered_next = answered_q | b_hit;
+    assign delivered_next = delivered_q | (delivered && delivered_pointer == 6'(i));
 
     always_comb begin
       ticks_next = ticks;
@@ -632,6 +657,7 @@ module gab_store_buffer
         timed_out_q <= 1'b0;
         queued_q <= 1'b0;
         answered_q <= 1'b0;
+        delivered_q <= 1'b0;
         ticks <= 2'd0;
       end else if (take_hit) begin
         in_use_q <= 1'b1;
@@ -640,14 +666,16 @@ module gab_store_buffer
         timed_out_q <= 1'b0;
         queued_q <= 1'b1;
         answered_q <= 1'b0;
+        delivered_q <= 1'b0;
         ticks <= 2'd0;
       end else if (in_use_q) begin
-        in_use_q <= !(answered_next && (!timed_out_q || ticks_next == 2'd3));
+        in_use_q <= !(delivered_next && (!timed_out_q || ticks_next == 2'd3));
         done_q <= done_q | timeout_hit | ack_hit | (pop_hit & send_header.error);
         failed_q <= failed_q | timeout_hit | (ack_hit & ack_error) | (store_hit & store_error);
         timed_out_q <= timed_out_q | timeout_hit;
         queued_q <= queued_q & !pop_hit;
         answered_q <= answered_next;
+        delivered_q <= delivered_next;
         ticks <= ticks_next;
       end
     end

@@ -89,6 +89,17 @@ module gab_tags
     decode[tag] = 1'b1;
   endfunction
 
+  // tick is registered before it fans out to the age counters, so a timeout can come one
+  // cycle after its third tick
+  logic tick_late;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      tick_late <= 1'b0;
+    else
+      tick_late <= tick;
+  end
+
   // per-tag state
   logic [3:0] state [TAGS];
   logic [1:0] age [TAGS];
@@ -110,39 +121,12 @@ module gab_tags
     end
   end
 
-  // next free tag
-  logic next_valid;
-  tag_t next_tag;
-  logic [TAGS-1:0] next_onehot;
-  logic [TAG_BITS:0] free_search;
-
-  assign next_onehot = decode(next_tag);
-  assign free_search = find_first(~busy & ~(next_onehot & {TAGS{next_valid}}));
-  assign tag_available = next_valid;
-  assign tag_next = 8'(next_tag);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      next_valid <= 1'b0;
-      next_tag <= '0;
-    end else if (!next_valid || tag_take) begin
-      next_valid <= free_search[TAG_BITS];
-      next_tag <= free_search[TAG_BITS-1:0];
-    end
-  end
-
-  logic [TAGS-1:0] take_onehot;
-
-  assign take_onehot = next_onehot & {TAGS{tag_take && next_valid}};
-
-  // order links, stage 1: find the tail of the ID among the live tags and make the new read
-  // its tail at once, so a read of the same ID in the next cycle already links behind it
+  // take register
   logic link_pending;
   tag_t link_tag;
   logic [7:0] link_id;
-  logic [TAGS-1:0][7:0] read_id;
-  logic [TAGS-1:0] tail_match;
-  logic [TAG_BITS:0] tail_found;
+  logic next_valid;
+  tag_t next_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -156,10 +140,40 @@ module gab_tags
     link_id <= tag_take_id;
   end
 
+  // next free tag
+  logic [TAGS-1:0] next_onehot;
+  logic [TAGS-1:0] take_onehot;
+  logic [TAG_BITS:0] free_search;
+
+  // a taken tag is written to its state one edge after the take, so the search also skips
+  // the tag in the take register
+  assign next_onehot = decode(next_tag);
+  assign take_onehot = decode(link_tag) & {TAGS{link_pending}};
+  assign free_search = find_first(~busy & ~(next_onehot & {TAGS{next_valid}}) & ~take_onehot);
+  assign tag_available = next_valid;
+  assign tag_next = 8'(next_tag);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+      next_tag <= '0;
+    end else if (!next_valid || tag_take) begin
+      next_valid <= free_search[TAG_BITS];
+      next_tag <= free_search[TAG_BITS-1:0];
+    end
+  end
+
+  // order links, stage 1: the registered take finds the tail of its ID and becomes the tail
+  // at the edge that writes its state and ID, so a read of the same ID taken in the next
+  // cycle already links behind it
+  logic [TAGS-1:0][7:0] read_id;
+  logic [TAGS-1:0] tail_match;
+  logic [TAG_BITS:0] tail_found;
+
   always_ff @(posedge clk) begin
     for (int t = 0; t < TAGS; t++) begin
       if (take_onehot[t])
-        read_id[t] <= tag_take_id;
+        read_id[t] <= link_id;
     end
   end
 
@@ -178,7 +192,7 @@ module gab_tags
   end
 
   always_ff @(posedge clk) begin
-    tail <= (tail & ~tail_match & ~take_onehot) | (decode(link_tag) & {TAGS{link_pending}});
+    tail <= (tail & ~tail_match) | take_onehot;
   end
 
   logic order_pending;
@@ -231,7 +245,7 @@ module gab_tags
                          || (!response_error && (response_high ? response_current[1] : response_current[0]));
   assign response_accept = response_valid && !response_drop;
   assign response_completes = response_error || (response_high ? response_current[0] : response_current[1]);
-  assign response_expiring = tick && age[response_index][1];
+  assign response_expiring = tick_late && age[response_index][1];
 
   // pick among complete heads, round robin over groups of 16 from the last pick
   logic pick_pending;
@@ -332,7 +346,7 @@ module gab_tags
   // a flit that completes a tag at the edge of its third tick wins over the timeout
   always_comb begin
     for (int t = 0; t < TAGS; t++) begin
-      timeout[t] = tick && waiting[t] && age[t][1];
+      timeout[t] = tick_late && waiting[t] && age[t][1];
       event_hit[t] = event_onehot[t] && (event_state[3] || (waiting[t] && !timeout[t]));
     end
   end
@@ -351,9 +365,9 @@ module gab_tags
         state[t] <= EXPIRED;
       else if (pick_onehot[t])
         state[t] <= {PICKED, state[t][1:0]};
-      else if (release_onehot[t] && state[t][1] && age[t] != 2'd3 && !(tick && age[t] == 2'd2))
+      else if (release_onehot[t] && state[t][1] && age[t] != 2'd3 && !(tick_late && age[t] == 2'd2))
         state[t] <= HELD;
-      else if (release_onehot[t] || (state[t] == HELD && tick && age[t] == 2'd2))
+      else if (release_onehot[t] || (state[t] == HELD && tick_late && age[t] == 2'd2))
         state[t] <= FREE;
     end
   end
@@ -363,7 +377,7 @@ module gab_tags
     for (int t = 0; t < TAGS; t++) begin
       if (take_onehot[t] || timeout[t])
         age[t] <= '0;
-      else if (tick && age[t] != 2'd3)
+      else if (tick_late && age[t] != 2'd3)
         age[t] <= age[t] + 2'd1;
     end
   end
@@ -399,6 +413,8 @@ module gab_tags
       assert (!(release_valid && state[release_tag[TAG_BITS-1:0]][3:2] != PICKED));
       assert (!(release_valid && int'(release_tag) >= TAGS));
       assert (!(ort_write_valid && int'(ort_write_tag) >= TAGS));
+      assert (!(ort_write_valid && link_pending && link_tag == ort_write_tag[TAG_BITS-1:0]));
+      assert (!(ort_write_valid && order_pending && order_tag == ort_write_tag[TAG_BITS-1:0]));
     end
   end
 

@@ -241,12 +241,13 @@ module gab_target
   assign head_atomic = head.opcode[2];
   assign head_misaligned = head.address[2:0] != 3'd0;
 
-  // an atomic reads only when no write is outstanding or queued, because the
-  // memory may serve a read ahead of an earlier write to the same word.
+  // an atomic reads only when no write is outstanding, queued or waiting in the
+  // atomic unit, because the memory may serve a read ahead of an earlier write
+  // to the same word.
   assign issue_read = head_valid && head_read && !atomic_match && !mem_arvalid;
   assign issue_store = head_valid && head_store && !atomic_match && !job_valid && !atomic_write_valid;
   assign issue_atomic = head_valid && head_atomic && !head_misaligned && !atomic_match && !atomics_full
-    && !write_order_valid && !job_valid && !mem_arvalid;
+    && !write_order_valid && !job_valid && !atomic_write_valid && !mem_arvalid;
   assign issue_error = head_valid && head_atomic && head_misaligned && !atomic_match && !read_complete;
   assign issue = issue_read || issue_store || issue_atomic || issue_error;
 
@@ -299,6 +300,12 @@ module gab_target
   assign mem_arsize = 3'd5;
   assign mem_arburst = 2'b01;
 
+  // no AW is raised while an atomic's AR waits for arready, or the write could
+  // reach memory ahead of that read
+  logic atomic_read_waiting;
+
+  assign atomic_read_waiting = mem_arvalid && mem_arlen == 8'd0;
+
   // store job, one at a time so that W beats follow AW order
   logic job_wide;
   logic job_address_sent;
@@ -317,7 +324,7 @@ module gab_target
 
   assign write_pop = mem_wvalid && mem_wready;
   assign beat_room = 3'(write_occupancy) + 3'(beat_valid) - 3'(write_pop) < 3'd2;
-  assign job_address_now = job_valid && !job_address_sent && !mem_awvalid;
+  assign job_address_now = job_valid && !job_address_sent && !mem_awvalid && !atomic_read_waiting;
   assign job_final = !job_wide || job_second;
   assign job_read = job_valid && (job_address_sent || job_address_now) && beat_room
     && !(payload_write && payload_select == job_second);
@@ -430,7 +437,7 @@ module gab_target
     .write_strobe(atomic_strobe)
   );
 
-  assign atomic_take = atomic_write_valid && !job_valid && !mem_awvalid && !beat_valid
+  assign atomic_take = atomic_write_valid && !job_valid && !mem_awvalid && !beat_valid && !atomic_read_waiting
     && 3'(write_occupancy) - 3'(write_pop) < 3'd2;
 
   // write address

@@ -88,12 +88,18 @@ module gab_tb;
   logic [1:0] mem_rresp;
   logic mem_rlast;
 
+  logic noc_rst_n;
+  logic noc_staggered_n;
+  bit channel_ends_apart;
+
   logic ring_in_valid;
   logic [47:0] ring_in_data;
   logic ring_out_valid;
   logic [47:0] ring_out_data;
 
   gab dut (.*);
+
+  assign noc_rst_n = channel_ends_apart ? noc_staggered_n : rst_core_n;
 
   gab_tb_cpu cpu (
     .clk(clk_core),
@@ -131,7 +137,7 @@ module gab_tb;
 
   gab_tb_network network (
     .clk(clk_core),
-    .rst_n(rst_core_n),
+    .rst_n(noc_rst_n),
     .rqo_valid(noc_rqo_valid),
     .rqo_head(noc_rqo_head),
     .rqo_data(noc_rqo_data),
@@ -144,7 +150,7 @@ module gab_tb;
 
   gab_tb_request_in request_in (
     .clk(clk_core),
-    .rst_n(rst_core_n),
+    .rst_n(noc_rst_n),
     .rqi_valid(noc_rqi_valid),
     .rqi_head(noc_rqi_head),
     .rqi_data(noc_rqi_data),
@@ -224,6 +230,8 @@ module gab_tb;
     scan_en = 0;
     scan_mode = 0;
     scan_in = '0;
+    noc_staggered_n = 0;
+    channel_ends_apart = 0;
   end
 
   always @(posedge clk_core) scan_in <= 31'($urandom);
@@ -259,7 +267,10 @@ module gab_tb;
       if (core_reset_edges >= 3 && any_valid())
         fail("a valid output is 1 two edges into a core reset (Interface, Reset and start-up)");
     end else begin
-      if (core_was_low) core_released_edge = cycle;
+      if (core_was_low) begin
+        core_released_edge = cycle;
+        bridge_released_at = cycle;
+      end
       core_was_low = 0;
       core_reset_edges = 0;
       if (cycle < core_released_edge + CREDIT_DELAY - 1
@@ -299,6 +310,32 @@ module gab_tb;
     rst_core_n = 1;
   endtask
 
+  // a core reset whose channel ends at the router leave reset offset cycles after the bridge, or before it
+  task automatic staggered_core_reset(int length, int offset);
+    @(posedge clk_core);
+    #(core_period * (0.1 + 0.8 * real'(random_below(1000)) / 1000.0));
+    noc_staggered_n = 0;
+    channel_ends_apart = 1;
+    rst_core_n = 0;
+    if (epoch_known) epoch_now = epoch_now + 3'd1;
+    #0.01;
+    if (any_ready())
+      fail("a ready or credit output is 1 at the instant of a core reset (Interface, Reset and start-up)");
+    fork
+      begin
+        repeat (length) @(posedge clk_core);
+        #0.1;
+        rst_core_n = 1;
+      end
+      begin
+        repeat (length + offset) @(posedge clk_core);
+        #0.1;
+        noc_staggered_n = 1;
+      end
+    join
+    channel_ends_apart = 0;
+  endtask
+
   task automatic ring_reset(int length);
     @(posedge clk_ring);
     #(4.0 * (0.1 + 0.8 * real'(random_below(1000)) / 1000.0));
@@ -307,7 +344,6 @@ module gab_tb;
 
   task automatic assert_ring_reset_now(int length);
     rst_ring_n = 0;
-    ring_release_at = ring_cycle + longint'(length) - 1;
     reset_ring_model();
     repeat (length) @(posedge clk_ring);
     #0.1;
@@ -694,6 +730,7 @@ module gab_tb;
       fail("no read met the conditions of the latency bounds");
     $display("latency: %0d request legs, worst %0d cycles; %0d response legs, worst %0d cycles",
              request_checks, worst_request, response_checks, worst_response);
+    $display("cpu port: AR and AW accepted together in %0d cycles", cpu_paired_accepts);
     if (test_name == "workload") begin
       $display("FIGURE read_request_cycles %0d", worst_request);
       $display("FIGURE read_response_cycles %0d", worst_response);
@@ -999,6 +1036,48 @@ module gab_tb;
     end
   endtask
 
+  // Failed reads whose table write lands while R beats of other IDs stream back to back
+  task automatic error_reads_among_returns();
+    read_record streaming[$];
+    read_record failed[$];
+    logic [7:0] segments[3];
+    longint started;
+    int met;
+    segments = '{SEG_INVALID, SEG_WRITE_ONLY, SEG_SHORT};
+    wait_cpu_idle(30000);
+    wait_network_idle(3000);
+    network_delay_min = 120;
+    network_delay_max = 124;
+    network_interleave_percent = 0;
+    for (int i = 0; i < 32; i++)
+      streaming.push_back(cpu_read(8'hA0 + 8'(i % 16), {SEG_A, 32'h0700_0000 + 32'(i) * 64}, 8'd3, 3'd4, 2'd1));
+    started = cpu_r_beats;
+    while (cpu_r_beats < started + 4) @(posedge clk_core);
+
+    for (int i = 0; i < 12; i++) begin
+      case (i % 3)
+        0: failed.push_back(cpu_read(8'hC0 + 8'(i), {segments[0], 32'h0000_0040 * 32'(i)}, 8'(i % 4), 3'd4, 2'd1));
+        1: failed.push_back(cpu_read(8'hC0 + 8'(i), {segments[1], 32'h0000_0040 * 32'(i)}, 8'(i % 3), 3'd3, 2'd1));
+        default: failed.push_back(cpu_read(8'hC0 + 8'(i), {segments[2], 32'h0000_3FC0}, 8'd3, 3'd4, 2'd1));
+      endcase
+      wait_cycles(1 + int'(random_below(4)));
+    end
+    wait_cpu_idle(10000);
+
+    // a failed read writes the ORT at the third edge after its AR
+    met = 0;
+    foreach (failed[i]) begin
+      if (!failed[i].error_seen) fail($sformatf("read ID %02h to a failing segment got OKAY", failed[i].id));
+      foreach (streaming[j])
+        foreach (streaming[j].beat_at[k])
+          if (streaming[j].beat_at[k] == failed[i].accepted + 3) met++;
+    end
+    if (met < 6) fail($sformatf("bench: only %0d failed reads met a streaming R beat", met));
+    network_delay_min = 5;
+    network_delay_max = 60;
+    network_interleave_percent = 50;
+  endtask
+
   task automatic run_errors();
     power_up();
     latency_probes(2);
@@ -1015,6 +1094,7 @@ module gab_tb;
     wait_cpu_idle(30000);
 
     bad_responses();
+    error_reads_among_returns();
 
     target_traffic = 1;
     target_traffic_errors = 1;
@@ -1205,61 +1285,118 @@ module gab_tb;
     finish_run();
   endtask
 
-  // a STORE64 cut off by a core reset after its header
-  task automatic truncated_store_at_requester();
+  // a STORE64 cut off by a core reset after its header, or after its first data flit
+  task automatic truncated_store_at_requester(int flits_out);
     write_record write;
+    write_record later;
+    read_record check;
     read_record held[$];
     route_t route;
     head_t header;
     logic [511:0] original;
+    int seen;
     int waited;
     wait_cpu_idle(20000);
     wait_network_idle(3000);
     network_hold = 1;
     network_release = 0;
-    for (int i = 0; i < 7; i++)
+    for (int i = 0; i < CHANNEL_CREDITS - flits_out; i++)
       held.push_back(cpu_read(8'h50, {SEG_A, 32'h0400_0000 + 32'(i) * 64}, 8'd0, 3'd4, 2'd1));
-    while (network_held_flits < 7) @(posedge clk_core);
-    write = cpu_write(8'h51, {SEG_A, 32'h8400_0000}, 8'd3, 3'd4, 2'd1);
-    route = route_through(segment_current[SEG_A], {SEG_A, 32'h8400_0000}, 8'd3, 3'd4, 2'd1, 1);
+    while (network_held_flits < CHANNEL_CREDITS - flits_out) @(posedge clk_core);
+    write = cpu_write(8'h51, {SEG_A, 32'h8400_0000 + 32'(flits_out) * 64}, 8'd3, 3'd4, 2'd1);
+    route = route_through(segment_current[SEG_A], write.address, 8'd3, 3'd4, 2'd1, 1);
     original = remote_block(route.dest, route.remote);
 
-    // with one credit left the header may go alone, else two more credits let the packet start
+    // a bridge that sends a packet only whole gets the credits for it after a while
+    seen = 0;
     waited = 0;
-    forever begin
+    while (seen < flits_out) begin
       @(posedge clk_core);
       header = head_t'(noc_rqo_head);
-      if (noc_rqo_valid && header.opcode == OP_STORE64 && header.first) break;
+      if (noc_rqo_valid && header.opcode == OP_STORE64 && (header.first || seen > 0)) seen++;
       waited++;
-      if (waited == 200) network_release = 2;
-      if (waited > 3000) fail("the STORE64 header was never sent");
+      if (waited == 200) network_release = 3 - flits_out;
+      if (waited > 3000) fail("the STORE64 was never sent");
     end
     #(core_period * 0.3);
+    if (write.sent) fail("bench: the STORE64 went out whole before the core reset");
     assert_core_reset_now(16);
     network_hold = 0;
     wait_open(600);
     wait_cycles(20);
     if (remote_block(route.dest, route.remote) != original)
       fail("a STORE64 cut by a core reset changed remote memory");
-    void'(cpu_write(8'h52, {SEG_A, 32'h8400_0000}, 8'd0, 3'd4, 2'd1));
+
+    // the next packets on noc_rqo stand alone
+    later = cpu_write(8'h52, write.address, 8'd3, 3'd4, 2'd1);
+    void'(cpu_write(8'h52, write.address + 40'h10, 8'd0, 3'd4, 2'd1));
     void'(cpu_read(8'h53, {SEG_A, 32'h0400_1000}, 8'd3, 3'd4, 2'd1));
+    while (!later.done) @(posedge clk_core);
+    check = cpu_read(8'h53, write.address, 8'd3, 3'd4, 2'd1);
+    wait_read(check, 5000);
     wait_cpu_idle(5000);
   endtask
 
-  task automatic truncated_store_at_target();
+  // the target gets the start of a STORE64, then a core reset
+  task automatic truncated_store_at_target(int data_flits, int delay);
     target_request header;
     logic [47:0] address;
-    address = LOCAL_PLAIN + 48'h5_0000;
+    address = LOCAL_PLAIN + 48'h5_0000 + 48'(data_flits) * 48'h100 + 48'(delay) * 48'h1000;
     wait_target_idle(20000);
-    header = target_store64_header(address);
+    header = target_store64_header(address, data_flits);
     while (!header.sent) @(posedge clk_core);
-    wait_cycles(3);
+    wait_cycles(delay);
     core_reset(16);
     wait_open(600);
-    void'(target_read(address));
-    void'(target_store(LOCAL_PLAIN + 48'h5_0040, 16'hFFFF, random_128()));
+
+    // memory is unchanged, and the packets after the reset are taken as sent
+    if (target_read(address) == null) fail("bench: read after the cut STORE64 refused");
+    wait_target_idle(5000);
+    if (target_store64(address, 64'hFFFF_0000_FFFF_00FF, {random_256(), random_256()}) == null)
+      fail("bench: STORE64 after the cut STORE64 refused");
+    void'(target_store(LOCAL_PLAIN + 48'h5_0040 + 48'(delay) * 48'h1000, 16'hFFFF, random_128()));
     void'(target_read(address + 48'h80));
     wait_target_idle(5000);
+    void'(target_read(address));
+    wait_target_idle(5000);
+  endtask
+
+  // With no credit returned, the bridge must send exactly eight flits on noc_rqo and on noc_rso.
+  task automatic check_bridge_credits(int round);
+    wait_cycles(60);
+    network_hold = 1;
+    network_release = 0;
+    rso_hold = 1;
+    for (int i = 0; i < 10; i++)
+      void'(cpu_read(8'h90 + 8'(i), {SEG_A, 32'h0600_0000 + 32'(round) * 32'h1000 + 32'(i) * 64}, 8'd0, 3'd4, 2'd1));
+    for (int i = 0; i < 6; i++)
+      void'(target_read(LOCAL_PLAIN + 48'h8_0000 + 48'(round) * 48'h1000 + 48'(i) * 64));
+    wait_cycles(300);
+    if (network_held_flits != CHANNEL_CREDITS)
+      fail($sformatf("bridge sent %0d flits on noc_rqo with no credit returned, expected 8 (Interface, Channels and credits)",
+                     network_held_flits));
+    if (target_rso_buffered != CHANNEL_CREDITS)
+      fail($sformatf("bridge sent %0d flits on noc_rso with no credit returned, expected 8 (Interface, Channels and credits)",
+                     target_rso_buffered));
+    network_hold = 0;
+    rso_hold = 0;
+    wait_cpu_idle(5000);
+    wait_target_idle(5000);
+  endtask
+
+  task automatic staggered_resets();
+    int offsets[7];
+    offsets = '{-15, -9, -3, 0, 4, 10, 15};
+    foreach (offsets[i]) begin
+      cpu_traffic = 1;
+      target_traffic = 1;
+      wait_cycles(150 + int'(random_below(150)));
+      cpu_traffic = 0;
+      target_traffic = 0;
+      staggered_core_reset(16, offsets[i]);
+      wait_open(600);
+      check_bridge_credits(i);
+    end
   endtask
 
   task automatic reset_mid_traffic();
@@ -1306,8 +1443,13 @@ module gab_tb;
     cpu_traffic_percent = 60;
     target_traffic_percent = 40;
     reset_mid_traffic();
-    truncated_store_at_requester();
-    truncated_store_at_target();
+    truncated_store_at_requester(1);
+    truncated_store_at_requester(2);
+    truncated_store_at_target(0, 0);
+    truncated_store_at_target(0, 3);
+    truncated_store_at_target(1, 1);
+    truncated_store_at_target(1, 4);
+    staggered_resets();
     reset_mid_traffic();
     network_delay_min = 5;
     network_delay_max = 40;

@@ -192,6 +192,7 @@ module gab_tb_cpu
     history_r[int'(cycle % HISTORY)] = read.serial;
     cpu_r_beats++;
     read.beats++;
+    read.beat_at.push_back(cycle);
     if (rlast) begin
       read.done = 1;
       read.done_at = cycle;
@@ -286,6 +287,25 @@ module gab_tb_cpu
     end
   endtask
 
+  // Reads whose last beat may already sit in the two-entry R output buffer have given back their tags.
+  function automatic int reads_in_r_buffer();
+    int left;
+    int single;
+    int short;
+    single = 0;
+    short = 0;
+    for (int id = 0; id < 256; id++)
+      foreach (reads_by_id[id][i])
+        if (reads_by_id[id][i] != burst_owner && (reads_by_id[id][i].answered || has_error_route(reads_by_id[id][i].routes))) begin
+          if (reads_by_id[id][i].len == 0) single++;
+          if (reads_by_id[id][i].len <= 1) short++;
+        end
+    if (burst_owner == null) return (single >= 2) ? 2 : ((short > 0) ? 1 : 0);
+    left = int'(burst_owner.len) + 1 - burst_owner.beats;
+    if (left > 2) return 0;
+    return (left == 1 && single > 0) ? 2 : 1;
+  endfunction
+
   function automatic void note_accept();
     if (cpu_first_accept < 0) cpu_first_accept = cycle;
     cpu_last_accept = cycle;
@@ -341,10 +361,11 @@ module gab_tb_cpu
       end
 
       // a tag or entry freed at this edge may be taken at the same edge
-      if (arvalid && arready && cpu_reads_open >= BRIDGE_TAGS + SKID_ENTRIES)
+      if (arvalid && arready && cpu_reads_open >= BRIDGE_TAGS + SKID_ENTRIES + reads_in_r_buffer())
         fail($sformatf("AR accepted with %0d reads outstanding (Interface, Reads)", cpu_reads_open));
       if (awvalid && awready && cpu_writes_open >= STORE_ENTRIES + SKID_ENTRIES)
         fail($sformatf("AW accepted with %0d writes outstanding (Interface, Writes)", cpu_writes_open));
+      if (arvalid && arready && awvalid && awready) cpu_paired_accepts++;
       if (arvalid && arready) take_read_address();
       if (awvalid && awready) begin
         take_write_address();

@@ -81,6 +81,7 @@ module gab_tb_memory
   logic [47:0] ar_held_address;
   logic [7:0] ar_held_len;
   bit aw_waiting;
+  bit aw_waited;
   logic [47:0] aw_held_address;
   logic [7:0] aw_held_len;
   bit w_waiting;
@@ -106,6 +107,7 @@ module gab_tb_memory
     was_reset = 1;
     ar_waiting = 0;
     aw_waiting = 0;
+    aw_waited = 0;
     w_waiting = 0;
   end
 
@@ -145,10 +147,10 @@ module gab_tb_memory
     if (read_poisoned(araddr)) read.resp[random_below(read.beats)] = 2'b10;
     if (memory_log_reads) memory_read_log.push_back(araddr);
 
-    // an atomic reads only after every earlier write has its response
-    if (read.atomic && writes_unanswered != 0)
+    // an atomic reads only after every earlier write has its response, including an AW still waiting for awready
+    if (read.atomic && writes_unanswered + int'(aw_waited) != 0)
       fail($sformatf("atomic read at %012h issued with %0d earlier writes unanswered (Interface, Target)",
-                     araddr, writes_unanswered));
+                     araddr, writes_unanswered + int'(aw_waited)));
 
     // an atomic whose read fails may skip its write, so only the others are followed
     if (read.atomic && !read_poisoned(araddr)) begin
@@ -269,6 +271,7 @@ module gab_tb_memory
       atomics_in_flight = 0;
       ar_waiting = 0;
       aw_waiting = 0;
+      aw_waited = 0;
       w_waiting = 0;
       was_reset = 1;
       awready <= 0;
@@ -286,6 +289,7 @@ module gab_tb_memory
         fail("mem_aw changed or dropped before it was taken");
       if (w_waiting && !(wvalid && wdata == w_held_data && wstrb == w_held_strobes))
         fail("mem_w changed or dropped before it was taken");
+      aw_waited = aw_waiting;
       ar_waiting = arvalid && !arready;
       ar_held_id = arid;
       ar_held_address = araddr;

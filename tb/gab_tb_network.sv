@@ -92,14 +92,22 @@ module gab_tb_network
     return head;
   endfunction
 
+  // A READ flit seen at edge n had its tag taken at edge n - 5 at the latest. The previous owner may then still
+  // have two beats in the R output buffer, and no more.
   function automatic void check_tag_free(logic [TAG_W-1:0] tag);
     read_record owner;
+    longint taken_by;
+    int waiting;
     owner = tag_owner[tag];
     if (owner == null) return;
     if (owner.abandoned) return;
-    if (!owner.done)
-      fail($sformatf("tag %0d reused while its read (ID %02h, answered at cycle %0d, %0d of %0d R beats taken) is outstanding",
-                     tag, owner.id, owner.answered_at, owner.beats, owner.len + 1));
+    taken_by = cycle - 5;
+    waiting = int'(owner.len) + 1;
+    foreach (owner.beat_at[i])
+      if (owner.beat_at[i] <= taken_by) waiting--;
+    if (waiting > 2)
+      fail($sformatf("tag %0d reused with %0d of the %0d R beats of its read (ID %02h) not taken at cycle %0d (Interface, Where requests meet)",
+                     tag, waiting, owner.len + 1, owner.id, taken_by));
     if (owner.timed_out && cycle <= owner.accepted + 2 * timeout_floor)
       fail($sformatf("tag %0d reused within the hold after its timeout (Interface, Timeouts)", tag));
   endfunction
@@ -420,7 +428,7 @@ module gab_tb_network
       if (rsi_credit) begin
         rsi_credits++;
         if (rsi_initial < CHANNEL_CREDITS) begin
-          if (rsi_initial == 0 && cycle < released_at + CREDIT_DELAY)
+          if (rsi_initial == 0 && cycle < bridge_released_at + CREDIT_DELAY)
             fail("noc_rsi credit before the bridge can be open");
           if (rsi_initial > 0 && cycle != rsi_last_initial + 1)
             fail("initial noc_rsi credits not on consecutive cycles");

@@ -102,6 +102,7 @@ package gab_tb_pkg;
   bit segment_changing [256];
 
   // the bridge as configured
+  longint bridge_released_at;
   logic [NODE_W-1:0] bridge_node;
   longint timeout_floor;
   bit transfer_pending;
@@ -221,6 +222,7 @@ package gab_tb_pkg;
     bit timed_out;
     bit error_seen;
     int beats;
+    longint beat_at[$];
     bit done;
     longint done_at;
     bit abandoned;
@@ -414,6 +416,7 @@ package gab_tb_pkg;
   longint cpu_first_accept;
   longint cpu_last_accept;
   int cpu_accepts;
+  int cpu_paired_accepts;
 
   // CPU master settings
   int cpu_rready_percent;
@@ -545,6 +548,8 @@ package gab_tb_pkg;
   int rso_withhold_max;
   int target_rqi_credits;
   int target_rso_credits;
+  bit rso_hold;
+  int target_rso_buffered;
   bit target_open;
 
   // register ring
@@ -567,7 +572,6 @@ package gab_tb_pkg;
   endclass
 
   ring_request ring_queue[$];
-  longint ring_release_at;
 
   // per-edge history for the no-contention conditions of the latency bounds
   localparam int HISTORY = 1024;
@@ -605,6 +609,7 @@ package gab_tb_pkg;
     ring_cycle = 0;
     next_serial = 0;
     bridge_node = BRIDGE_NODE;
+    bridge_released_at = -1;
     timeout_floor = 2 * 256 * longint'(TIMEOUT_RESET);
     transfer_pending = 0;
     epoch_known = 0;
@@ -620,6 +625,7 @@ package gab_tb_pkg;
     cpu_first_accept = -1;
     cpu_last_accept = -1;
     cpu_accepts = 0;
+    cpu_paired_accepts = 0;
     cpu_rready_percent = 100;
     cpu_bready_percent = 100;
     cpu_stall_percent = 0;
@@ -658,13 +664,14 @@ package gab_tb_pkg;
     rso_withhold_max = 1;
     target_rqi_credits = 0;
     target_rso_credits = 0;
+    rso_hold = 0;
+    target_rso_buffered = 0;
     target_open = 0;
     for (int s = 0; s < SOURCES; s++) begin
       source_epoch[s] = 3'($urandom);
       for (int t = 0; t < 256; t++)
         target_tag_busy[s][t] = 0;
     end
-    ring_release_at = -1;
     for (int i = 0; i < HISTORY; i++) begin
       history_ar[i] = -1;
       history_rqo[i] = -1;
@@ -905,8 +912,8 @@ package gab_tb_pkg;
     return request;
   endfunction
 
-  // the header of a STORE64 whose data flits never follow
-  function automatic target_request target_store64_header(logic [47:0] address);
+  // the start of a STORE64 whose last flit never follows
+  function automatic target_request target_store64_header(logic [47:0] address, int data_flits = 0);
     target_request request;
     address[5:0] = 6'd0;
     request = new_target_request(OP_STORE64, address);
@@ -914,6 +921,10 @@ package gab_tb_pkg;
     request.keep_known = 1;
     request.heads.push_back(target_head(request, OP_STORE64, 1, 0));
     request.payloads.push_back({128'd0, 64'hFFFF_FFFF_FFFF_FFFF, 16'd0, address});
+    for (int i = 0; i < data_flits; i++) begin
+      request.heads.push_back(target_head(request, OP_STORE64, 0, 0));
+      request.payloads.push_back(random_256());
+    end
     queue_target(request);
     return request;
   endfunction

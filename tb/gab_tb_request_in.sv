@@ -163,7 +163,7 @@ module gab_tb_request_in
       if (rqi_credit) begin
         credits++;
         if (initial_credits < CHANNEL_CREDITS) begin
-          if (initial_credits == 0 && cycle < released_at + CREDIT_DELAY)
+          if (initial_credits == 0 && cycle < bridge_released_at + CREDIT_DELAY)
             fail("noc_rqi credit before the bridge can be open");
           if (initial_credits > 0 && cycle != last_initial + 1)
             fail("initial noc_rqi credits not on consecutive cycles");
@@ -190,7 +190,7 @@ module gab_tb_request_in
       end else if (rso_withhold_percent > 0 && chance(rso_withhold_percent)) begin
         rso_withhold = rso_withhold_min + int'(random_below(rso_withhold_max - rso_withhold_min + 1));
       end
-      if (rso_buffered > 0 && rso_withhold == 0) begin
+      if (rso_buffered > 0 && rso_withhold == 0 && !rso_hold) begin
         rso_buffered--;
         rso_owed++;
       end
@@ -221,6 +221,7 @@ module gab_tb_request_in
     end
     target_rqi_credits = credits;
     target_rso_credits = rso_held;
+    target_rso_buffered = rso_buffered;
   end
 
 endmodule

@@ -12,11 +12,13 @@ module gab_tb_ring
 
   ring_request flight[$];
   int reset_edges;
+  int high_edges;
 
   initial begin
     in_valid = 0;
     in_data = '0;
     reset_edges = 0;
+    high_edges = 0;
   end
 
   // every packet leaves the node exactly two cycles after the node took it
@@ -24,6 +26,7 @@ module gab_tb_ring
     ring_request request;
     if (!rst_n) begin
       reset_edges++;
+      high_edges = 0;
       foreach (flight[i]) begin
         flight[i].lost = 1;
         flight[i].done = 1;
@@ -33,6 +36,7 @@ module gab_tb_ring
         fail("ring_out_valid while the ring is in reset");
     end else begin
       reset_edges = 0;
+      high_edges++;
       if (out_valid) begin
         if (flight.size() == 0)
           fail($sformatf("unexpected ring packet %012h", out_data));
@@ -49,8 +53,9 @@ module gab_tb_ring
       end
     end
 
+    // the node drops packets at the first two edges with the reset high, so the controller starts at the third
     in_valid <= 0;
-    if (ring_queue.size() > 0 && (rst_n || ring_cycle == ring_release_at)) begin
+    if (ring_queue.size() > 0 && rst_n && high_edges >= 2) begin
       request = ring_queue.pop_front();
       in_valid <= 1;
       in_data <= request.packet;
