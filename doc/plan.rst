@@ -179,10 +179,14 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer (gab_reset_sync). In the core, each unit takes its reset from a
-register of its own (gab_reset_stage) behind the synchronizer, so that the release
-does not have to cross the strip in one cycle. Units therefore clear at the second
-edge after the assertion and leave reset one edge after the core control. Every other register uses a synchronous reset from
+synchronizer (gab_reset_sync). In the core, each inner unit (translation, tags,
+reorder, store buffer, stations, merge and the two receivers) takes its reset from
+a register of its own (gab_reset_stage) behind the synchronizer, so that the
+release does not have to cross the strip in one cycle. These units clear at the
+second edge after the assertion and leave reset one edge after the core control.
+The units that drive port valids (CPU port, target and the two channel senders)
+take the synchronized reset directly, so that no valid is launched once the reset
+is asserted. Every other register uses a synchronous reset from
 the synchronized reset, so that each can become a scan flop. In ``shift`` mode
 ``scan_mode`` bypasses the synchronizers.
 
