@@ -320,10 +320,10 @@ module gab_target
   logic beat_valid;
   logic beat_room;
   logic [1:0] write_occupancy;
-  logic write_pop;
 
-  assign write_pop = mem_wvalid && mem_wready;
-  assign beat_room = 3'(write_occupancy) + 3'(beat_valid) - 3'(write_pop) < 3'd2;
+  // room is counted without this cycle's W handshake, so mem_wready reaches only
+  // the write data buffer. its third entry keeps a burst at one beat per cycle.
+  assign beat_room = 3'(write_occupancy) + 3'(beat_valid) < 3'd3;
   assign job_address_now = job_valid && !job_address_sent && !mem_awvalid && !atomic_read_waiting;
   assign job_final = !job_wide || job_second;
   assign job_read = job_valid && (job_address_sent || job_address_now) && beat_room
@@ -438,7 +438,7 @@ module gab_target
   );
 
   assign atomic_take = atomic_write_valid && !job_valid && !mem_awvalid && !beat_valid && !atomic_read_waiting
-    && 3'(write_occupancy) - 3'(write_pop) < 3'd2;
+    && write_occupancy != 2'd3;
 
   // write address
   logic write_address_load;
@@ -482,7 +482,8 @@ module gab_target
 
   // write data
   gab_target_buffer #(
-    .WIDTH(289)
+    .WIDTH(289),
+    .DEPTH(3)
   ) u_write_data (
     .clk(clk),
     .rst_n(rst_n),

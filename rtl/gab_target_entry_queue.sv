@@ -22,10 +22,14 @@ module gab_target_entry_queue
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] second_pointer;
   logic [POINTER_W-1:0] read_pointer;
+  logic [POINTER_W-1:0] next_pointer;
   logic [POINTER_W:0] count;
   logic [WIDTH-1:0] slots [DEPTH];
+  logic [WIDTH-1:0] stay_data;
+  logic [WIDTH-1:0] next_data;
 
   assign second_pointer = write_pointer + POINTER_W'(push_0);
+  assign next_pointer = read_pointer + 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -54,6 +58,31 @@ module gab_target_entry_queue
   end
 
   assign out_valid = count != '0;
-  assign out_data = slots[read_pointer];
+
+  // out_data is registered and loaded with the head slot as it will be after
+  // this cycle's writes, so a push into that slot bypasses the slot select.
+  always_comb begin
+    if (push_0 && write_pointer == read_pointer) begin
+      stay_data = push_data_0;
+    end else if (push_1 && second_pointer == read_pointer) begin
+      stay_data = push_data_1;
+    end else begin
+      stay_data = out_data;
+    end
+  end
+
+  always_comb begin
+    if (push_0 && write_pointer == next_pointer) begin
+      next_data = push_data_0;
+    end else if (push_1 && second_pointer == next_pointer) begin
+      next_data = push_data_1;
+    end else begin
+      next_data = slots[next_pointer];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_data <= pop ? next_data : stay_data;
+  end
 
 endmodule

@@ -46,6 +46,28 @@ module gab_target_response
     SOURCE_WORD
   } source_t;
 
+  // completions are registered before the queue, so its 64 slot enables and
+  // data inputs are driven from flops
+  logic arrived_valid_0;
+  logic arrived_valid_1;
+  logic [6:0] arrived_0;
+  logic [6:0] arrived_1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrived_valid_0 <= 1'b0;
+      arrived_valid_1 <= 1'b0;
+    end else begin
+      arrived_valid_0 <= complete_valid_0;
+      arrived_valid_1 <= complete_valid_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrived_0 <= {complete_entry_0, complete_error_0};
+    arrived_1 <= {complete_entry_1, complete_error_1};
+  end
+
   // completion order
   logic completion_valid;
   logic pop;
@@ -58,10 +80,10 @@ module gab_target_response
   ) u_completion (
     .clk(clk),
     .rst_n(rst_n),
-    .push_0(complete_valid_0),
-    .push_data_0({complete_entry_0, complete_error_0}),
-    .push_1(complete_valid_1),
-    .push_data_1({complete_entry_1, complete_error_1}),
+    .push_0(arrived_valid_0),
+    .push_data_0(arrived_0),
+    .push_1(arrived_valid_1),
+    .push_data_1(arrived_1),
     .pop(pop),
     .out_valid(completion_valid),
     .out_data({completion_entry, completion_error})
