@@ -5,15 +5,16 @@ The plan was reviewed before design work by reviewers who had no part in it and
 worked from the requirements and the plan alone. A second review of the plan
 against the requirements followed. Each finding below was shown with a failing
 case. The table gives the fix and the bench run, test case or flow run that
-covers it. Bench runs are named by their ``+test`` argument. Where a covering run
-has not been made yet, the entry says so.
+covers it. Bench runs are named by their ``+test`` argument, and every run passes
+at the commit that the README names. Where a covering run has not been made yet,
+the entry says so.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 3 30 8 30 30
+   :widths: 4 30 8 30 30
 
    * - #
      - failing case
@@ -22,66 +23,66 @@ First review
      - covered by
    * - 1
      - A core reset alone leaves the router holding credits for flits that the bridge drops, and a ready flop still at 1 accepts an AR in the first reset cycle.
-     - serious a ` A t
-     - The router's channel ends, the cluster's port nd the memory port are reset with `rst_core_n``. Readies and credit returns are NDed with the raw reset. Receivers grant heir credits only once the bridge is open.
+     - serious
+     - The router's channel ends, the cluster's port and the memory port are reset with ``rst_core_n``. Readies and credit returns are ANDed with the raw reset. Receivers grant their credits only once the bridge is open.
      - bench ``reset_core``: core reset alone in mid-traffic with the network model's ends reset with it, no handshake completing during reset, an access offered in the first cycle after release
    * - 2
      - A response from before a core reset completes a new read that reuses the tag.
-     - serious w
-     - A 3-bit epoch in every flit head. Responses ith another epoch are dropped.
+     - serious
+     - A 3-bit epoch in every flit head. Responses with another epoch are dropped.
      - bench ``reset_core`` (responses still in the network after the reset are delivered and must be dropped); Murphi model of the messages
    * - 3
      - An atomic overtakes an earlier store to the same word at the target.
-     - serious o e
-     - Every memory write uses one AWID in arrival rder, and an atomic's read waits until every arlier write has its response.
-     - bench ``atomics``: a store then an atomic to one word, with a memory model that reorders reads ahead of writes
+     - serious
+     - Every memory write uses one AWID in arrival order, and an atomic's read waits until every write issued before it, an atomic's included, has its response.
+     - bench ``atomics``: a store then an atomic to one word, with a memory model that reorders reads ahead of writes; Murphi model of the messages (fails with the rule removed)
    * - 4
      - Same-ID stores to one address complete out of order at the target.
-     - serious o o
-     - One AWID for all writes, issue in arrival rder, and the router keeps point-to-point rder (integration rule).
+     - serious
+     - One AWID for all writes, issue in arrival order, and the router keeps point-to-point order (integration rule).
      - bench ``ordering``: same-ID stores to one address with the final value checked
    * - 5
      - Single-port reorder SRAMs and ORT make reads and writes collide, so R cannot stay busy.
-     - serious t b
-     - Reads win. A one-flit write-hold register at he reorder band and a one-entry ORT write uffer, each stalling its source when full.
-     - bench ``workload``: ``load_bytes_per_kcycle`` with response flits of different tags interleaved; Murphi model of the pipeline
+     - serious
+     - Reads win. A one-flit write-hold register at the reorder band and a one-entry ORT write buffer, each stalling its source when full.
+     - bench ``workload``: 7,936 bytes per kcycle at 128 tags (the tag bound is 8,063) with response flits of different tags interleaved; unit runs of the load path at 16.0 bytes per cycle; Murphi model of the pipeline
    * - 6
      - One request per cycle sustained, reads and writes 1:1, needs 508 tags and 508 store entries.
-     - serious r
-     - The request target is the port's acceptance   b ate over a burst of 192 requests.
-     - ench ``workload``: ``requests_per_kcycle`` over the burst
+     - serious
+     - The request target is the port's acceptance rate over a burst of 192 requests.
+     - bench ``workload``: 1,000 requests per kcycle over the burst
    * - 7
      - A synchronous reset never reaches flops behind a closed clock gate.
-     - serious r
-     - A gated bank holds no state that needs a eset, or its gate enable includes the reset.
-     - bench ``reset_both`` from a random point of traffic; four-state reset simulation (not run yet)
+     - serious
+     - A gated bank holds no state that needs a reset, or its gate enable includes the reset.
+     - bench ``reset_both`` from a random point of traffic; four-state reset check (``make four-state``) on the RTL and the synthesized netlist, no control output unknown
    * - 8
      - Clock insertion to the narrow ends exceeds 350 ps with RVT clock cells.
-     - serious M
-     - LVT or SLVT clock cells, a trunk on M6 and 7, the root at the middle of the north edge.
+     - serious
+     - LVT or SLVT clock cells, a trunk on M6 and M7, the root at the middle of the north edge.
      - clock tree run with the insertion and skew script at every corner (not run yet)
    * - 9
      - The storage needs more flops than the scan plan and area hold.
-     - serious t r s
-     - Headers live in 16-deep queues until sent,    f he 64-entry tables keep only what the esponse needs. The outline follows the ynthesized area.
-     - irst synthesis: flop count against the inventory; chain lengths (after stitching)
+     - serious
+     - Headers live in 16-deep queues until sent, and the 64-entry tables keep only what the response needs. The outline and the chains follow the synthesized count.
+     - first synthesis: 26,977 flops at 128 tags, so 30 core chains and one ring chain (runs/first_synthesis.rst); scan flop count held by the floorplan check in CI
    * - 10
      - IR drop over the reorder field is at the 3 % limit.
-     - minor s
-     - Feed points as bump footprints on the M9      s traps, denser M8 and M9 over the field.
-     - ign-off IR drop per rail (not run yet)
+     - minor
+     - Feed points as bump footprints on the M9 straps, denser M8 and M9 over the field.
+     - sign-off IR drop per rail (not run yet)
    * - 11
      - Sketch widths and the W bus width do not match the macros.
-     - minor a
-     - Zones redrawn with true macro widths, W ssembly in the store buffer.
-     - floorplan check in CI (macro positions, orientations, pin sides)
+     - minor
+     - Zones redrawn with true macro widths, W assembly in the store buffer.
+     - floorplan check in CI (macro positions, orientations, grids, pin sides)
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 3 30 8 30 30
+   :widths: 4 30 8 30 30
 
    * - #
      - failing case
@@ -90,31 +91,31 @@ Second review
      - covered by
    * - 12
      - A core reset between a 64-byte store's header and its data flits makes the target take later requests as store data.
-     - serious b o r
-     - A ``first`` bit in the head. Receivers drop ody flits with no open packet and abandon an pen packet at a new first flit. A store eaches memory only when complete.
-     - bench ``reset_core``: truncated store at the requester and at the target; Murphi model of the messages
+     - serious
+     - A first bit in the head. Receivers drop body flits with no open packet and abandon an open packet at a new first flit. A store reaches memory only when complete. A packet cut by a reset is closed by the router (integration rule, found by the Murphi model of the messages).
+     - bench ``reset_core``: truncated stores at the requester and at the target, cut after the header and after the first data flit; Murphi model of the messages
    * - 13
      - A ring reset clears the epoch while the core runs, so live responses are dropped, and both resets together reuse an epoch.
-     - serious n
-     - The epoch is kept in the core domain, is ever reset and advances at each core reset.
+     - serious
+     - The epoch is kept in the core domain, is never reset and advances at each core reset.
      - bench ``reset_ring`` and ``reset_both``
    * - 14
      - A node reset leaves other nodes' reads and writes outstanding for ever.
-     - serious t r
-     - Reads and writes time out with SLVERR, and    b he tag or entry is held until no late esponse can arrive.
-     - ench ``config`` (timeouts) and ``reset_ring`` (a remote node that never answers)
+     - serious
+     - Reads and writes time out with SLVERR, and the tag or entry is held for three more ticks so that no late response can reach a later request.
+     - bench ``config`` (timeouts) and ``reset_ring`` (a remote node that never answers)
    * - 15
      - A read that fails its checks can be picked while its ORT write waits behind another read, and returns the previous user's ID.
-     - serious a t t
-     - A tag is picked no sooner than the cycle     be fter its ORT write, and a full write buffer akes the ORT ahead of the pick's read, so     o he write always lands before the read.
-     - nch ``errors``; Murphi model of the pipeline, which also found the buffer verflow; assertion in gab_tags
+     - serious
+     - A tag is picked no sooner than the cycle after its ORT write, and a full write buffer takes the ORT ahead of the pick's read, so the write always lands first. The Murphi model of the pipeline found the buffer overflow that this rule also closes.
+     - bench ``errors``: failing reads on idle IDs among streaming R beats; Murphi model of the pipeline; assertions in gab_tags
    * - 16
      - Credits granted as pulses at release are lost when the two ends leave reset at different times.
-     - serious o b o
-     - Receivers grant credits once the bridge is    b pen, at least 16 cycles after release, and oth ends leave reset within 16 cycles of each ther (integration rule).
-     - ench ``reset_core``
+     - serious
+     - Receivers grant credits once the bridge is open, at least 16 cycles after release, and both ends leave reset within 16 cycles of each other (integration rule).
+     - bench ``reset_core``: the network model's ends released from 15 cycles before to 15 after the bridge, eight credits checked each way
    * - 17
      - Requests made just after a core reset carry the old epoch, because the epoch crossed from the ring domain late.
-     - serious d 1 w
-     - The epoch is kept and advanced in the core omain at the release, and the bridge opens 6 cycles or more later, so no request leaves ith the old value.
+     - serious
+     - The epoch is kept and advanced in the core domain at the release, and the bridge opens 16 cycles or more later, so no request leaves with the old value.
      - bench ``reset_core``: an access offered in the first cycle after release
