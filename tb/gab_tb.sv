@@ -277,11 +277,25 @@ module gab_tb;
           && (cpu_awready || cpu_wready || cpu_arready || noc_rsi_credit || noc_rqi_credit))
         fail("the bridge opened less than 16 cycles after the core reset was released");
     end
-    if (scan_out != '0 && core_released_edge > 0)
+    if (scan_out != '0 && core_released_edge > 0 && !scan_mode)
       fail("scan_out is not 0 in functional mode");
     history_core_blocked[int'(cycle % HISTORY)] = !rst_core_n || transfer_pending
                                                   || cycle < core_released_edge + 64;
   end
+
+  // while set, every AR offered must be taken until ar_take_count reads are outstanding
+  bit ar_take_all;
+  int ar_take_count;
+
+  initial begin
+    ar_take_all = 0;
+    ar_take_count = 0;
+  end
+
+  always @(posedge clk_core)
+    if (ar_take_all && rst_core_n && cpu_arvalid && !cpu_arready && cpu_reads_open < ar_take_count)
+      fail($sformatf("cpu_arready is 0 with %0d reads outstanding and none answered (Interface, Reads)",
+                     cpu_reads_open));
 
   // resets: asserted at a random point of a cycle, released just after an edge of their own clock
   // A release written at the edge itself would reach the design at that edge in Verilator, one edge
@@ -680,6 +694,65 @@ module gab_tb;
     network_withhold_percent = saved_withhold;
   endtask
 
+  // Every tag is taken by reads that are not answered yet, two more wait in the skid register, and then all are
+  // answered after delay_min or later. The tags of the first 128 must all differ.
+  task automatic fill_every_tag(logic [31:0] base, int ids, int delay_min, int delay_max);
+    read_record reads[$];
+    bit seen [BRIDGE_TAGS];
+    int saved_min;
+    int saved_max;
+    int saved_gap;
+    int sent;
+    int distinct;
+    int waited;
+    wait_cpu_idle(30000);
+    saved_min = network_delay_min;
+    saved_max = network_delay_max;
+    saved_gap = cpu_gap_percent;
+    network_delay_min = delay_min;
+    network_delay_max = delay_max;
+    cpu_gap_percent = 0;
+    ar_take_count = BRIDGE_TAGS + SKID_ENTRIES;
+    ar_take_all = 1;
+    for (int i = 0; i < BRIDGE_TAGS + SKID_ENTRIES; i++)
+      reads.push_back(cpu_read(8'(i % ids), {SEG_A, base + 32'(i) * 64}, 8'(random_below(4)), 3'd4, 2'd1));
+
+    waited = 0;
+    while (cpu_reads_open < BRIDGE_TAGS + SKID_ENTRIES) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 400)
+        fail($sformatf("only %0d of %0d reads taken with every tag free", cpu_reads_open, BRIDGE_TAGS + SKID_ENTRIES));
+    end
+    ar_take_all = 0;
+    foreach (reads[i])
+      if (reads[i].answered) fail("bench: a read was answered before every tag was taken");
+
+    waited = 0;
+    sent = 0;
+    while (sent < BRIDGE_TAGS) begin
+      @(posedge clk_core);
+      sent = 0;
+      foreach (reads[i])
+        if (reads[i].sent) sent++;
+      waited++;
+      if (waited > 400) fail($sformatf("only %0d of %0d READ flits sent with every tag free", sent, BRIDGE_TAGS));
+    end
+    distinct = 0;
+    foreach (reads[i])
+      if (reads[i].sent && !seen[reads[i].tag]) begin
+        seen[reads[i].tag] = 1;
+        distinct++;
+      end
+    if (distinct != BRIDGE_TAGS)
+      fail($sformatf("%0d reads outstanding hold only %0d different tags", BRIDGE_TAGS, distinct));
+
+    wait_cpu_idle(30000);
+    network_delay_min = saved_min;
+    network_delay_max = saved_max;
+    cpu_gap_percent = saved_gap;
+  endtask
+
   // end of a run
   function automatic void check_local_memory();
     foreach (local_reference[word])
@@ -846,6 +919,10 @@ module gab_tb;
       void'(cpu_read(8'h42, {segment, random_offset(segment, 0)} | 40'(start), len, size, burst));
     end
 
+    // every tag in use on few IDs, answered out of order
+    fill_every_tag(32'h0900_0000, 4, 300, 900);
+    fill_every_tag(32'h0920_0000, 1, 200, 700);
+
     same_id_stores();
     wait_cpu_idle(30000);
     finish_run();
@@ -861,6 +938,10 @@ module gab_tb;
     logic [127:0] data;
     int behind;
     int seventeenth;
+    int order [16];
+    int pick;
+    int swap;
+    logic [47:0] base;
     target_request request;
     power_up();
     latency_probes(2);
@@ -915,6 +996,63 @@ module gab_tb;
     memory_log_reads = 0;
     memory_read_delay_min = 0;
     memory_read_delay_max = 10;
+
+    // a full table retired in a random order, and requests that meet the atomics still in flight
+    memory_read_delay_min = 30;
+    memory_read_delay_max = 300;
+    memory_write_delay_max = 60;
+    for (int round = 0; round < 5; round++) begin
+      base = LOCAL_PLAIN + 48'h4_0000 + 48'(round) * 48'h1000;
+      for (int i = 0; i < 16; i++)
+        void'(target_atomic(atomic_kind(i + round), base + 48'(i) * 64 + 48'(i % 8) * 8, {$urandom, $urandom}, '0));
+      void'(target_atomic(OP_FETCH_ADD, base + 48'h800, 64'd1, '0));
+      for (int i = 0; i < 16; i++)
+        order[i] = i;
+      for (int i = 15; i > 0; i--) begin
+        pick = int'(random_below(i + 1));
+        swap = order[i];
+        order[i] = order[pick];
+        order[pick] = swap;
+      end
+
+      // Slots that fill in order put the sixteenth atomic in the last slot, so its line is met first on even rounds.
+      if (round % 2 == 0)
+        foreach (order[i])
+          if (order[i] == 15) begin
+            order[i] = order[0];
+            order[0] = 15;
+          end
+      foreach (order[i]) begin
+        address = base + 48'(order[i]) * 64;
+        case (random_below(3))
+          0: void'(target_read(address));
+          1: void'(target_atomic(atomic_kind(i), address + 48'(random_below(8)) * 8, {$urandom, $urandom}, '0));
+          default: void'(target_store(address + 48'(random_below(4)) * 16, 16'($urandom), random_128()));
+        endcase
+      end
+      wait_target_idle(30000);
+    end
+
+    // Two atomics on neighbouring entries, a few requests apart, and a read or store behind them on the line of
+    // either. Whichever atomic finishes first, the other's line must stay closed until its own write response.
+    for (int trial = 0; trial < 40; trial++) begin
+      base = LOCAL_PLAIN + 48'h6_0000 + 48'(trial) * 48'h100;
+      for (int i = int'(random_below(2)); i > 0; i--)
+        void'(target_read(LOCAL_PLAIN + 48'h7_0000 + 48'(trial) * 64));
+      void'(target_atomic(atomic_kind(trial), base, {$urandom, $urandom}, '0));
+      for (int i = int'(random_below(3)); i > 0; i--)
+        void'(target_read(LOCAL_PLAIN + 48'h7_8000 + 48'(trial * 4 + i) * 64));
+      void'(target_atomic(atomic_kind(trial + 1), base + 48'h40, {$urandom, $urandom}, '0));
+      address = base + (chance(50) ? 48'h40 : 48'h0);
+      if (chance(60))
+        void'(target_read(address));
+      else
+        void'(target_store(address + 48'h10, 16'hFFFF, random_128()));
+      wait_target_idle(5000);
+    end
+    memory_read_delay_min = 0;
+    memory_read_delay_max = 10;
+    memory_write_delay_max = 40;
 
     // misaligned atomics touch no memory
     for (int i = 0; i < 6; i++)
@@ -1216,6 +1354,60 @@ module gab_tb;
                      read.done_at - read.accepted, tick));
   endtask
 
+  // Reads on nearly every tag at a tick of 512 cycles. Those never answered must time out between the second and
+  // the third tick after acceptance, those answered before the second tick must not, and after the timeout hold
+  // every tag must be usable again.
+  task automatic timeouts_on_every_tag();
+    read_record silent[$];
+    read_record late[$];
+    read_record read;
+    longint tick;
+    longint last_done;
+    int queued;
+    int slow;
+    wait_cpu_idle(20000);
+    wait_network_idle(3000);
+    set_timeout(16'd2);
+    tick = 512;
+    network_delay_min = 500;
+    network_delay_max = 880;
+    for (int i = 0; i < BRIDGE_TAGS; i++) begin
+      if (i % 8 == 7)
+        late.push_back(cpu_read(8'hD0 + 8'(i % 4), {SEG_A, 32'h0320_0000 + 32'(i) * 64}, 8'd0, 3'd4, 2'd1));
+      else
+        silent.push_back(cpu_read(8'hC0 + 8'(i % 16), {SEG_SILENT, 32'h0001_0000 + 32'(i) * 64}, 8'd0, 3'd4, 2'd1));
+      wait_cycles(8);
+    end
+    wait_cpu_idle(int'(8 * tick));
+
+    // a timeout may wait behind the R beats of reads that completed after its second tick
+    last_done = 0;
+    foreach (silent[i]) begin
+      read = silent[i];
+      if (!read.error_seen)
+        fail($sformatf("read ID %02h to a node that never answers got OKAY", read.id));
+      queued = 0;
+      foreach (silent[j])
+        if (silent[j].done_at >= read.accepted + 2 * tick && silent[j].done_at < read.done_at) queued++;
+      foreach (late[j])
+        if (late[j].done_at >= read.accepted + 2 * tick && late[j].done_at < read.done_at) queued++;
+      if (read.done_at - read.accepted > 3 * tick + 40 + 4 * queued)
+        fail($sformatf("read ID %02h timed out %0d cycles after acceptance, tick %0d, %0d completions ahead (Interface, Timeouts)",
+                       read.id, read.done_at - read.accepted, tick, queued));
+      if (read.done_at > last_done) last_done = read.done_at;
+    end
+    slow = 0;
+    foreach (late[i])
+      if (late[i].answered_at - late[i].accepted > tick) slow++;
+    if (slow < late.size() / 2) fail($sformatf("bench: only %0d reads answered after the first tick", slow));
+
+    // the hold ends at the third tick after the timeout
+    while (cycle < last_done + 3 * tick + 64) @(posedge clk_core);
+    fill_every_tag(32'h0340_0000, 32, 300, 600);
+    network_delay_min = 5;
+    network_delay_max = 40;
+  endtask
+
   task automatic run_config();
     read_record silent;
     read_record late;
@@ -1271,6 +1463,8 @@ module gab_tb;
     for (int i = 0; i < 300; i++)
       void'(cpu_read(8'(i), {SEG_A, 32'h0310_0000 + 32'(i) * 64}, 8'd0, 3'd4, 2'd1));
     wait_cpu_idle(20000);
+
+    timeouts_on_every_tag();
 
     // a TIMEOUT of 0 stops the tick
     set_timeout(16'd0);
@@ -1432,6 +1626,62 @@ module gab_tb;
     wait_target_idle(20000);
   endtask
 
+  // A core reset with nearly every tag waiting, after which all 128 tags must be free. The tags are taken again only
+  // after three ticks of 512 cycles, so that a waiting state kept through the reset would have timed out by then
+  // and would still be in its hold.
+  task automatic reset_with_tags_in_use();
+    int saved_min;
+    int saved_max;
+    int in_use;
+    int waited;
+    longint released;
+    wait_cpu_idle(20000);
+    wait_network_idle(3000);
+    set_timeout(16'd2);
+    saved_min = network_delay_min;
+    saved_max = network_delay_max;
+    network_delay_min = 200;
+    network_delay_max = 600;
+    for (int i = 0; i < BRIDGE_TAGS + 12; i++)
+      void'(cpu_read(8'(i % 16), {SEG_A, 32'h0520_0000 + 32'(i) * 64}, 8'(i % 4), 3'd4, 2'd1));
+    in_use = 0;
+    waited = 0;
+    while (in_use < BRIDGE_TAGS - 8) begin
+      @(posedge clk_core);
+      in_use = 0;
+      for (int tag = 0; tag < BRIDGE_TAGS; tag++)
+        if (tag_in_use(8'(tag))) in_use++;
+      waited++;
+      if (waited > 1000) fail($sformatf("bench: only %0d tags in use before the core reset", in_use));
+    end
+    wait_cycles(int'(random_below(60)));
+    core_reset(16);
+    released = cycle;
+    wait_open(600);
+    latency_probes(2);
+    while (cycle < released + 3 * 512 + 200) @(posedge clk_core);
+    fill_every_tag(32'h0540_0000, 16, 300, 700);
+    network_delay_min = saved_min;
+    network_delay_max = saved_max;
+    set_timeout(TIMEOUT_RESET);
+  endtask
+
+  // scan_mode bypasses the reset synchronizers, and the bridge must reset and run as in functional mode
+  task automatic scan_mode_resets();
+    wait_cpu_idle(20000);
+    wait_target_idle(20000);
+    scan_mode = 1;
+    wait_cycles(20);
+    reset_mid_traffic();
+    ring_reset(4);
+    set_node(BRIDGE_NODE);
+    latency_probes(2);
+    wait_cycles(20);
+    scan_mode = 0;
+    wait_cycles(20);
+    reset_mid_traffic();
+  endtask
+
   task automatic run_reset_core();
     power_up();
     latency_probes(2);
@@ -1443,6 +1693,7 @@ module gab_tb;
     cpu_traffic_percent = 60;
     target_traffic_percent = 40;
     reset_mid_traffic();
+    reset_with_tags_in_use();
     truncated_store_at_requester(1);
     truncated_store_at_requester(2);
     truncated_store_at_target(0, 0);
@@ -1450,7 +1701,7 @@ module gab_tb;
     truncated_store_at_target(1, 1);
     truncated_store_at_target(1, 4);
     staggered_resets();
-    reset_mid_traffic();
+    scan_mode_resets();
     network_delay_min = 5;
     network_delay_max = 40;
     latency_probes(2);

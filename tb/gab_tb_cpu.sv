@@ -244,6 +244,7 @@ module gab_tb_cpu
     read_record read;
     read = cpu_read_queue.pop_front();
     read.accepted = cycle;
+    read.accepted_floor = timeout_floor;
     read.may_wait = cpu_reads_open >= BRIDGE_TAGS;
     routes_now(read.address, read.len, read.size, read.burst, 0, read.routes);
     read.earlier = null;
@@ -260,6 +261,7 @@ module gab_tb_cpu
     write_record write;
     write = cpu_write_queue.pop_front();
     write.accepted = cycle;
+    write.accepted_floor = timeout_floor;
     write.may_wait = cpu_writes_open >= STORE_ENTRIES;
     write.address_taken = 1;
     routes_now(write.address, write.len, write.size, write.burst, 1, write.routes);

@@ -108,7 +108,7 @@ module gab_tb_network
     if (waiting > 2)
       fail($sformatf("tag %0d reused with %0d of the %0d R beats of its read (ID %02h) not taken at cycle %0d (Interface, Where requests meet)",
                      tag, waiting, owner.len + 1, owner.id, taken_by));
-    if (owner.timed_out && cycle <= owner.accepted + 2 * timeout_floor)
+    if (owner.timed_out && cycle <= owner.accepted + 2 * owner.accepted_floor)
       fail($sformatf("tag %0d reused within the hold after its timeout (Interface, Timeouts)", tag));
   endfunction
 
@@ -119,7 +119,7 @@ module gab_tb_network
     if (owner.abandoned) return;
     if (!owner.done)
       fail($sformatf("store entry %0d reused while its write is outstanding", entry));
-    if (owner.timed_out && cycle <= owner.accepted + 2 * timeout_floor)
+    if (owner.timed_out && cycle <= owner.accepted + 2 * owner.accepted_floor)
       fail($sformatf("store entry %0d reused within the hold after its timeout (Interface, Timeouts)", entry));
   endfunction
 
