@@ -5,13 +5,16 @@ SHELL := /bin/bash
 BUILD := build
 SIGNOFF := signoff run signoff/gab.toml
 
-.PHONY: check bench mutants model signoff early clean
+.PHONY: check bench bench-mutants mutants model signoff early clean
 
 # checks run on every landing
-check: bench flow-check early
+check: bench-mutants flow-check early
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+bench-mutants:
+	$(SIGNOFF) --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/bench
 
 mutants:
 	$(SIGNOFF) --only mutants --out $(BUILD)/signoff/mutants
