@@ -103,3 +103,20 @@ place-check: $(GAB)/4_place.odb
 
 picture: $(GAB)/4_place.odb
 	klayout -b -r flow/picture.py -rd source=$(GAB)/4_place.def -rd image=$(GAB)/reports/gab_place.png
+
+# clock tree
+CTS_INPUTS = $(STAMPS)/place.hash flow/common.tcl flow/cts.tcl constraints/func.sdc
+
+$(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
+	$(call stamp,cts,$(CTS_INPUTS))
+
+$(GAB)/5_cts.odb: $(STAMPS)/cts.hash $(GAB)/4_place.odb
+	$(OPENROAD_RUN) flow/cts.tcl 2>&1 | tee $(GAB)/logs/5_cts.log
+
+cts: $(GAB)/5_cts.odb
+
+# insertion and skew of clk_core at SS, TT and FF
+clock-report: $(GAB)/5_cts.odb
+	$(OPENROAD_RUN) scripts/clock_tree_report.tcl 2>&1 | tee $(GAB)/logs/clock_tree_report.log
+
+.PHONY: cts clock-report
