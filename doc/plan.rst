@@ -262,7 +262,13 @@ The ``clk_core`` tree is planned with LVT or SLVT clock buffers and gates, an
 east-west trunk on M6 and north-south branches on M7 at double width and
 spacing. The SRAM clock pins hang on the register tree, not on a separate macro
 tree. The targets are 350 ps of insertion delay and 80 ps of skew at every
-corner. The tree has not been built yet.
+corner, measured by ``scripts/clock_tree_report.tcl``.
+
+The clock gates are copied once for every 60 um tile that holds their registers,
+because a gate whose registers spread over 200 um gave a long, deep subtree. The
+first tree met the skew target at every corner and the insertion target at TT and
+FF, and missed insertion at SS by 74 ps (runs/first_clock_tree.rst). An own M6
+trunk with taps about every 60 um is the next step.
 
 Bus plan
 --------

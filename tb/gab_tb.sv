@@ -694,16 +694,54 @@ module gab_tb;
     network_withhold_percent = saved_withhold;
   endtask
 
+  // With no read answered yet, the first 128 READ flits must each carry a different tag.
+  task automatic check_tags_distinct(read_record reads[$]);
+    bit seen [BRIDGE_TAGS];
+    int sent;
+    int distinct;
+    int waited;
+    waited = 0;
+    sent = 0;
+    while (sent < BRIDGE_TAGS) begin
+      @(posedge clk_core);
+      sent = 0;
+      foreach (reads[i])
+        if (reads[i].sent) sent++;
+      waited++;
+      if (waited > 400) fail($sformatf("only %0d of %0d READ flits sent with every tag free", sent, BRIDGE_TAGS));
+    end
+    distinct = 0;
+    foreach (reads[i])
+      if (reads[i].sent && !seen[reads[i].tag]) begin
+        seen[reads[i].tag] = 1;
+        distinct++;
+      end
+    if (distinct != BRIDGE_TAGS)
+      fail($sformatf("%0d reads outstanding hold only %0d different tags", BRIDGE_TAGS, distinct));
+  endtask
+
+  task automatic wait_tags_in_use(int count);
+    int in_use;
+    int waited;
+    in_use = 0;
+    waited = 0;
+    while (in_use < count) begin
+      @(posedge clk_core);
+      in_use = 0;
+      for (int tag = 0; tag < BRIDGE_TAGS; tag++)
+        if (tag_in_use(8'(tag))) in_use++;
+      waited++;
+      if (waited > 1000) fail($sformatf("bench: only %0d tags in use before the core reset", in_use));
+    end
+  endtask
+
   // Every tag is taken by reads that are not answered yet, two more wait in the skid register, and then all are
   // answered after delay_min or later. The tags of the first 128 must all differ.
   task automatic fill_every_tag(logic [31:0] base, int ids, int delay_min, int delay_max);
     read_record reads[$];
-    bit seen [BRIDGE_TAGS];
     int saved_min;
     int saved_max;
     int saved_gap;
-    int sent;
-    int distinct;
     int waited;
     wait_cpu_idle(30000);
     saved_min = network_delay_min;
@@ -728,25 +766,7 @@ module gab_tb;
     foreach (reads[i])
       if (reads[i].answered) fail("bench: a read was answered before every tag was taken");
 
-    waited = 0;
-    sent = 0;
-    while (sent < BRIDGE_TAGS) begin
-      @(posedge clk_core);
-      sent = 0;
-      foreach (reads[i])
-        if (reads[i].sent) sent++;
-      waited++;
-      if (waited > 400) fail($sformatf("only %0d of %0d READ flits sent with every tag free", sent, BRIDGE_TAGS));
-    end
-    distinct = 0;
-    foreach (reads[i])
-      if (reads[i].sent && !seen[reads[i].tag]) begin
-        seen[reads[i].tag] = 1;
-        distinct++;
-      end
-    if (distinct != BRIDGE_TAGS)
-      fail($sformatf("%0d reads outstanding hold only %0d different tags", BRIDGE_TAGS, distinct));
-
+    check_tags_distinct(reads);
     wait_cpu_idle(30000);
     network_delay_min = saved_min;
     network_delay_max = saved_max;
@@ -1632,8 +1652,6 @@ module gab_tb;
   task automatic reset_with_tags_in_use();
     int saved_min;
     int saved_max;
-    int in_use;
-    int waited;
     longint released;
     wait_cpu_idle(20000);
     wait_network_idle(3000);
@@ -1644,16 +1662,7 @@ module gab_tb;
     network_delay_max = 600;
     for (int i = 0; i < BRIDGE_TAGS + 12; i++)
       void'(cpu_read(8'(i % 16), {SEG_A, 32'h0520_0000 + 32'(i) * 64}, 8'(i % 4), 3'd4, 2'd1));
-    in_use = 0;
-    waited = 0;
-    while (in_use < BRIDGE_TAGS - 8) begin
-      @(posedge clk_core);
-      in_use = 0;
-      for (int tag = 0; tag < BRIDGE_TAGS; tag++)
-        if (tag_in_use(8'(tag))) in_use++;
-      waited++;
-      if (waited > 1000) fail($sformatf("bench: only %0d tags in use before the core reset", in_use));
-    end
+    wait_tags_in_use(BRIDGE_TAGS - 8);
     wait_cycles(int'(random_below(60)));
     core_reset(16);
     released = cycle;
@@ -1664,6 +1673,78 @@ module gab_tb;
     network_delay_min = saved_min;
     network_delay_max = saved_max;
     set_timeout(TIMEOUT_RESET);
+  endtask
+
+  // A core reset with nearly every tag waiting, and 130 reads offered back to back from the cycle the bridge opens.
+  // TIMEOUT stays at its reset value, so no tick falls in this window and a waiting state kept through the reset
+  // cannot time out and free its tag.
+  task automatic refill_at_open();
+    read_record reads[$];
+    int saved_min;
+    int saved_max;
+    int saved_gap;
+    int waited;
+    wait_cpu_idle(20000);
+    wait_network_idle(3000);
+    set_timeout(TIMEOUT_RESET);
+    saved_min = network_delay_min;
+    saved_max = network_delay_max;
+    saved_gap = cpu_gap_percent;
+    network_delay_min = 300;
+    network_delay_max = 700;
+    cpu_gap_percent = 0;
+    for (int i = 0; i < BRIDGE_TAGS + 12; i++)
+      void'(cpu_read(8'(i % 16), {SEG_A, 32'h0580_0000 + 32'(i) * 64}, 8'(i % 4), 3'd4, 2'd1));
+    wait_tags_in_use(BRIDGE_TAGS);
+    wait_cycles(int'(random_below(40)));
+
+    // queued during the reset, so the first AR waits on the port when the readies rise
+    fork
+      core_reset(16);
+      begin
+        wait_cycles(3);
+        for (int i = 0; i < BRIDGE_TAGS + SKID_ENTRIES; i++)
+          reads.push_back(cpu_read(8'(i % 16), {SEG_A, 32'h05A0_0000 + 32'(i) * 64}, 8'(random_below(4)), 3'd4,
+                                   2'd1));
+      end
+    join
+    cpu_first_accept = -1;
+    cpu_accepts = 0;
+
+    waited = 0;
+    while (!cpu_arready) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 600) fail("cpu_arready did not rise after the core reset");
+    end
+    if (!cpu_arvalid) fail("bench: no AR waiting when the bridge opened");
+    ar_take_count = BRIDGE_TAGS + SKID_ENTRIES;
+    ar_take_all = 1;
+
+    // all 130 on consecutive cycles
+    waited = 0;
+    while (cpu_accepts < BRIDGE_TAGS + SKID_ENTRIES) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 400)
+        fail($sformatf("only %0d of %0d reads taken after the core reset (Interface, Reset and start-up)",
+                       cpu_accepts, BRIDGE_TAGS + SKID_ENTRIES));
+    end
+    ar_take_all = 0;
+    if (cpu_last_accept - cpu_first_accept + 1 != BRIDGE_TAGS + SKID_ENTRIES)
+      fail($sformatf("%0d reads after the core reset took %0d cycles, expected one a cycle", cpu_accepts,
+                     cpu_last_accept - cpu_first_accept + 1));
+    foreach (reads[i])
+      if (reads[i].answered) fail("bench: a read was answered before every tag was taken");
+
+    check_tags_distinct(reads);
+    wait_cpu_idle(30000);
+    foreach (reads[i])
+      if (reads[i].error_seen)
+        fail($sformatf("read ID %02h address %010h after the core reset got SLVERR", reads[i].id, reads[i].address));
+    network_delay_min = saved_min;
+    network_delay_max = saved_max;
+    cpu_gap_percent = saved_gap;
   endtask
 
   // scan_mode bypasses the reset synchronizers, and the bridge must reset and run as in functional mode
@@ -1694,6 +1775,7 @@ module gab_tb;
     target_traffic_percent = 40;
     reset_mid_traffic();
     reset_with_tags_in_use();
+    refill_at_open();
     truncated_store_at_requester(1);
     truncated_store_at_requester(2);
     truncated_store_at_target(0, 0);
