@@ -65,7 +65,7 @@ First review
      - The storage needs more flops than the scan plan and area hold.
      - serious
      - Headers live in 16-deep queues until sent, and the 64-entry tables keep only what the response needs. The outline and the chains follow the synthesized count.
-     - first synthesis: 26,977 flops at 128 tags, so 30 core chains and one ring chain (runs/first_synthesis.rst); scan flop count held by the floorplan check in CI
+     - first synthesis: 26,977 flops at 128 tags, so 30 core chains and one ring chain (run record First synthesis); scan flop count held by the floorplan check in CI
    * - 10
      - IR drop over the reorder field is at the 3 % limit.
      - minor

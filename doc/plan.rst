@@ -267,7 +267,7 @@ corner, measured by ``scripts/clock_tree_report.tcl``.
 The clock gates are copied once for every 60 um tile that holds their registers,
 because a gate whose registers spread over 200 um gave a long, deep subtree. The
 first tree met the skew target at every corner and the insertion target at TT and
-FF, and missed insertion at SS by 74 ps (runs/first_clock_tree.rst). An own M6
+FF, and missed insertion at SS by 74 ps (run record First clock tree). An own M6
 trunk with taps about every 60 um is the next step.
 
 Bus plan
