@@ -24,6 +24,63 @@ foreach macro $macros {
 
 suppress_message STA 1212
 
+# slow and fast corners
+# The RVT FF SIMPLE library is linked under a second date, so only the 2021 and 2022
+# names are read. The macros have one view for both corners. A library name can be read
+# only once, and hold repair crashes on a macro pin that has no cell at the fast corner,
+# so the fast corner reads a renamed copy made at run time under the build folder.
+proc read_corner_libs {} {
+  set fast_libs {}
+  foreach vt {LVT RVT SLVT} {
+    foreach family {AO INVBUF OA SIMPLE SEQ} {
+      lappend fast_libs {*}[glob $::lib_dir/asap7sc7p5t_${family}_${vt}_FF_nldm_2\[12\]*]
+    }
+  }
+  file mkdir $::build/lib
+  foreach macro $::macros {
+    set file [open $::lib_dir/$macro.lib]
+    set text [read $file]
+    close $file
+    regsub {library *\( *[^)]+\)} $text "library (${macro}_fast)" text
+    set copy $::build/lib/${macro}_fast.lib
+    set file [open $copy w]
+    puts -nonewline $file $text
+    close $file
+    lappend fast_libs $copy
+  }
+  define_corners ss ff
+  foreach lib $::slow_libs {
+    read_liberty -corner ss $lib
+  }
+  foreach lib $fast_libs {
+    read_liberty -corner ff $lib
+  }
+}
+
+# cells that repair may not add
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+proc report_corner_slack {stage} {
+  set ss [sta::find_scene ss]
+  set ff [sta::find_scene ff]
+  puts [format "%s: setup wns %.1f ps, tns %.1f ps at ss; hold wns %.1f ps, tns %.1f ps at ff; hold wns %.1f ps at ss" \
+    $stage \
+    [expr {1e12 * [sta::worst_slack_scene $ss max]}] \
+    [expr {1e12 * [sta::total_negative_slack_scene_cmd $ss max]}] \
+    [expr {1e12 * [sta::worst_slack_scene $ff min]}] \
+    [expr {1e12 * [sta::total_negative_slack_scene_cmd $ff min]}] \
+    [expr {1e12 * [sta::worst_slack_scene $ss min]}]]
+}
+
+proc write_report {path command} {
+  utl::teeStringBegin
+  uplevel #0 $command
+  set text [utl::teeStringEnd]
+  set file [open $path w]
+  puts -nonewline $file $text
+  close $file
+}
+
 proc read_slow_libs {} {
   foreach lib $::slow_libs {
     read_liberty $lib

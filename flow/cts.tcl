@@ -7,37 +7,7 @@ set reports $build/reports
 file mkdir $reports
 
 # slow and fast corners
-# The RVT FF SIMPLE library is linked under a second date, so only the 2021 and 2022
-# names are read.
-set fast_libs {}
-foreach vt {LVT RVT SLVT} {
-  foreach family {AO INVBUF OA SIMPLE SEQ} {
-    lappend fast_libs {*}[glob $lib_dir/asap7sc7p5t_${family}_${vt}_FF_nldm_2\[12\]*]
-  }
-}
-
-# The macros have one view for both corners. A library name can be read only once, and
-# hold repair crashes on a macro pin that has no cell at the fast corner, so the fast
-# corner reads a renamed copy.
-file mkdir $build/lib
-foreach macro $macros {
-  set file [open $lib_dir/$macro.lib]
-  set text [read $file]
-  close $file
-  regsub {library *\( *[^)]+\)} $text "library (${macro}_fast)" text
-  set copy $build/lib/${macro}_fast.lib
-  set file [open $copy w]
-  puts -nonewline $file $text
-  close $file
-  lappend fast_libs $copy
-}
-define_corners ss ff
-foreach lib $slow_libs {
-  read_liberty -corner ss $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner ff $lib
-}
+read_corner_libs
 
 # clock wires on the trunk layers
 # The platform estimates every clock wire at 51 ohm/um. The trunk runs on M6 east-west

@@ -134,8 +134,11 @@ place_pairs {{slot_4 slot_5} {slot_6 slot_7}} 90 south
 set ort_width [[[macro_of ort] getMaster] getWidth]
 place_column {ort} [expr {[plan_x 90] - $channel - $ort_width}] south east
 
-# target field
-place_pairs {store_0 store_1} 333 north
+# store and target fields
+# The store macros stand west of the target macros rather than above them. Stacked,
+# the two fields left a 27 um channel for every east-west wire of the strip, and global
+# routing overflowed there on M2, M4 and M6.
+place_pairs {store_0 store_1} 150 north
 place_pairs {payload_0 payload_1 response_0 response_1} 243 south
 
 # soft blockages over the pin channels
@@ -178,11 +181,11 @@ foreach bterm [$block getBTerms] {
 proc edge_x {x} {
   return [expr {double([plan_x $x]) / $::dbu}]
 }
-place_pin -pin_name clk_core -layer M7 -location [list [edge_x 245] $die_height] -pin_size {0.064 0.4}
+place_pin -pin_name clk_core -layer M7 -location [list [edge_x 245] [expr {$die_height - 0.2}]] -pin_size {0.064 0.4}
 set_io_pin_constraint -pin_names $west -region left:*
 set_io_pin_constraint -pin_names $east -region right:*
 set_io_pin_constraint -pin_names $south -region bottom:[edge_x 243]-[edge_x 403]
-set_io_pin_constraint -pin_names $north -region top:[edge_x 190]-[edge_x 320]
+set_io_pin_constraint -pin_names $north -region top:[edge_x 250]-[edge_x 330]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
 
 write_db $build/2_floorplan.odb

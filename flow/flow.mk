@@ -24,7 +24,7 @@ ORFS_RESULTS = $(GAB)/orfs/results/asap7/gab/base
 STAGE_ENV = GAB_BUILD=$(abspath $(GAB)) GAB_THREADS=$(THREADS) GAB_TAGS=$(TAGS)
 OPENROAD_RUN = $(STAGE_ENV) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: synth floorplan pdn scan global_place place flow-place flow-check place-check early picture FORCE
+.PHONY: synth floorplan pdn scan global_place stitch place flow-place flow-check place-check early picture FORCE
 
 # content stamps: a stage runs again only when the hash of its inputs changes
 define stamp
@@ -40,7 +40,8 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth.hash flow/common.tcl flow/floorplan.tcl
 PDN_INPUTS = $(STAMPS)/floorplan.hash flow/common.tcl flow/pdn.tcl
 SCAN_INPUTS = $(STAMPS)/pdn.hash flow/common.tcl flow/scan.tcl
 GLOBAL_PLACE_INPUTS = $(STAMPS)/scan.hash flow/common.tcl flow/global_place.tcl constraints/func.sdc
-PLACE_INPUTS = $(STAMPS)/global_place.hash flow/common.tcl flow/place.tcl constraints/func.sdc
+STITCH_INPUTS = $(STAMPS)/global_place.hash flow/common.tcl flow/stitch.tcl
+PLACE_INPUTS = $(STAMPS)/stitch.hash flow/common.tcl flow/place.tcl constraints/func.sdc
 
 $(STAMPS)/synth.hash: FORCE
 	$(call stamp,synth,$(SYNTH_INPUTS))
@@ -52,7 +53,9 @@ $(STAMPS)/scan.hash: $(STAMPS)/pdn.hash FORCE
 	$(call stamp,scan,$(SCAN_INPUTS))
 $(STAMPS)/global_place.hash: $(STAMPS)/scan.hash FORCE
 	$(call stamp,global_place,$(GLOBAL_PLACE_INPUTS))
-$(STAMPS)/place.hash: $(STAMPS)/global_place.hash FORCE
+$(STAMPS)/stitch.hash: $(STAMPS)/global_place.hash FORCE
+	$(call stamp,stitch,$(STITCH_INPUTS))
+$(STAMPS)/place.hash: $(STAMPS)/stitch.hash FORCE
 	$(call stamp,place,$(PLACE_INPUTS))
 
 # synthesis
@@ -78,24 +81,28 @@ $(GAB)/3_scan.odb: $(STAMPS)/scan.hash $(GAB)/3_pdn.odb
 $(GAB)/4_1_global.odb: $(STAMPS)/global_place.hash $(GAB)/3_scan.odb
 	$(OPENROAD_RUN) flow/global_place.tcl 2>&1 | tee $(GAB)/logs/4_1_global.log
 
-$(GAB)/4_place.odb: $(STAMPS)/place.hash $(GAB)/4_1_global.odb
+$(GAB)/4_2_stitch.odb: $(STAMPS)/stitch.hash $(GAB)/4_1_global.odb
+	$(OPENROAD_RUN) flow/stitch.tcl 2>&1 | tee $(GAB)/logs/4_2_stitch.log
+
+$(GAB)/4_place.odb: $(STAMPS)/place.hash $(GAB)/4_2_stitch.odb
 	$(OPENROAD_RUN) flow/place.tcl 2>&1 | tee $(GAB)/logs/4_place.log
 
 floorplan: $(GAB)/2_floorplan.odb
 pdn: $(GAB)/3_pdn.odb
 scan: $(GAB)/3_scan.odb
 global_place: $(GAB)/4_1_global.odb
+stitch: $(GAB)/4_2_stitch.odb
 place: $(GAB)/4_place.odb
-flow-place: global_place
+flow-place: stitch
 
 # landing checks on the globally placed design
 # The stage itself stops on an SDC warning or an unconstrained endpoint. The floorplan check
 # then covers macros, keep-outs, pins, layers, supply pins and scan flops.
-flow-check: $(GAB)/4_1_global.odb
-	GAB_CHECK_ODB=$(abspath $(GAB)/4_1_global.odb) $(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(GAB)/logs/check_floorplan.log
+flow-check: $(GAB)/4_2_stitch.odb
+	GAB_CHECK_ODB=$(abspath $(GAB)/4_2_stitch.odb) $(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(GAB)/logs/check_floorplan.log
 
-early: $(GAB)/4_1_global.odb
-	$(SIGNOFF) --early $(GAB)/4_1_global.odb --out $(BUILD)/signoff/early
+early: $(GAB)/4_2_stitch.odb
+	$(SIGNOFF) --early $(GAB)/4_2_stitch.odb --out $(BUILD)/signoff/early
 
 # the same check on the timing-repaired placement
 place-check: $(GAB)/4_place.odb
@@ -120,3 +127,53 @@ clock-report: $(GAB)/5_cts.odb
 	$(OPENROAD_RUN) scripts/clock_tree_report.tcl 2>&1 | tee $(GAB)/logs/clock_tree_report.log
 
 .PHONY: cts clock-report
+
+# routing
+GRT_INPUTS = $(STAMPS)/cts.hash flow/common.tcl flow/global_route.tcl constraints/func.sdc
+DRT_INPUTS = $(STAMPS)/grt.hash flow/common.tcl flow/detail_route.tcl
+FINAL_INPUTS = $(STAMPS)/drt.hash flow/common.tcl flow/final.tcl constraints/func.sdc
+
+$(STAMPS)/grt.hash: $(STAMPS)/cts.hash FORCE
+	$(call stamp,grt,$(GRT_INPUTS))
+$(STAMPS)/drt.hash: $(STAMPS)/grt.hash FORCE
+	$(call stamp,drt,$(DRT_INPUTS))
+$(STAMPS)/final.hash: $(STAMPS)/drt.hash FORCE
+	$(call stamp,final,$(FINAL_INPUTS))
+
+$(GAB)/5_1_grt.odb: $(STAMPS)/grt.hash $(GAB)/5_cts.odb
+	$(OPENROAD_RUN) flow/global_route.tcl 2>&1 | tee $(GAB)/logs/5_1_grt.log
+
+$(GAB)/5_2_route.odb: $(STAMPS)/drt.hash $(GAB)/5_1_grt.odb
+	$(OPENROAD_RUN) flow/detail_route.tcl 2>&1 | tee $(GAB)/logs/5_2_route.log
+
+$(GAB)/6_final.odb: $(STAMPS)/final.hash $(GAB)/5_2_route.odb
+	$(OPENROAD_RUN) flow/final.tcl 2>&1 | tee $(GAB)/logs/6_final.log
+
+# GDS from the final DEF and the kit's cell layouts
+# The macros have no layout in the kit, so their cells stay empty in the stream.
+KLAYOUT_LEFS = $(ORFS_FLOW)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(ORFS_FLOW)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x64 fakeram7_64x256 fakeram7_128x64,$(ORFS_FLOW)/platforms/asap7/lef/$(macro).lef)
+CELL_GDS = $(foreach vt,L R SL,$(ORFS_FLOW)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(GAB)/6_final.gds: $(GAB)/6_final.odb
+	$(PYTHON) $(ORFS_FLOW)/util/generate_klayout_tech.py \
+		--template $(ORFS_FLOW)/platforms/asap7/KLayout/asap7.lyt \
+		--output $(GAB)/klayout.lyt \
+		--lef-files $(KLAYOUT_LEFS) \
+		--reference-dir $(abspath $(GAB))
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=gab \
+		-rd in_def=$(abspath $(GAB)/6_final.def) \
+		-rd in_files="$(CELL_GDS)" \
+		-rd seal_file="" \
+		-rd out_file=$(abspath $@) \
+		-rd tech_file=$(abspath $(GAB)/klayout.lyt) \
+		-rd layer_map="" \
+		-r $(ORFS_FLOW)/util/def2stream.py 2>&1 | tee $(GAB)/logs/6_gds.log
+
+grt: $(GAB)/5_1_grt.odb
+route: $(GAB)/5_2_route.odb
+final: $(GAB)/6_final.odb
+gds: $(GAB)/6_final.gds
+
+.PHONY: grt route final gds

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 4_1_global.odb
+load_stage 4_2_stitch.odb
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports

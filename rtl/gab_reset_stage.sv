@@ -7,6 +7,9 @@ module gab_reset_stage (
 
   logic stage;
 
+  // every unit's stage has the same input and clock, and flat synthesis would merge
+  // them into one register that drives all units across the strip
+  (* keep *)
   always_ff @(posedge clk) begin
     stage <= rst_in_n;
   end

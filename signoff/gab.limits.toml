@@ -4,7 +4,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the planned 50,000 standard cells
+cells = 220000                 # ceiling: twice the planned 110,000 standard cells at 128 tags
 
 [limits]
 ir_drop_pct = 3                # static drop on each supply net
@@ -80,12 +80,12 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [power]
-macro_mw = { fakeram_256x64 = 1.5, fakeram7_64x256 = 1.5 }   # full activity, for IR drop
+macro_mw = { fakeram_256x64 = 1.5, fakeram7_128x64 = 1.5, fakeram7_64x256 = 1.5 }   # full activity, for IR drop
 
 # throughput and latency, from the bench's workload run
 [[goal]]
-figure = "bench_load_bytes_per_kcycle"      # sustained 64-byte loads, 1,000-cycle remote round trip
-min = 16000
+figure = "bench_load_bytes_per_kcycle"      # sustained 64-byte loads, 128 tags, 1,000-cycle remote round trip
+min = 8000
 
 [[goal]]
 figure = "bench_requests_per_kcycle"        # requests accepted at the CPU port in a 192-request burst

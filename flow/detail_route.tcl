@@ -1,0 +1,32 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $build/5_1_grt.odb
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+
+# detailed routing on the global guides
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
+  -output_drc $reports/route_drc.rpt \
+  -output_maze $build/logs/route_maze.log \
+  -drc_report_iter_step 10 \
+  -verbose 1
+
+# antennas left after routing
+# Each round puts diodes beside the failing gates and routes the changed nets again.
+for {set round 0} {$round < 2} {incr round} {
+  if {[check_antennas] == 0} break
+  repair_antennas -ratio_margin 10
+  detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -output_drc $reports/route_drc.rpt \
+    -verbose 1
+}
+check_antennas -report_file $reports/route_antennas.rpt
+
+global_connect
+write_db $build/5_2_route.odb

@@ -1,0 +1,36 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $build/5_2_route.odb
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+
+# fill
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+check_placement -verbose
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $reports/final_pdn_$net.rpt
+}
+
+# final database, DEF and netlist
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v -remove_cells [find_physical_only_masters]
+
+# extracted timing at both corners
+read_corner_libs
+set ::clock_tree_built 1
+read_sdc $project/constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef -corner ss $build/6_final.spef
+read_spef -corner ff $build/6_final.spef
+report_corner_slack "final"
+write_report $reports/final_setup_ss.rpt {report_checks -path_delay max -scenes ss -group_path_count 10 -fields {slew capacitance fanout}}
+write_report $reports/final_hold_ff.rpt {report_checks -path_delay min -scenes ff -group_path_count 10}
+write_report $reports/final_area.rpt {report_design_area}

@@ -1,0 +1,66 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $build/5_cts.odb
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+
+read_corner_libs
+set_wire_parasitics
+set_wire_rc -clock -layers {M6 M7}
+set ::clock_tree_built 1
+read_sdc $project/constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+
+# routing layers
+# M8 and M9 carry only the power grid. The clock stays on M4 and above, where the wires
+# are wider and the tree's estimate was made.
+# The strip carries most of its wiring east-west, so M4 and M6 fill first while M5 and
+# M7 stay under a quarter used. M5 to M7 therefore keep only 15 % in reserve, and M2,
+# under the cell pins, keeps half.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3-M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
+
+# first global route, with a congestion map for the picture
+pin_access
+global_route -congestion_iterations 100 -verbose \
+  -congestion_report_file $reports/grt_congestion.rpt
+estimate_parasitics -global_routing
+report_corner_slack "global route"
+
+# repair against global-route parasitics
+# The functional mode holds scan_en at 0; repair_design leaves a constant net alone, so
+# the case is lifted while the scan enable tree is repaired.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 5 -max_utilization 70
+global_route -start_incremental
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement {30 60}
+set_placement_padding -global -left 0 -right 0
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_corner_slack "global route repaired"
+
+# antennas
+# Each repair round adds diodes beside the gates of long nets; the detailed router then
+# meets the rule, which check_antennas measures again after it.
+repair_antennas -iterations 3 -ratio_margin 20
+check_placement -verbose
+
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $reports/grt_pdn_$net.rpt
+}
+write_db $build/5_1_grt.odb
+
+estimate_parasitics -global_routing
+write_report $reports/grt_setup_ss.rpt {report_checks -path_delay max -scenes ss -group_path_count 10 -fields {slew capacitance fanout}}
+write_report $reports/grt_hold_ff.rpt {report_checks -path_delay min -scenes ff -group_path_count 10}
+write_report $reports/grt_area.rpt {report_design_area}
+report_corner_slack "global route final"
