@@ -213,6 +213,76 @@ cannot change the data under a capture. A reset of either side in any phase ends
 in a clean state: the transfer is either applied, possibly twice, or not at all.
 Configuration and segment writes are idempotent, so a repeat is harmless.
 
+Size
+----
+
+The planned size is about 110,000 standard cells at ``TAGS`` = 128. It comes from
+the first synthesis, which counted 108,490 cells and 26,977 flops (run record First
+synthesis). The specification's cell limit is 220,000, twice the planned size.
+Cell counts include the 17 macros and the clock gates.
+
+The split by unit below is taken from a synthesis of commit ``443e003`` that keeps
+each unit as a module of its own, with the flow's settings otherwise. Logic is
+then neither merged nor removed across a unit's ports, so the units add up to
+109,132 cells and 26,361 flops, while the flat netlist of the same RTL has 104,451
+cells and 25,847 flops. The target, the tag unit and the store buffer hold 72 % of
+the cells.
+
+====================== =================== ======== ======= ===========================================
+unit                   instances           cells    flops   flops mainly in
+====================== =================== ======== ======= ===========================================
+gab_target             u_target            34,366   8,472   request queue (16 x 121), response table
+                                                            (64 x 28), memory write buffer (3 x 289),
+                                                            atomic table (16 x 49)
+gab_tags               u_tags              23,500   3,208   24 bits per tag: AXI ID, successor link,
+                                                            tail, state, age, head
+gab_store_buffer       u_store_buffer      20,198   4,810   header queue (16 x 144), entry table
+                                                            (64 x 17), W assembly (576), flit output
+                                                            (2 x 292)
+gab_noc_rx             u_rqi, u_rsi        14,884   4,786   flit buffers (2 x 8 x 297)
+gab_reorder            u_reorder           4,411    1,371   serializer (2 x 512), write hold (256)
+gab_station            u_request_station,  3,773    1,322   request station (8 x 89), response
+                       u_response_station                   station (2 x 297)
+gab_cpu_port           u_cpu_port          2,375    843     AR, AW, W and R skid registers
+gab_translate          u_translate         1,294    315     lookup and check stages
+gab_noc_tx             u_rqo, u_rso        1,280    604     output registers (2 x 297)
+gab_ring_node          u_ring_node         983      265     segment staging (128), ring registers
+gab_flit_merge         u_flit_merge        747      2       .
+gab_core_ctrl          u_core_ctrl         597      201     segment write (136), configuration
+gab_flit_split         u_flit_split        346      0       .
+gab_cdc_handshake      u_transfer          299      145     transfer data (138)
+synchronizers, resets  13 instances and    79       17      .
+                       the top level
+total                  .                   109,132  26,361  .
+====================== =================== ======== ======= ===========================================
+
+The first flop inventory (the plan, Flip-flop inventory) came to about 22,000
+flops at 256 tags. The synthesized count compares with it as follows:
+
+=================================================== ============ ============
+group of the inventory                              plan,        synthesized,
+                                                    256 tags     128 tags
+=================================================== ============ ============
+per-ID tail table and successor links               4,600        2,176
+tag state                                           770          1,032
+receive buffers                                     4,740        4,786
+channel, CPU and memory port registers              2,500        2,683
+header FIFOs                                        4,480        4,272
+store and response tables                           2,400        3,929
+serializer, stations, translate, atomic table, ring 2,600        4,403
+not in the inventory                                .            3,080
+total                                               about 22,000 26,361
+=================================================== ============ ============
+
+The order links take half of their planned flops, because there are half as many
+tags and each tag keeps its own AXI ID instead of a table per ID. The excess lies
+elsewhere. About 3,100 flops sit in staging registers that the inventory did not
+list (W assembly and flit output in the store buffer, request decode, atomic
+operands and response output in the target), the tables grow by the target's
+completion and write-order queues and the status and timeout bits of each entry,
+and the last group grows by the serializer's two 512-bit slots, the write hold and
+the two stations.
+
 Floorplan
 ---------
 

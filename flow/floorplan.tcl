@@ -135,10 +135,12 @@ set ort_width [[[macro_of ort] getMaster] getWidth]
 place_column {ort} [expr {[plan_x 90] - $channel - $ort_width}] south east
 
 # store and target fields
-# The store macros stand west of the target macros rather than above them. Stacked,
+# The store macros stand east of the target macros rather than above them. Stacked,
 # the two fields left a 27 um channel for every east-west wire of the strip, and global
-# routing overflowed there on M2, M4 and M6.
-place_pairs {store_0 store_1} 150 north
+# routing overflowed there on M2, M4 and M6. West of the target field the store
+# buffer's send loop spread between its macros and the request output and missed
+# setup by 276 ps after placement.
+place_pairs {store_0 store_1} 392 north
 place_pairs {payload_0 payload_1 response_0 response_1} 243 south
 
 # soft blockages over the pin channels

@@ -29,13 +29,14 @@ OPENROAD_RUN = $(STAGE_ENV) $(OPENROAD) -no_init -no_splash -exit -threads $(THR
 # content stamps: a stage runs again only when the hash of its inputs changes
 define stamp
 	@mkdir -p $(STAMPS)
-	@{ echo "TAGS=$(TAGS) DONT_USE=$(DONT_USE)"; sha256sum $(2); } | sha256sum > $(STAMPS)/$(1).new
+	@{ echo "TAGS=$(TAGS) DONT_USE=$(DONT_USE) $(3)"; sha256sum $(2); } | sha256sum > $(STAMPS)/$(1).new
 	@if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).hash; then rm $(STAMPS)/$(1).new; else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).hash; fi
 endef
 
-# The netlist takes its clock period from config.mk, so a constraint edit starts no new synthesis.
-SYNTH_INPUTS = design.json $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-	flow/config.mk
+# The netlist takes its clock period from config.mk, so a constraint edit starts no new synthesis,
+# and only the top and the source list of design.json count, so a bench edit starts none either.
+SYNTH_DESIGN = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(d["top"], *d["files"], *d["inc"])')
+SYNTH_INPUTS = $(filter-out $(firstword $(SYNTH_DESIGN)),$(SYNTH_DESIGN)) flow/config.mk
 FLOORPLAN_INPUTS = $(STAMPS)/synth.hash flow/common.tcl flow/floorplan.tcl
 PDN_INPUTS = $(STAMPS)/floorplan.hash flow/common.tcl flow/pdn.tcl
 SCAN_INPUTS = $(STAMPS)/pdn.hash flow/common.tcl flow/scan.tcl
@@ -44,7 +45,7 @@ STITCH_INPUTS = $(STAMPS)/global_place.hash flow/common.tcl flow/stitch.tcl
 PLACE_INPUTS = $(STAMPS)/stitch.hash flow/common.tcl flow/place.tcl constraints/func.sdc
 
 $(STAMPS)/synth.hash: FORCE
-	$(call stamp,synth,$(SYNTH_INPUTS))
+	$(call stamp,synth,$(SYNTH_INPUTS),top $(firstword $(SYNTH_DESIGN)))
 $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
 	$(call stamp,floorplan,$(FLOORPLAN_INPUTS))
 $(STAMPS)/pdn.hash: $(STAMPS)/floorplan.hash FORCE
