@@ -33,3 +33,5 @@ clean:
 
 include flow/flow.mk
 include scripts/four_state.mk
+include scripts/signoff.mk
+include scripts/views.mk

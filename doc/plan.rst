@@ -307,10 +307,16 @@ zone (x, um)    north row                     central band     south row
 90 to 150       slot 0 to 3, two high         write hold,      slot 4 to 7, two high
                                               serializer
 150 to 250      ring node, clock root         stations         .
-250 to 420      store pair (347 to 413)       store buffer,    payload and response data
+250 to 400      .                             store buffer,    payload and response data
                                               target           pairs (256 to 403)
-420 to 497      .                             channel ends     .
+400 to 497      store pair (407 to 473)       channel ends     .
 =============== ============================= ================ ==============================
+
+No macro stands above another except in the reorder field, so every east-west wire
+of the strip has at least 70 um of height outside the 35 um channel of that field.
+With the store pair above the target pairs, the channel between them was 27 um, and
+global routing overflowed there 17,514 times on M2, M4 and M6 (run record First
+routed run).
 
 Macros stand upright in back-to-back pairs (R0 with pins west, MY with pins
 east; MX and R180 in the south row), flush with the north or south core edge, with
@@ -343,22 +349,165 @@ trunk with taps about every 60 um is the next step.
 Bus plan
 --------
 
-These are the planned buses. Their stage-to-stage delays are taken from flat
-extracted timing once the block is routed.
+The long buses of the strip are pipelined at planned places, pass the macro
+rows in planned channels and run on planned layers, so that each stage fits one
+``clk_core`` cycle at SS whatever the placer and router would do alone. The tables
+below are the plan, and ``scripts/bus_plan.tcl`` reads them from this section.
+``make bus-plan`` holds the routed database to all of them, with timing from the
+final extraction at SS. On a database with global routes only, the layers and
+crossings are measured on the route guides and the stage delays are not judged.
+``make bus-plan-placed`` checks the register groups of the placed database and
+reports the rest as not run.
 
-====================== ===== ================================ ======= ============== =======
-bus                    width from, to                         length  stations       layers
-====================== ===== ================================ ======= ============== =======
-request header         89    translate, request out           400 um  request        M4, M6
-                                                                      station
-W beats                145   CPU port, store buffer           300 um  none           M4, M6
-response in            297   response in, reorder write hold  350 um  response       M4, M6
-                                                                      station
-R beats                138   serializer, CPU port             100 um  none           M4
-reorder read           512   slot macros, serializer          30 um   none           M4, M5
-request in, response   297   channel ends, target             100 um  none           M4, M6
-out
-``mem_`` W and R       290   target, south edge               60 um   none           M5, M7
-ring to segment table  138   ring node, core control,         170 um  transfer       M4, M6
-                             translate                                register
-====================== ===== ================================ ======= ============== =======
+Coordinates are in um from the die origin of the current floorplan (core from
+2.16 to 498.96 in x and from 2.16 to 123.12 in y). The plan's zones then begin at
+2.2 (CPU port), 47.8 (lookup band), 93.4 (reorder field), 154.2 (stations),
+255.6 (target field, with its south pins from 248.5), 399.6 (store pair, 406.6 to
+473.1 in the north row) and 428.0 (channel ends).
+
+================ ===== ================================================ ============ =====
+bus              width from, to                                         layers       share
+================ ===== ================================================ ============ =====
+reorder read     512   slot macros, serializer                          M4, M5, M6   70
+R beats          139   serializer, CPU port R registers                 M4, M5, M6   70
+request out      297   translate and store flit output, request out     M4, M5, M6   70
+                       register
+response in      297   response-in buffer, response station, reorder    M4, M5, M6   70
+                       write hold and slot macros
+request in       297   request-in buffer, target decode and queue       M4, M5, M6   70
+response out     297   response data macros, target output, response    M4, M5, M6   70
+                       out register
+store data       145   CPU port W registers, W assembly, store macros,  M4, M5, M6   70
+                       store flit output
+target payload   256   payload register, payload macros, memory write   M4, M5, M6   70
+                       buffer
+mem              706   target port registers, south edge                M5, M6, M7   70
+cpu              426   west edge, CPU port skid registers               M4, M5, M6   70
+segment write    137   core control, segment macros                     M4, M5, M6   70
+================ ===== ================================================ ============ =====
+
+The nets of a bus are those on the path of least slack to each endpoint of each of
+its stages. Of the wire length of those nets that are at least 25 um long, the
+share in percent must lie on the bus's layers, because short nets at the cells
+live on M2 and M3 whatever the plan. East-west runs are planned on M4 and M6 and
+north-south steps on M5. The ``mem_`` buses leave the target logic southward over
+the target macros on M5 and M7, since M1 to M4 are blocked there.
+
+Register groups
+~~~~~~~~~~~~~~~
+
+Every cell of a group must have its origin inside the group's x range. The ranges
+are the zones of the floorplan. The ``mem_`` registers stand over the south pins
+(248.5 to 410.8 um). Cell names are those of the synthesized netlist, in which a
+register inside a module is named after the module instance, and a register that
+drives a module output takes the name of that output (``out_address`` of
+``gab_translate`` appears as ``u_translate.load_addr``).
+
+============== ===================== ======================================== ==============
+bus            registers             cells                                    x (um)
+============== ===================== ======================================== ==============
+reorder read   slot macros           ``u_reorder.u_sram_slot_*``              93.4 to 154.2
+reorder read   serializer            ``u_reorder.g_entry*.data*``             93.4 to 154.2
+R beats        R output registers    ``u_cpu_port.r_slot_*``                  2.2 to 47.8
+request out    translate output      ``u_translate.load_*``                   47.8 to 93.4
+request out    request station       ``u_request_station.*``                  154.2 to 255.6
+request out    store flit output     ``u_store_buffer.flit_slot_*``           399.6 to 499.0
+request out    request out register  ``u_rqo.noc_*``                          428.0 to 499.0
+response in    response-in buffer    ``u_rsi.g_entry*``                       428.0 to 499.0
+response in    response station      ``u_response_station.*``                 154.2 to 255.6
+response in    write hold            ``u_reorder.hold_*``                     93.4 to 154.2
+request in     request-in buffer     ``u_rqi.g_entry*``                       428.0 to 499.0
+request in     request queue         ``u_target.u_request_queue.g_slot*``     248.5 to 499.0
+response out   target output         ``u_target.u_response.u_output.*``       248.5 to 499.0
+response out   response out register ``u_rso.noc_*``                          428.0 to 499.0
+store data     W registers           ``u_cpu_port.w_slot_*``                  2.2 to 47.8
+store data     W assembly            ``u_store_buffer.g_lane*``               399.6 to 499.0
+                                     ``u_store_buffer.assembly_strobe*``
+store data     store macros          ``u_store_buffer.u_sram_store_*``        399.6 to 499.0
+target payload payload register      ``u_target.u_decode.payload_data*``      248.5 to 428.0
+target payload payload macros        ``u_target.u_sram_payload_*``            248.5 to 428.0
+target payload memory write buffer   ``u_target.u_write_data.*``              248.5 to 410.8
+mem            address registers     ``u_target.mem_a*``                      248.5 to 410.8
+mem            read data register    ``u_target.read_data*``                  248.5 to 410.8
+cpu            skid registers        ``u_cpu_port.ar_slot_*``                 2.2 to 47.8
+                                     ``u_cpu_port.aw_slot_*``
+                                     ``u_cpu_port.cpu_b*``
+segment write  segment write         ``u_core_ctrl.seg_write_*``              47.8 to 93.4
+============== ===================== ======================================== ==============
+
+Crossings
+~~~~~~~~~
+
+Where a bus passes a macro field, its wiring inside the field's x range that lies
+in the channel (the central band between the rows) or above a macro must be at
+least 95 % in the channel or on a layer that the plan allows over the macros.
+Wiring in the pin channels between the macros counts neither way. The channel
+itself must be free of macros. Inside the reorder field the read bus leaves the
+slot macros in their pin channels (93.4 to 100.4 and 133.9 to 140.9 um) and
+reaches the serializer in the band, so it crosses nothing.
+
+============== ============= ============== ============= ===============
+bus            field         x (um)         channel y     over the macros
+============== ============= ============== ============= ===============
+R beats        lookup field  49.7 to 86.4   23.8 to 81.1  M6
+request out    reorder field 100.4 to 133.9 45.4 to 79.9  M6
+request out    target field  255.6 to 402.6 49.0 to 123.1 M6
+response in    target field  255.6 to 402.6 49.0 to 123.1 M6
+store data     lookup field  49.7 to 86.4   23.8 to 81.1  M6
+store data     reorder field 100.4 to 133.9 45.4 to 79.9  M6
+store data     target field  255.6 to 402.6 49.0 to 123.1 M6
+mem            target field  255.6 to 402.6 .             M5, M7
+============== ============= ============== ============= ===============
+
+Stage delays
+~~~~~~~~~~~~
+
+For each endpoint of the capturing group the path of least slack from the
+launching group is taken, and its delay is measured from the launching clock pin
+(or the input port) to the capturing data pin, so the clock latency is left out.
+The stage delay is the largest of these, at SS with the 5 % derates of the
+constraints. A stage that crosses a zone boundary has a budget of 900 ps, which is
+the period less the setup uncertainty (35 ps), the largest setup time (50 ps, the
+macros) and the skew target (80 ps), rounded down. A stage inside one zone has
+600 ps, because it carries no long wire, and a longer delay there means a
+register far from its zone. A stage at a port has the period less the port's
+external delay, the uncertainty and 40 ps for the port register's offset from the
+mean clock arrival: 600 ps at the CPU port, 500 ps at the router channels and
+420 ps at the local-memory port. Edges are those of the request and response
+legs. A port pattern names the bus's inputs as a source and its outputs as a
+destination.
+
+============== ================= ====================================== ====================================== ====== ========
+bus            stage             from                                   to                                     budget measured
+============== ================= ====================================== ====================================== ====== ========
+reorder read   read edge 3 to 4  ``u_reorder.u_sram_slot_*``            ``u_reorder.g_entry*``                 600    .
+R beats        read edge 4 to 5  ``u_reorder.g_entry*``                 ``u_cpu_port.r_slot_*``                900    .
+request out    edge 3 to 4       ``u_translate.*``                      ``u_request_station.*``                900    .
+request out    edge 4 to 5       ``u_request_station.*``                ``u_rqo.*``                            900    .
+request out    store flits       ``u_store_buffer.flit_slot_*``         ``u_rqo.*``                            600    .
+request out    to the port       ``u_rqo.*``                            ``noc_rqo_*``                          500    .
+response in    from the port     ``noc_rsi_*``                          ``u_rsi.*``                            500    .
+response in    edge 0 to 1       ``u_rsi.*``                            ``u_response_station.*``               900    .
+response in    edge 1 to 2       ``u_response_station.*``               ``u_reorder.*``                        900    .
+response in    acknowledgements  ``u_rsi.*``                            ``u_store_buffer.ack_*``               900    .
+request in     from the port     ``noc_rqi_*``                          ``u_rqi.*``                            500    .
+request in     buffer to target  ``u_rqi.*``                            ``u_target.*``                         900    .
+response out   data macros       ``u_target.u_sram_response_*``         ``u_target.u_response.u_output.*``     900    .
+response out   output register   ``u_target.u_response.u_output.*``     ``u_rso.*``                            600    .
+response out   to the port       ``u_rso.*``                            ``noc_rso_*``                          500    .
+store data     W beats           ``u_cpu_port.w_slot_*``                ``u_store_buffer.*``                   900    .
+store data     macro write       ``u_store_buffer.g_lane*``             ``u_store_buffer.u_sram_store_*``      600    .
+store data     macro read        ``u_store_buffer.u_sram_store_*``      ``u_store_buffer.flit_slot_*``         600    .
+target payload macro write       ``u_target.u_decode.payload_data*``    ``u_target.u_sram_payload_*``          600    .
+target payload macro read        ``u_target.u_sram_payload_*``          ``u_target.u_write_data.*``            600    .
+mem            to the port       ``u_target.*``                         ``mem_*``                              420    .
+mem            from the port     ``mem_*``                              ``u_target.*``                         420    .
+mem            response write    ``u_target.read_data*``                ``u_target.u_sram_response_*``         600    .
+cpu            from the port     ``cpu_*``                              ``u_cpu_port.*``                       600    .
+cpu            to the port       ``u_cpu_port.*``                       ``cpu_*``                              600    .
+segment write  macro write       ``u_core_ctrl.seg_write_*``            ``u_translate.u_sram_segment_*``       600    .
+============== ================= ====================================== ====================================== ====== ========
+
+The measured column holds the figures of the final routed database, taken from
+the check's report (``build/gab/reports/bus_plan.rpt``). It stays empty until
+that run.

@@ -16,7 +16,15 @@ foreach net {VDD VSS} {
 # final database, DEF and netlist
 write_db $build/6_final.odb
 write_def $build/6_final.def
-write_verilog $build/6_final.v -remove_cells [find_physical_only_masters]
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog $build/6_final.v -remove_cells $physical_only
 
 # extracted timing at both corners
 read_corner_libs

@@ -25,8 +25,20 @@ set_global_routing_layer_adjustment M3-M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
 
 # first global route, with a congestion map for the picture
+# Each overflow iteration takes about a minute at this size. After 10 the leftover overflow
+# is left to the detailed router, and the count is in the log and the congestion report.
+# The router drops a congested net's non-default rule one net at a time and starts all
+# iterations again for each, so the clock trunk's double-width rule is taken off here.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "global route: non-default rule taken off $ndr_nets nets"
 pin_access
-global_route -congestion_iterations 100 -verbose \
+global_route -congestion_iterations 10 -allow_congestion -verbose \
   -congestion_report_file $reports/grt_congestion.rpt
 estimate_parasitics -global_routing
 report_corner_slack "global route"

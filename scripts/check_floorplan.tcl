@@ -32,7 +32,22 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$used / $core_area}]
 puts [format "utilization %.1f %%" [expr {100 * $utilization}]]
-check {$utilization >= 0.45 && $utilization <= 0.58} [format "utilization %.1f %% is outside 45 to 58 %%" [expr {100 * $utilization}]]
+
+# The window holds the floorplan's own sizing. Once the clock port drives only the root
+# buffers of a built tree, the tree and repair have added cells, and the utilization
+# script judges the figure instead.
+set clock_net [$block findNet clk_core]
+set tree_built [expr {$clock_net ne "NULL"}]
+if {$tree_built} {
+  foreach term [$clock_net getITerms] {
+    if {![string match BUF* [[[$term getInst] getMaster] getName]]} {
+      set tree_built 0
+    }
+  }
+}
+if {!$tree_built} {
+  check {$utilization >= 0.45 && $utilization <= 0.58} [format "utilization %.1f %% is outside 45 to 58 %%" [expr {100 * $utilization}]]
+}
 
 # macros
 # Every macro stands upright, R0 or MY in the north half and MX or R180 in the south half.
@@ -161,17 +176,11 @@ foreach bterm [$block getBTerms] {
 }
 
 # routing layers
-# M8 and M9 carry only supply straps, and no signal shape lies above M7.
+# M8 and M9 carry only supply straps. Signal wiring above M7 is judged by sign-off's
+# routing check on the routed database.
 foreach net [$block getNets] {
   set power [expr {[$net getSigType] in {POWER GROUND}}]
   if {$power} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} continue
-      check {[[$shape getTechLayer] getRoutingLevel] <= 7} "[$net getName] has wiring above M7"
-    }
-  }
   check {[llength [$net getSWires]] == 0} "[$net getName] has special wiring"
 }
 foreach layer {M8 M9} {
@@ -218,8 +227,133 @@ foreach inst [$block getInsts] {
 puts "scan flops $scan_flops"
 check {$scan_flops > 0 && $scan_flops <= 31000} "$scan_flops scan flops do not fit 31 chains of 1000"
 
+# scan chains
+# Each chain is traced back from scan_out through the output gate and the SI pins to
+# its scan_in, across any buffers and inverters that repair has added.
+proc scan_driver {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return [list open "an unconnected pin"]
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set term [$net getFirstOutput]
+    if {$term eq "NULL"} {
+      return [list open "the undriven net [$net getName]"]
+    }
+    set inst [$term getInst]
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      return [list cell $inst]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list open "a buffer loop"]
+}
+
+# clock port of a register, through the tree and the clock gates
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set term [$net getFirstOutput]
+    if {$term eq "NULL"} {
+      return ""
+    }
+    set driver [$term getInst]
+    set cell [[$driver getMaster] getName]
+    if {[string match ICG* $cell]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV)} $cell]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# A synchronizer's first stage must be followed directly by its own second stage, so
+# that the chain puts no second load on the metastable output, and no chain may begin
+# or end on one.
+set chained [dict create]
+set chain_lengths {}
+for {set chain 0} {$chain < 31} {incr chain} {
+  set domain [expr {$chain == 30 ? "clk_ring" : "clk_core"}]
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    check 0 "chain $chain has no scan_out port"
+    continue
+  }
+  lassign [scan_driver [$output getNet]] kind gate
+  if {$kind ne "cell" || ![string match AND2* [[$gate getMaster] getName]]} {
+    check 0 "scan_out\[$chain\] is not driven by its output gate"
+    continue
+  }
+  set data ""
+  foreach pin {A B} {
+    set source [scan_driver [[$gate findITerm $pin] getNet]]
+    if {$source ne {port scan_en}} {
+      set data $source
+    }
+  }
+  set registers {}
+  set origin ""
+  while {$origin eq ""} {
+    lassign $data kind object
+    if {$kind eq "port"} {
+      set origin $object
+    } elseif {$kind eq "cell" && [string match SDFH* [[$object getMaster] getName]]} {
+      set name [$object getName]
+      if {[dict exists $chained $name]} {
+        set origin "$name, already in chain [dict get $chained $name]"
+      } else {
+        dict set chained $name $chain
+        lappend registers $object
+        set data [scan_driver [[$object findITerm SI] getNet]]
+      }
+    } else {
+      set origin [expr {$kind eq "cell" ? [$object getName] : $object}]
+    }
+  }
+  set registers [lreverse $registers]
+  set length [llength $registers]
+  lappend chain_lengths $length
+  check {$origin eq "scan_in\[$chain\]"} "chain $chain leads back to $origin, not scan_in\[$chain\]"
+  check {$length >= 1 && $length <= 1000} "chain $chain has $length registers"
+  if {$length == 0} continue
+
+  set foreign {}
+  foreach inst $registers {
+    if {[clock_port $inst] ne $domain} {
+      lappend foreign [$inst getName]
+    }
+  }
+  check {[llength $foreign] == 0} "chain $chain has registers outside $domain ([llength $foreign], first [lindex $foreign 0])"
+
+  foreach end {0 end} {
+    set name [[lindex $registers $end] getName]
+    check {![string match *sync_stage_0* $name]} "chain $chain begins or ends on the synchronizer stage $name"
+  }
+  for {set index 0} {$index < $length - 1} {incr index} {
+    set name [[lindex $registers $index] getName]
+    if {![string match *sync_stage_0* $name]} continue
+    set next [[lindex $registers [expr {$index + 1}]] getName]
+    check {$next in [list [string map {sync_stage_0 sync_stage_1} $name] [string map {sync_stage_0 q} $name]]} \
+      "chain $chain follows $name with $next, not its second stage"
+  }
+}
+set unchained [expr {$scan_flops - [dict size $chained]}]
+check {$unchained == 0} "$unchained scan flops are in no chain"
+puts "scan chains [llength $chain_lengths], lengths [join [lsort -integer -unique $chain_lengths] {, }]"
+
 if {$failures > 0} {
-  puts "check_floorplan: $failures failures"
+  puts [format "check_floorplan: FAIL %d failures (utilization %.1f %%, %d of %d scan flops in chains)" \
+    $failures [expr {100 * $utilization}] [dict size $chained] $scan_flops]
   exit 1
 }
-puts "check_floorplan: passed"
+puts [format "check_floorplan: PASS utilization %.1f %%, %d scan flops in 31 chains" [expr {100 * $utilization}] $scan_flops]

@@ -19,6 +19,11 @@ model = ["sim/fakeram7_64x256.sv"]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
 
+# M8 and M9 carry only the supply grid
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
