@@ -81,7 +81,8 @@
       "+test=reset_core +seed=7",
       "+test=reset_ring +seed=8",
       "+test=reset_both +seed=9",
-      "+test=reset_phase +seed=10"
+      "+test=reset_phase +seed=10",
+      "+test=credits +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

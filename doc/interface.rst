@@ -484,7 +484,10 @@ Integration rules
   channels and the local-memory port.
 - The bridge's and the router's channel ends leave reset within 16 ``clk_core``
   cycles of each other, and the router's receivers grant their eight credits no
-  sooner than 16 cycles after their release.
+  sooner than 20 cycles after their release. The bridge's credit counters leave
+  reset two edges after ``rst_core_n``, behind its reset synchronizer, so a credit
+  granted 16 cycles after a router release 15 or 16 cycles ahead of the bridge's
+  would be lost.
 - The router keeps the order of flits between one source and one destination on a
   channel, and keeps the flits of a request packet together. A request packet cut
   short by a reset of its source's channel end is closed by the router, so that it

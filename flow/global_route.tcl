@@ -43,14 +43,14 @@ global_route -congestion_iterations 10 -allow_congestion -verbose \
 estimate_parasitics -global_routing
 report_corner_slack "global route"
 
-# repair against global-route parasitics
+# electrical repair against global-route parasitics
 # The functional mode holds scan_en at 0; repair_design leaves a constant net alone, so
-# the case is lifted while the scan enable tree is repaired.
+# the case is lifted while the scan enable tree is repaired. Setup and hold repair at
+# this stage made no progress in 15 minutes from -470 ps, so timing is left to the
+# routed database (run record First routed run).
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 5 -max_utilization 70
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement {30 60}

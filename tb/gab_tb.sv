@@ -576,6 +576,7 @@ module gab_tb;
   bit ring_traffic;
   bit stream_reads;
   int stream_count;
+  read_record stream_log[$];
 
   initial begin
     cpu_traffic = 0;
@@ -588,6 +589,7 @@ module gab_tb;
     ring_traffic = 0;
     stream_reads = 0;
     stream_count = 0;
+    stream_log.delete();
   end
 
   always @(posedge clk_core) begin
@@ -596,7 +598,8 @@ module gab_tb;
     if (target_traffic && rst_core_n && target_queue.size() < 4 && chance(target_traffic_percent))
       random_target_request(target_traffic_errors);
     if (stream_reads && cpu_read_queue.size() < 8) begin
-      cpu_read_queue.push_back(make_read(8'(stream_count % 64), {SEG_A, 32'(stream_count) * 64}, 8'd3, 3'd4, 2'd1));
+      stream_log.push_back(make_read(8'(stream_count % 64), {SEG_A, 32'(stream_count) * 64}, 8'd3, 3'd4, 2'd1));
+      cpu_read_queue.push_back(stream_log[$]);
       stream_count++;
     end
   end
@@ -833,9 +836,65 @@ module gab_tb;
     $finish;
   endtask
 
+  // The load figure is taken between the last beats of two stream reads ten tag loops apart, so that the
+  // bursts of a loop do not quantize it. Each tag's loop is split at the READ flit, the last response flit,
+  // the first and the last R beat, and the READ flit of the next read that takes the tag.
+  localparam int LOAD_LOOPS = 10;
+
+  task automatic measure_load_loop(output longint bytes_per_kcycle);
+    int first;
+    int last;
+    int waited;
+    int loops;
+    longint window;
+    longint round_trip;
+    longint network;
+    longint response;
+    longint beats;
+    longint reuse;
+    read_record read;
+    read_record next;
+    first = stream_log.size();
+    last = first + LOAD_LOOPS * BRIDGE_TAGS;
+    waited = 0;
+    while (stream_log.size() <= last + BRIDGE_TAGS) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > (LOAD_LOOPS + 3) * 1100) fail("bench: the stream reads stalled");
+    end
+    wait_read(stream_log[last], 5000);
+    window = stream_log[last].done_at - stream_log[first].done_at;
+    bytes_per_kcycle = longint'(LOAD_LOOPS * BRIDGE_TAGS) * 64 * 1000 / window;
+
+    loops = 0;
+    round_trip = 0;
+    network = 0;
+    response = 0;
+    beats = 0;
+    reuse = 0;
+    for (int i = first; i < last; i++) begin
+      read = stream_log[i];
+      next = null;
+      for (int j = i + 1; j < stream_log.size() && next == null; j++)
+        if (stream_log[j].sent && stream_log[j].tag == read.tag) next = stream_log[j];
+      if (next == null) continue;
+      if (next.sent_at < read.done_at) fail($sformatf("tag %0d reused before its last R beat", read.tag));
+      loops++;
+      round_trip += read.answer_started_at - read.sent_at;
+      network += read.answered_at - read.sent_at;
+      response += read.beat_at[0] - read.answered_at;
+      beats += read.done_at - read.beat_at[0];
+      reuse += next.sent_at - read.done_at;
+    end
+    $display("load: %0d reads in %0d cycles", LOAD_LOOPS * BRIDGE_TAGS, window);
+    $display("load: tag loop %0.2f cycles, from the READ flit to the first response flit %0.2f, to the last %0.2f, to the first R beat %0.2f, to the last %0.2f, to the next READ flit on the tag %0.2f",
+             real'(network + response + beats + reuse) / loops, real'(round_trip) / loops, real'(network) / loops,
+             real'(network + response) / loops, real'(network + response + beats) / loops,
+             real'(network + response + beats + reuse) / loops);
+  endtask
+
   // runs
   task automatic run_workload();
-    longint beats;
     longint bytes_per_kcycle;
     longint requests_per_kcycle;
     logic [31:0] offset;
@@ -867,9 +926,7 @@ module gab_tb;
     // sustained 64-byte reads over many IDs
     stream_reads = 1;
     wait_cycles(2500);
-    beats = cpu_r_beats;
-    wait_cycles(4000);
-    bytes_per_kcycle = (cpu_r_beats - beats) * 16 * 1000 / 4000;
+    measure_load_loop(bytes_per_kcycle);
     stream_reads = 0;
     wait_cpu_idle(20000);
 
@@ -1079,6 +1136,35 @@ module gab_tb;
       void'(target_atomic(atomic_kind(i), LOCAL_SENTINEL + 48'h40 + 48'(i + 1), {$urandom, $urandom}, '0));
     wait_target_idle(5000);
 
+    // An atomic leaves the table at its own write response and at no other. In round k, k atomics to other lines
+    // fill the table's first slots, so the atomic under test takes slot k, and a plain read ahead of them in odd
+    // rounds keeps its entry even. Stores to other lines behind it, taken into the next entries, have their writes
+    // answered while its read is still out, and a read of its line behind them must wait for its write. Then an
+    // atomic alone, with no other write to free its line.
+    memory_read_delay_min = 150;
+    memory_read_delay_max = 200;
+    memory_write_delay_max = 4;
+    for (int round = 0; round < 16; round++) begin
+      wait_target_idle(5000);
+      base = LOCAL_PLAIN + 48'h9_0000 + 48'(round) * 48'h1000;
+      if (round % 2 == 1)
+        void'(target_read(base + 48'hC00));
+      for (int i = 0; i < round; i++)
+        void'(target_atomic(atomic_kind(i), base + 48'h800 + 48'(i) * 64, {$urandom, $urandom}, '0));
+      void'(target_atomic(atomic_kind(round), base + 48'(round % 8) * 8, {$urandom, $urandom}, '0));
+      for (int i = 0; i < 3; i++)
+        void'(target_store(base + 48'h100 + 48'(i) * 64, 16'hFFFF, random_128()));
+      void'(target_read(base));
+    end
+    wait_target_idle(5000);
+    void'(target_atomic(OP_FETCH_ADD, LOCAL_PLAIN + 48'h9_0018, {$urandom, $urandom}, '0));
+    wait_target_idle(5000);
+    void'(target_read(LOCAL_PLAIN + 48'h9_0000));
+    wait_target_idle(5000);
+    memory_read_delay_min = 0;
+    memory_read_delay_max = 10;
+    memory_write_delay_max = 40;
+
     target_traffic = 1;
     target_traffic_percent = 50;
     cpu_traffic = 1;
@@ -1194,31 +1280,49 @@ module gab_tb;
     end
   endtask
 
-  // Failed reads whose table write lands while R beats of other IDs stream back to back
+  // Failed reads whose table write lands while R beats of other IDs stream back to back. Each failed read is
+  // offered at a set phase of a streaming burst once the one before it has completed, so its table write, at the
+  // third edge after its AR, meets a streaming beat whatever the seed.
   task automatic error_reads_among_returns();
     read_record streaming[$];
     read_record failed[$];
+    read_record read;
     logic [7:0] segments[3];
     longint started;
+    longint burst_start;
+    longint deadline;
     int met;
     segments = '{SEG_INVALID, SEG_WRITE_ONLY, SEG_SHORT};
     wait_cpu_idle(30000);
     wait_network_idle(3000);
     network_delay_min = 120;
-    network_delay_max = 124;
+    network_delay_max = 120;
     network_interleave_percent = 0;
-    for (int i = 0; i < 32; i++)
+    for (int i = 0; i < 64; i++)
       streaming.push_back(cpu_read(8'hA0 + 8'(i % 16), {SEG_A, 32'h0700_0000 + 32'(i) * 64}, 8'd3, 3'd4, 2'd1));
     started = cpu_r_beats;
     while (cpu_r_beats < started + 4) @(posedge clk_core);
+    deadline = cycle + 2000;
 
     for (int i = 0; i < 12; i++) begin
+      // the first beat of a streaming burst at edge burst_start
+      burst_start = -1;
+      while (burst_start < 0) begin
+        @(negedge clk_core);
+        foreach (streaming[j])
+          if (streaming[j].beat_at.size() > 0 && streaming[j].beat_at[0] == cycle - 1) burst_start = cycle - 1;
+        if (cycle > deadline) fail("bench: the streaming reads ran out before the failed reads");
+      end
+
+      // queued at a falling edge, an AR is accepted at the second rising edge after it
+      repeat (i % 4) @(negedge clk_core);
       case (i % 3)
-        0: failed.push_back(cpu_read(8'hC0 + 8'(i), {segments[0], 32'h0000_0040 * 32'(i)}, 8'(i % 4), 3'd4, 2'd1));
-        1: failed.push_back(cpu_read(8'hC0 + 8'(i), {segments[1], 32'h0000_0040 * 32'(i)}, 8'(i % 3), 3'd3, 2'd1));
-        default: failed.push_back(cpu_read(8'hC0 + 8'(i), {segments[2], 32'h0000_3FC0}, 8'd3, 3'd4, 2'd1));
+        0: read = cpu_read(8'hC0 + 8'(i), {segments[0], 32'h0000_0040 * 32'(i)}, 8'(i % 4), 3'd4, 2'd1);
+        1: read = cpu_read(8'hC0 + 8'(i), {segments[1], 32'h0000_0040 * 32'(i)}, 8'(i % 3), 3'd3, 2'd1);
+        default: read = cpu_read(8'hC0 + 8'(i), {segments[2], 32'h0000_3FC0}, 8'd3, 3'd4, 2'd1);
       endcase
-      wait_cycles(1 + int'(random_below(4)));
+      failed.push_back(read);
+      wait_read(read, 2000);
     end
     wait_cpu_idle(10000);
 
@@ -1230,6 +1334,7 @@ module gab_tb;
         foreach (streaming[j].beat_at[k])
           if (streaming[j].beat_at[k] == failed[i].accepted + 3) met++;
     end
+    $display("errors: %0d of %0d failed reads met a streaming R beat", met, failed.size());
     if (met < 6) fail($sformatf("bench: only %0d failed reads met a streaming R beat", met));
     network_delay_min = 5;
     network_delay_max = 60;
@@ -1598,6 +1703,17 @@ module gab_tb;
     wait_target_idle(5000);
   endtask
 
+  // a router that grants more than eight credits: the bridge's senders never hold more than eight
+  task automatic extra_credits(int round);
+    wait_cpu_idle(20000);
+    wait_target_idle(20000);
+    wait_network_idle(3000);
+    wait_cycles(20);
+    extra_rqo_credits = 2;
+    extra_rso_credits = 2;
+    check_bridge_credits(round);
+  endtask
+
   task automatic staggered_resets();
     int offsets[7];
     offsets = '{-15, -9, -3, 0, 4, 10, 15};
@@ -1783,9 +1899,53 @@ module gab_tb;
     truncated_store_at_target(1, 1);
     truncated_store_at_target(1, 4);
     staggered_resets();
+    extra_credits(10);
     scan_mode_resets();
     network_delay_min = 5;
     network_delay_max = 40;
+    latency_probes(2);
+    finish_run();
+  endtask
+
+  // The router's receivers grant their first credit at the earliest edge that the integration rules allow, with
+  // its channel ends released together with the bridge or up to 16 cycles before or after it. The bridge must count
+  // all eight credits of each channel.
+  task automatic check_earliest_grant(int round);
+    int waited;
+    waited = 0;
+    while (router_rqo_grant_at < 0 || router_rso_grant_at < 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 100) fail("bench: the router granted no credits after its release");
+    end
+    if (router_rqo_grant_at != ROUTER_CREDIT_DELAY || router_rso_grant_at != ROUTER_CREDIT_DELAY)
+      fail($sformatf("bench: first router credits %0d and %0d cycles after the release, expected %0d",
+                     router_rqo_grant_at, router_rso_grant_at, ROUTER_CREDIT_DELAY));
+    check_bridge_credits(round);
+  endtask
+
+  task automatic run_credits();
+    int offsets[9];
+    offsets = '{0, 4, 10, 16, -3, -9, -14, -15, -16};
+    router_grant_delay = ROUTER_CREDIT_DELAY;
+    power_up();
+    check_earliest_grant(0);
+    latency_probes(2);
+    network_delay_max = 100;
+    memory_ready_percent = 70;
+    foreach (offsets[i]) begin
+      cpu_traffic = 1;
+      target_traffic = 1;
+      wait_cycles(150 + int'(random_below(150)));
+      cpu_traffic = 0;
+      target_traffic = 0;
+      router_rqo_grant_at = -1;
+      router_rso_grant_at = -1;
+      $display("credits: channel ends released %0d cycles after the bridge", offsets[i]);
+      staggered_core_reset(offsets[i] < 0 ? 16 - offsets[i] : 16, offsets[i]);
+      wait_open(600);
+      check_earliest_grant(i + 1);
+    end
     latency_probes(2);
     finish_run();
   endtask
@@ -1969,6 +2129,7 @@ module gab_tb;
       "reset_ring": run_reset_ring();
       "reset_both": run_reset_both();
       "reset_phase": run_reset_phase();
+      "credits": run_credits();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end

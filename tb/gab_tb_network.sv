@@ -46,6 +46,7 @@ module gab_tb_network
   remote_request open_packet;
   int credits;
   int credit_in_flight;
+  bit extra_in_flight;
   int grants_owed;
   int initial_grants;
   longint released_at;
@@ -69,6 +70,7 @@ module gab_tb_network
     current = null;
     credits = 0;
     credit_in_flight = 0;
+    extra_in_flight = 0;
     grants_owed = 0;
     initial_grants = 0;
     released_at = -1;
@@ -274,8 +276,11 @@ module gab_tb_network
     held_requests.push_back(request);
   endtask
 
+  // The remote round trip runs from the edge at which the router takes the READ flit (this edge) to the edge
+  // at which the bridge samples the first response flit. That flit is driven after edge ready_at, so ready_at
+  // is one edge short of the round trip.
   function automatic longint response_time();
-    if (network_round_trip_fixed) return cycle + 999;
+    if (network_round_trip_fixed) return cycle + REMOTE_ROUND_TRIP - 1;
     return cycle + network_delay_min + longint'(random_below(network_delay_max - network_delay_min + 1));
   endfunction
 
@@ -397,6 +402,7 @@ module gab_tb_network
       open_packet = null;
       credits = 0;
       credit_in_flight = 0;
+      extra_in_flight = 0;
       grants_owed = 0;
       initial_grants = 0;
       withhold = 0;
@@ -423,6 +429,8 @@ module gab_tb_network
         receive_flit(head_t'(rqo_head), rqo_data);
       end
       credits += credit_in_flight;
+      if (extra_in_flight && credits > CHANNEL_CREDITS) credits = CHANNEL_CREDITS;
+      extra_in_flight = 0;
 
       // credits of noc_rsi
       if (rsi_credit) begin
@@ -456,10 +464,17 @@ module gab_tb_network
         grants_owed++;
       end
       credit_in_flight = 0;
-      if (grants_owed > 0 && cycle >= released_at + CREDIT_DELAY + (initial_grants > 0 ? 2 : 0)) begin
+      if (grants_owed > 0 && cycle >= released_at - 1 + router_grant_delay) begin
+        if (cycle < released_at - 1 + ROUTER_CREDIT_DELAY)
+          fail("router granted a noc_rqo credit sooner than 20 cycles after its release (Interface, Integration rules)");
+        if (initial_grants == CHANNEL_CREDITS) router_rqo_grant_at = cycle - released_at + 1;
         grants_owed--;
         if (initial_grants > 0) initial_grants--;
         credit_in_flight = 1;
+      end else if (extra_rqo_credits > 0 && initial_grants == 0) begin
+        extra_rqo_credits--;
+        credit_in_flight = 1;
+        extra_in_flight = 1;
       end
       rqo_credit <= (credit_in_flight == 1);
 
@@ -497,6 +512,7 @@ module gab_tb_network
           rsi_credits--;
           sent_serial = -2;
           if (packet.read != null) sent_serial = packet.read.serial;
+          if (packet.read != null && packet.next == 0) packet.read.answer_started_at = cycle + 1;
           packet.next++;
           current = packet;
           if (packet.next == packet.heads.size()) begin

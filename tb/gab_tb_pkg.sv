@@ -216,6 +216,7 @@ package gab_tb_pkg;
     logic [TAG_W-1:0] tag;
     bit answered;
     bit answer_error;
+    longint answer_started_at;
     longint answered_at;
     logic [511:0] data;
     bit stale_twin;
@@ -238,6 +239,7 @@ package gab_tb_pkg;
       sent = 0;
       answered = 0;
       answer_error = 0;
+      answer_started_at = -1;
       data = '0;
       stale_twin = 0;
       duplicate_half = 0;
@@ -428,6 +430,7 @@ package gab_tb_pkg;
   bit cpu_early_data;
 
   // network model settings
+  localparam int REMOTE_ROUND_TRIP = 1000;
   bit network_round_trip_fixed;
   int network_delay_min;
   int network_delay_max;
@@ -438,6 +441,19 @@ package gab_tb_pkg;
   int network_release;
   int network_interleave_percent;
   bit flaky_node_down;
+
+  // A channel end's release is the edge before the first one at which it samples its reset high. The router's
+  // receivers drive their first credit router_grant_delay edges after it, and no sooner than
+  // ROUTER_CREDIT_DELAY (Interface, Integration rules).
+  localparam int ROUTER_CREDIT_DELAY = 20;
+  int router_grant_delay;
+  longint router_rqo_grant_at;
+  longint router_rso_grant_at;
+
+  // credit pulses beyond the eight of a receiver, which the bridge's senders must not count
+  int extra_rqo_credits;
+  int extra_rso_credits;
+
   int network_responses_waiting;
   int network_held_flits;
   int network_rqo_credits;
@@ -643,6 +659,11 @@ package gab_tb_pkg;
     network_release = 0;
     network_interleave_percent = 50;
     flaky_node_down = 0;
+    router_grant_delay = ROUTER_CREDIT_DELAY + 3;
+    router_rqo_grant_at = -1;
+    router_rso_grant_at = -1;
+    extra_rqo_credits = 0;
+    extra_rso_credits = 0;
     network_responses_waiting = 0;
     network_held_flits = 0;
     network_rqo_credits = 0;

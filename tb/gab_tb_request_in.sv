@@ -27,6 +27,7 @@ module gab_tb_request_in
   // receiver of noc_rso
   int rso_held;
   int rso_in_flight;
+  bit rso_extra_in_flight;
   int rso_owed;
   int rso_initial;
   int rso_buffered;
@@ -46,6 +47,7 @@ module gab_tb_request_in
     was_reset = 1;
     rso_held = 0;
     rso_in_flight = 0;
+    rso_extra_in_flight = 0;
     rso_owed = 0;
     rso_initial = 0;
     rso_buffered = 0;
@@ -144,6 +146,7 @@ module gab_tb_request_in
       initial_credits = 0;
       rso_held = 0;
       rso_in_flight = 0;
+      rso_extra_in_flight = 0;
       rso_owed = 0;
       rso_initial = 0;
       rso_buffered = 0;
@@ -184,6 +187,8 @@ module gab_tb_request_in
         check_response(head_t'(rso_head), rso_data);
       end
       rso_held += rso_in_flight;
+      if (rso_extra_in_flight && rso_held > CHANNEL_CREDITS) rso_held = CHANNEL_CREDITS;
+      rso_extra_in_flight = 0;
 
       if (rso_withhold > 0) begin
         rso_withhold--;
@@ -195,10 +200,17 @@ module gab_tb_request_in
         rso_owed++;
       end
       rso_in_flight = 0;
-      if (rso_owed > 0 && cycle >= released_at + CREDIT_DELAY + (rso_initial > 0 ? 3 : 0)) begin
+      if (rso_owed > 0 && cycle >= released_at - 1 + router_grant_delay) begin
+        if (cycle < released_at - 1 + ROUTER_CREDIT_DELAY)
+          fail("router granted a noc_rso credit sooner than 20 cycles after its release (Interface, Integration rules)");
+        if (rso_initial == CHANNEL_CREDITS) router_rso_grant_at = cycle - released_at + 1;
         rso_owed--;
         if (rso_initial > 0) rso_initial--;
         rso_in_flight = 1;
+      end else if (extra_rso_credits > 0 && rso_initial == 0) begin
+        extra_rso_credits--;
+        rso_in_flight = 1;
+        rso_extra_in_flight = 1;
       end
       rso_credit <= (rso_in_flight == 1);
 
