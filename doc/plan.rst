@@ -299,47 +299,79 @@ Floorplan
 
 The block is a 4:1 strip, with the cluster on the west and the router on the
 east. Data flows west to east for requests and east to west for responses, so
-the units stand in that order: CPU port, lookup band, reorder field, stations at
-the middle, the store buffer and the target, and the network interface at the
-east edge. The outline comes from the synthesized area at 48 % utilization
-(standard cells and macros over the core). The core height is rounded up to a
-whole number of 8-row groups (17.28 um), which puts both core edges on the M4
-track grid of the macro pins.
+the units stand in that order: CPU port, lookup band, reorder field, stations,
+the target and the store buffer, and the network interface at the east edge.
 
-At the synthesis of the current design (TAGS = 128, 14,298 um2 of cells and
-13,991 um2 of macros), the core is 496.80 x 120.96 um and the die 501.12 x
-125.28 um. The outline is fixed at RTL freeze.
+The outline is fixed at RTL freeze. The die is 501.12 x 125.28 um (62,780 um2),
+and the core lies 2.16 um inside it on every side. The core, 496.80 x 120.96 um,
+is 9,200 sites wide and 448 rows high, which puts both of its edges on the M4 track
+grid of the macro pins. The outline was sized for 48 % utilization (standard cells
+and macros over the core) from the synthesized area at ``TAGS`` = 128. The current
+netlist, with 14,921 um2 of cells and 13,991 um2 of macros, fills 48.1 % of the
+core.
 
 =============== ============================= ================ ==============================
 zone (x, um)    north row                     central band     south row
 =============== ============================= ================ ==============================
-0 to 45         .                             CPU port         .
-45 to 90        segment table pair            translate, tags  ORT (pins east)
-90 to 150       slot 0 to 3, two high         write hold,      slot 4 to 7, two high
-                                              serializer
-150 to 250      ring node, clock root         stations         .
-250 to 400      .                             store buffer,    payload and response data
-                                              target           pairs (256 to 403)
-400 to 497      store pair (407 to 473)       channel ends     .
+2.2 to 47.8     .                             CPU port         .
+47.8 to 93.4    segment table pair            translate, tags  ORT (pins east)
+93.4 to 154.2   slot 0 to 3, two high         serializer,      slot 4 to 7, two high
+                                              write hold
+154.2 to 199.9  .                             stations         payload pair from 174.5
+199.9 to 355.6  ring node, clock root         target           payload and response data
+                                                               pairs (174.5 to 355.6)
+355.6 to 446.2  .                             store buffer,    store pair (355.6 to 446.2)
+                                              channel ends
+                                              from 427.0
+446.2 to 499.0  .                             channel ends     .
 =============== ============================= ================ ==============================
 
-No macro stands above another except in the reorder field, so every east-west wire
-of the strip has at least 70 um of height outside the 35 um channel of that field.
-With the store pair above the target pairs, the channel between them was 27 um, and
-global routing overflowed there 17,514 times on M2, M4 and M6 (run record First
-routed run).
+The payload, response data and store pairs stand in one south row with nothing
+north of them, so east of the stations every east-west wire has the 74 um band
+above the macros and M6 over them. With the store pair in the north row beside the
+target pairs, the wires from the channel ends had to pass a 27 um window where the
+two rows met, and most of the overflow of the first global route lay there, on M6
+(run record First global route). The reorder field is the only place with macros
+north and south of the band. The field of six macros begins at 174.5 um, under the
+stations, so that the channel ends keep 53 um of full height at the east edge for
+their flit buffers.
 
-Macros stand upright in back-to-back pairs (R0 with pins west, MY with pins
-east; MX and R180 in the south row), flush with the north or south core edge, with
-pin channels of about 7 um. The eight 128x64 slot macros are half as tall as the
-256x64 ones, so they stand two high, which makes the reorder field about 47 um
-wide and halves the reach of the 512-bit read bus. Positions are computed on the
-site and track grids and placed exactly, and the floorplan stage stops if a macro
-lands elsewhere.
+Macros stand upright (R0 with pins west, MY with pins east; MX and R180 in the
+south row), flush with the north or south core edge. The two macros of a pair that
+share their write data and feed one reader face each other across one pin channel:
+the slot macros of each row of the reorder field (14 um), and the payload, response
+data and store pairs (24 um, for the 1,042 pins of two 64x256 edges). The data then
+runs north and south between the channel and the registers in the band. Back to
+back, each pair had one pin edge on the far side from its registers, its data
+crossed the macros on M6, and 6,000 of 7,225 global route overflows lay there and
+at the reorder field's ends. The segment table pair stands back to back with 7 um
+channels on its outer sides, as does the ORT, whose channel faces the reorder
+field. The eight 128x64 slot macros are half as tall as the 256x64 ones, so they
+stand two high, which makes the reorder field about 47 um wide and halves the reach
+of the 512-bit read bus.
+Positions are computed on the site and track grids and placed exactly, and the
+floorplan stage stops if a macro lands elsewhere. Soft blockages over the pin
+channels keep the placer's cells away from the macro pins, so that their hold
+buffers find room after the clock tree.
 
 Pins follow the edges: ``cpu_*`` west, ``noc_*`` east on M4 and M6, ``mem_*``
-south under the target macros on M5 and M7, and the ring, clocks, resets and scan
-pins north near the middle, with ``clk_core`` at the middle of the north edge.
+south on M5 and M7, and the ring, clocks, resets and scan pins north near the
+middle, with ``clk_core`` at the middle of the north edge. Each flit channel has a
+section of the east edge of its own, in the order of its fence at the channel ends
+(``noc_rqi`` from y = 0 to 40 um, ``noc_rso`` to 62, ``noc_rqo`` to 84 and
+``noc_rsi`` above), so that the 297-bit buses do not cross there. The memory write
+channels lie under the payload pair (174.5 to 265.1 um), whose buffer drives them,
+and the read channels under the response data pair (265.1 to 355.6 um), which the
+read data fills.
+
+The registers at the ends and stations of the long buses are placed by fences,
+one exclusive region per register group of the bus plan, inside the group's range.
+The flow finds the registers by name and adds the logic that only they and the
+ports drive, such as a flit buffer's read multiplexer, so that only the bus itself
+leaves a fence. The rest of the logic is placed freely outside the fences. The
+fences hold during global placement and legalization and are then released,
+because the clock tree's gate copies and hold buffers belong to no group and must
+be free to stand beside the registers.
 
 Clocking
 --------
@@ -370,11 +402,12 @@ crossings are measured on the route guides and the stage delays are not judged.
 ``make bus-plan-placed`` checks the register groups of the placed database and
 reports the rest as not run.
 
-Coordinates are in um from the die origin of the current floorplan (core from
-2.16 to 498.96 in x and from 2.16 to 123.12 in y). The plan's zones then begin at
-2.2 (CPU port), 47.8 (lookup band), 93.4 (reorder field), 154.2 (stations),
-255.6 (target field, with its south pins from 248.5), 399.6 (store pair, 406.6 to
-473.1 in the north row) and 428.0 (channel ends).
+Coordinates are in um from the die origin (core from 2.16 to 498.96 in x and
+from 2.16 to 123.12 in y). The zones of the floorplan begin at 2.2 (CPU port), 47.8
+(lookup band), 93.4 (reorder field), 154.2 (stations, above the first payload
+macro from 174.5), 199.9 (target, with its south pins from 174.5 to 355.6), 355.6
+(store buffer, with its pair at 355.6 to 446.2 in the south row) and 446.2 (channel
+ends, which reach west to 427.0 north of the store pair).
 
 ================ ===== ================================================ ============ =====
 bus              width from, to                                         layers       share
@@ -410,9 +443,10 @@ Register groups
 
 Every cell of a group must have its origin inside the group's x range. The ranges
 are the zones of the floorplan. The ``mem_`` registers stand over the south pins
-(248.5 to 410.8 um). The request-in station stands in the part of the store
-buffer's zone west of the channel ends. Cell names are those of the synthesized netlist, in which a
-register inside a module is named after the module instance, and a register that
+(174.5 to 355.6 um), and the target's other registers may stand anywhere east of
+the stations. The request-in station stands in the part of the store buffer's zone
+west of the channel ends. Cell names are those of the synthesized netlist, in which
+a register inside a module is named after the module instance, and a register that
 drives a module output takes the name of that output (``out_address`` of
 ``gab_translate`` appears as ``u_translate.load_addr``).
 
@@ -423,26 +457,26 @@ reorder read   slot macros           ``u_reorder.u_sram_slot_*``              93
 reorder read   serializer            ``u_reorder.g_entry*.data*``             93.4 to 154.2
 R beats        R output registers    ``u_cpu_port.r_slot_*``                  2.2 to 47.8
 request out    translate output      ``u_translate.load_*``                   47.8 to 93.4
-request out    request station       ``u_request_station.*``                  154.2 to 255.6
-request out    store flit output     ``u_store_buffer.flit_slot_*``           399.6 to 499.0
-request out    request out register  ``u_rqo.noc_*``                          428.0 to 499.0
-response in    response-in buffer    ``u_rsi.g_entry*``                       428.0 to 499.0
-response in    response station      ``u_response_station.*``                 154.2 to 255.6
+request out    request station       ``u_request_station.*``                  154.2 to 199.9
+request out    store flit output     ``u_store_buffer.flit_slot_*``           355.6 to 499.0
+request out    request out register  ``u_rqo.noc_*``                          427.0 to 499.0
+response in    response-in buffer    ``u_rsi.g_entry*``                       427.0 to 499.0
+response in    response station      ``u_response_station.*``                 154.2 to 199.9
 response in    write hold            ``u_reorder.hold_*``                     93.4 to 154.2
-request in     request-in buffer     ``u_rqi.g_entry*``                       428.0 to 499.0
-request in     request-in station    ``u_request_in_station.*``               399.6 to 428.0
-request in     request queue         ``u_target.u_request_queue.g_slot*``     248.5 to 499.0
-response out   target output         ``u_target.u_response.u_output.*``       248.5 to 499.0
-response out   response out register ``u_rso.noc_*``                          428.0 to 499.0
+request in     request-in buffer     ``u_rqi.g_entry*``                       427.0 to 499.0
+request in     request-in station    ``u_request_in_station.*``               355.6 to 427.0
+request in     request queue         ``u_target.u_request_queue.g_slot*``     174.5 to 499.0
+response out   target output         ``u_target.u_response.u_output.*``       174.5 to 499.0
+response out   response out register ``u_rso.noc_*``                          427.0 to 499.0
 store data     W registers           ``u_cpu_port.w_slot_*``                  2.2 to 47.8
-store data     W assembly            ``u_store_buffer.g_lane*``               399.6 to 499.0
+store data     W assembly            ``u_store_buffer.g_lane*``               355.6 to 499.0
                                      ``u_store_buffer.assembly_strobe*``
-store data     store macros          ``u_store_buffer.u_sram_store_*``        399.6 to 499.0
-target payload payload register      ``u_target.u_decode.payload_data*``      248.5 to 428.0
-target payload payload macros        ``u_target.u_sram_payload_*``            248.5 to 428.0
-target payload memory write buffer   ``u_target.u_write_data.*``              248.5 to 410.8
-mem            address registers     ``u_target.mem_a*``                      248.5 to 410.8
-mem            read data register    ``u_target.read_data*``                  248.5 to 410.8
+store data     store macros          ``u_store_buffer.u_sram_store_*``        355.6 to 499.0
+target payload payload register      ``u_target.u_decode.payload_data*``      174.5 to 355.6
+target payload payload macros        ``u_target.u_sram_payload_*``            174.5 to 355.6
+target payload memory write buffer   ``u_target.u_write_data.*``              174.5 to 355.6
+mem            address registers     ``u_target.mem_a*``                      174.5 to 355.6
+mem            read data register    ``u_target.read_data*``                  174.5 to 355.6
 cpu            skid registers        ``u_cpu_port.ar_slot_*``                 2.2 to 47.8
                                      ``u_cpu_port.aw_slot_*``
                                      ``u_cpu_port.cpu_b*``
@@ -457,21 +491,54 @@ in the channel (the central band between the rows) or above a macro must be at
 least 95 % in the channel or on a layer that the plan allows over the macros.
 Wiring in the pin channels between the macros counts neither way. The channel
 itself must be free of macros. Inside the reorder field the read bus leaves the
-slot macros in their pin channels (93.4 to 100.4 and 133.9 to 140.9 um) and
-reaches the serializer in the band, so it crosses nothing.
+slot macros in their shared pin channels (110.1 to 124.1 um) and reaches the
+serializer in the band, so it crosses nothing.
 
 ============== ============= ============== ============= ===============
 bus            field         x (um)         channel y     over the macros
 ============== ============= ============== ============= ===============
 R beats        lookup field  49.7 to 86.4   23.8 to 81.1  M6
-request out    reorder field 100.4 to 133.9 45.4 to 79.9  M6
-request out    target field  255.6 to 402.6 49.0 to 123.1 M6
-response in    target field  255.6 to 402.6 49.0 to 123.1 M6
+request out    reorder field 93.4 to 140.9  45.4 to 79.9  M6
+request out    east field    174.5 to 446.2 49.0 to 123.1 M6
+response in    east field    174.5 to 446.2 49.0 to 123.1 M6
 store data     lookup field  49.7 to 86.4   23.8 to 81.1  M6
-store data     reorder field 100.4 to 133.9 45.4 to 79.9  M6
-store data     target field  255.6 to 402.6 49.0 to 123.1 M6
-mem            target field  255.6 to 402.6 .             M5, M7
+store data     reorder field 93.4 to 140.9  45.4 to 79.9  M6
+store data     east field    174.5 to 446.2 49.0 to 123.1 M6
+mem            target field  174.5 to 355.6 .             M5, M7
 ============== ============= ============== ============= ===============
+
+Channel budget
+~~~~~~~~~~~~~~
+
+Over a macro only M5 to M7 are free, so a wire passes a macro column east-west on
+M6 over the macros or on M2, M4 and M6 in the channel between its rows. The first
+table lists the buses that pass each column at its busiest point. The second counts
+their bits against the tracks there, after the global router's reserves (half of
+M2, a quarter of M4, 15 % of M5 to M7) and the M6 power straps. That leaves 11.1
+tracks per um of height on M2, 15.6 on M4 and 12.8 on M6.
+
+============= =============================================================== =====
+column        buses at the busiest point                                      bits
+============= =============================================================== =====
+lookup field  R beats 139, store data 145, B responses 12                     296
+reorder field request out (read flits) 89, store data 145, segment write 137, 511
+              B responses 12, response-in data to the west pin channel 128
+east field    response in 297, request out (read flits) 89, B responses 12,   1,096
+              request in 297, response data 256, store data 145 (at 385 um,
+              between the response data and store pairs)
+============= =============================================================== =====
+
+============= ============== ============ ======= ========= ======== ======== =====
+column        x (um)         macros (um)  channel M2 and M4 M6 in    M6 over  use
+                                          (um)    in the    the      the      (%)
+                                                  channel   channel  macros
+============= ============== ============ ======= ========= ======== ======== =====
+lookup field  49.7 to 86.4   42.0 north,  57.4    1,535     735      815      10
+                             21.6 south
+reorder field 100.4 to 133.9 43.2 north,  34.6    925       443      1,107    21
+                             43.2 south
+east field    174.5 to 446.2 46.8 south   74.2    1,983     950      599      31
+============= ============== ============ ======= ========= ======== ======== =====
 
 Stage delays
 ~~~~~~~~~~~~

@@ -6,8 +6,13 @@ set reports $build/reports
 file mkdir $reports
 
 # detailed routing on the global guides
+# The first routed run fell to 113 violations by iteration 13, most of them in one macro pin
+# corner, and each later iteration took 3 to 7 minutes without clearing them (run record
+# First routed run). The router stops after iteration 20 and leaves what is left in the
+# DRC report, for the floorplan and the ECO stage to clear.
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
+  -droute_end_iter 20 \
   -output_drc $reports/route_drc.rpt \
   -output_maze $build/logs/route_maze.log \
   -drc_report_iter_step 10 \

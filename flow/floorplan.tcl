@@ -7,9 +7,22 @@ read_slow_libs
 read_verilog $build/1_synth.v
 link_design gab
 
-# outline from the synthesized area
+# outline
+# The outline is fixed at RTL freeze: a 4:1 die of 501.12 x 125.28 um with the core 2.16 um
+# inside it on every side. The core is 9,200 sites wide and 448 rows high, so both of its
+# edges lie on the 0.048 um M4 track grid that the macro pins need.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set die_width 501.12
+set die_height 125.28
+set margin 2.16
+set core_width 496.80
+set core_height 120.96
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+
+# utilization of the synthesized netlist, for information
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -21,35 +34,19 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f %%" \
+  $die_width $die_height $core_width $core_height $cell_area $macro_area \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-# The die is 4:1 and the core sits a margin inside it, so with Wc = 4 Hc + 6 m the core
-# height solves (4 Hc + 6 m) Hc = A. It then rounds up to a multiple of 8 rows (2.16 um),
-# which puts both core edges on the 0.048 um M4 track grid that the macro pins need.
-set utilization 0.48
-set margin 2.16
-set row_height 0.27
-set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {(-6 * $margin + sqrt(36 * $margin * $margin + 16 * $core_area)) / 8}]
-set core_height [expr {ceil($core_height / (8 * $row_height)) * 8 * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
-set die_width [expr {4 * $die_height}]
-set core_width [expr {floor(($die_width - 2 * $margin) / $site_width) * $site_width}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.3f x %.3f, die %.3f x %.3f" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
-
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
 # macro rows
-# Zone positions are the 490 um plan and scale with the core width. Each pair of columns
-# stands back to back with a 7 um pin channel on its outer sides. North macros keep R0 and
-# MY, south macros MX and R180, so that the read data pins at the macro foot face the band.
+# Zone positions are the 490 um plan and scale with the core width. North macros keep R0
+# and MY, south macros MX and R180, so that the read data pins at the macro foot face the
+# band.
 set scale [expr {$core_width / 490.0}]
 set channel [expr {int(7.0 * $dbu)}]
-set site [expr {int($site_width * $dbu)}]
+set site [expr {int(0.054 * $dbu)}]
 set track [expr {int(0.048 * $dbu)}]
 set m4_offset [expr {int(0.012 * $dbu)}]
 set core [$block getCoreArea]
@@ -131,8 +128,8 @@ proc place_column {names x side pins} {
   return [expr {$x + $width}]
 }
 
-# Pairs of columns from a zone start, pins west then east, each column listed from the
-# core edge inwards.
+# Pairs of columns from a zone start, back to back with 7 um pin channels on their outer
+# sides, each column listed from the core edge inwards.
 proc place_pairs {columns zone_x side} {
   set x [expr {[plan_x $zone_x] + $::channel}]
   foreach {west east} $columns {
@@ -141,29 +138,46 @@ proc place_pairs {columns zone_x side} {
   }
 }
 
+# Pairs of columns from a zone start that face each other across one pin channel, for
+# macros that share their write data and feed one reader. Neighbouring pairs stand back
+# to back.
+proc place_facing {columns zone_x side width} {
+  set x [plan_x $zone_x]
+  foreach {west east} $columns {
+    set x [place_column $west $x $side east]
+    set x [place_column $east [expr {$x + int($width * $::dbu)}] $side west]
+  }
+}
+
 # lookup band
 place_pairs {segment_0 segment_1} 40 north
 
 # reorder field
 # The 128x64 slot macros stand two high, so the eight of them take about 48 um of the
-# strip instead of 95. The 512-bit read bus and the write data then reach the serializer
-# over half the width, and only the upper macros' pins run 21.6 um along their channel.
-place_pairs {{slot_0 slot_1} {slot_2 slot_3}} 90 north
-place_pairs {{slot_4 slot_5} {slot_6 slot_7}} 90 south
+# strip instead of 95. The columns face each other across a 14 um channel in each row, so
+# the 512-bit read bus and the write data run north and south between the channel and the
+# serializer in the band. With the pins on the outer sides, both buses crossed the band
+# sideways at its ends, and global routing overflowed there.
+place_facing {{slot_0 slot_1} {slot_2 slot_3}} 90 north 14.0
+place_facing {{slot_4 slot_5} {slot_6 slot_7}} 90 south 14.0
 
 # The ORT is read into the serializer, so it faces the reorder field with its pins east
 # and its channel ends where the field's channel begins.
 set ort_width [[[macro_of ort] getMaster] getWidth]
 place_column {ort} [expr {[plan_x 90] - $channel - $ort_width}] south east
 
-# store and target fields
-# The store macros stand east of the target macros rather than above them. Stacked,
-# the two fields left a 27 um channel for every east-west wire of the strip, and global
-# routing overflowed there on M2, M4 and M6. West of the target field the store
-# buffer's send loop spread between its macros and the request output and missed
-# setup by 276 ps after placement.
-place_pairs {store_0 store_1} 392 north
-place_pairs {payload_0 payload_1 response_0 response_1} 243 south
+# target and store field
+# The payload, response data and store pairs stand in one south row, so the band above
+# them is 74 um high along the whole east half and no east-west wire has to step between
+# rows. With the store pair in the north row beside the target pairs, every wire from the
+# channel ends had to pass a 27 um window between the two rows, and global routing
+# overflowed there on M6. The two macros of a pair take the same write data and are read
+# by one register, so they face each other across a 24 um channel with their 1,042 pins.
+# Back to back, each pair had one pin edge on the far side from its registers, and its
+# data crossed the macros on M6, where 6,000 of 7,225 global route overflows lay. The field
+# starts at plan x 170 and leaves 53 um of full height at the east edge for the channel
+# ends.
+place_facing {payload_0 payload_1 response_0 response_1 store_0 store_1} 170 south 24.0
 
 # soft blockages over the pin channels
 # The placer would otherwise pack logic against the macro pins and the hold buffers
@@ -188,22 +202,34 @@ cut_rows -halo_width_x 0.54 -halo_width_y 0.54
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
 
 # pins
+# Each channel has a section of the east edge of its own, in the order of its registers
+# at the channel ends, so that the 297-bit buses do not cross there. The mem_ write
+# channels lie under the payload pair, whose buffer drives them, and the read channels
+# under the response data pair, which the read data fills. The wires cross those
+# macros upwards on M5 and M7 to the target logic in the band.
 set west {}
-set east {}
-set south {}
+set east [dict create rqi {} rso {} rqo {} rsi {}]
+set mem_write {}
+set mem_read {}
 set north {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   switch -glob -- $name {
     cpu_* { lappend west $name }
-    noc_* { lappend east $name }
-    mem_* { lappend south $name }
+    noc_rqi_* - noc_rso_* - noc_rqo_* - noc_rsi_* { dict lappend east [string range $name 4 6] $name }
+    mem_aw* - mem_w* - mem_b* { lappend mem_write $name }
+    mem_ar* - mem_r* { lappend mem_read $name }
     clk_core { }
     default { lappend north $name }
   }
 }
 proc edge_x {x} {
   return [expr {double([plan_x $x]) / $::dbu}]
+}
+proc span {first last} {
+  set left [[[macro_of $first] getBBox] xMin]
+  set right [[[macro_of $last] getBBox] xMax]
+  return [format "%.3f-%.3f" [expr {double($left) / $::dbu}] [expr {double($right) / $::dbu}]]
 }
 
 # clock pin on the M7 track nearest plan x 245
@@ -217,8 +243,11 @@ foreach track [[$block findTrackGrid [[ord::get_db_tech] findLayer M7]] getGridX
 }
 place_pin -pin_name clk_core -layer M7 -location [list [expr {double($clock_track) / $dbu}] [expr {$die_height - 0.2}]] -pin_size {0.064 0.4}
 set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $east -region right:*
-set_io_pin_constraint -pin_names $south -region bottom:[edge_x 243]-[edge_x 403]
+foreach {channel low high} {rqi 0 40 rso 40 62 rqo 62 84 rsi 84 125.28} {
+  set_io_pin_constraint -pin_names [dict get $east $channel] -region right:$low-$high
+}
+set_io_pin_constraint -pin_names $mem_write -region bottom:[span payload_0 payload_1]
+set_io_pin_constraint -pin_names $mem_read -region bottom:[span response_0 response_1]
 set_io_pin_constraint -pin_names $north -region top:[edge_x 250]-[edge_x 330]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
 
