@@ -1165,6 +1165,28 @@ module gab_tb;
     memory_read_delay_max = 10;
     memory_write_delay_max = 40;
 
+    // Each of sixteen atomics in flight finishes first in turn, and a new atomic takes its place while the other
+    // fifteen still wait for their reads. Reads of their lines, the youngest first, must each wait for the write of
+    // its own atomic.
+    memory_ready_percent = 100;
+    memory_write_delay_max = 4;
+    for (int round = 0; round < 16; round++) begin
+      base = LOCAL_PLAIN + 48'hA_0000 + 48'(round) * 48'h1000;
+      for (int i = 0; i < 16; i++)
+        memory_block_delay[longint'((base + 48'(i) * 64) >> 6)] = (i == round) ? 120 : 360;
+      for (int i = 0; i < 16; i++)
+        void'(target_atomic(atomic_kind(i + round), base + 48'(i) * 64 + 48'(i % 4) * 8, {$urandom, $urandom}, '0));
+      void'(target_atomic(OP_SWAP, base + 48'h800, {$urandom, $urandom}, '0));
+      for (int i = 15; i >= 0; i--)
+        if (i != round)
+          void'(target_read(base + 48'(i) * 64));
+      void'(target_read(base + 48'h800));
+      wait_target_idle(5000);
+      memory_block_delay.delete();
+    end
+    memory_ready_percent = 70;
+    memory_write_delay_max = 40;
+
     target_traffic = 1;
     target_traffic_percent = 50;
     cpu_traffic = 1;
@@ -1848,6 +1870,7 @@ module gab_tb;
           if (cycle > next_tick(cycle) - 40) fail("bench: a read for the third-tick sweep was not taken early in its tick");
         end
         third = next_tick(read.accepted + 1) + 2 * tick_length;
+        read.reply_delay = int'(third - read.accepted) + 48;
         if (cycle >= third - leads[2 * round + k]) fail("bench: the third-tick sweep fell behind");
         while (cycle < third - leads[2 * round + k]) @(negedge clk_core);
         if (read.sent) fail("bench: a read waiting for a tag was sent before an R beat freed one");
@@ -1879,6 +1902,49 @@ module gab_tb;
       if (!fillers[i].answered) fail("bench: a read of the third-tick sweep was not answered");
     cpu_rready_stopped = 0;
     wait_cpu_idle(int'(4 * tick_length));
+
+    // every one was still waiting for its response at its third tick, in the skid register or on the network
+    foreach (waiting[i])
+      if (!waiting[i].error_seen)
+        fail($sformatf("read on tag %0d let out %0d cycles before its third tick and answered after it: %s (Interface, Timeouts)",
+                       waiting[i].tag, leads[i], "rresp OKAY, expected SLVERR"));
+  endtask
+
+  // Reads on every tag, of which those on tags with a count of ones of the given parity in their number are never
+  // answered and the others are answered early. Two tags whose numbers differ in one bit always fall in different
+  // halves, so each timeout and hold runs while the ticks of its neighbours stop counting. After the holds every tag
+  // must be usable. Both parities are run, so every tag takes a turn on the silent side.
+  task automatic timeouts_in_two_halves(int parity);
+    read_record reads[$];
+    longint last_done;
+    int saved_gap;
+    wait_holds_over();
+    for (int t = 0; t < BRIDGE_TAGS; t++)
+      if ($countones(t) % 2 == parity)
+        network_silent_tag[t] = 1;
+    network_delay_min = 300;
+    network_delay_max = 360;
+    saved_gap = cpu_gap_percent;
+    cpu_gap_percent = 0;
+    for (int i = 0; i < BRIDGE_TAGS; i++)
+      reads.push_back(cpu_read(8'hE0 + 8'(i % 8), {SEG_A, 32'h0006_0000 + 32'(i) * 64}, 8'd0, 3'd4, 2'd1));
+    check_tags_distinct(reads);
+    cpu_gap_percent = saved_gap;
+    wait_cpu_idle(int'(6 * tick_length));
+
+    last_done = 0;
+    foreach (reads[i]) begin
+      if (network_silent_tag.exists(int'(reads[i].tag)) != reads[i].error_seen)
+        fail($sformatf("read ID %02h on tag %0d: rresp %s, expected %s (Interface, Timeouts)", reads[i].id,
+                       reads[i].tag, reads[i].error_seen ? "SLVERR" : "OKAY",
+                       reads[i].error_seen ? "OKAY" : "SLVERR"));
+      if (reads[i].done_at > last_done) last_done = reads[i].done_at;
+    end
+    network_silent_tag.delete();
+    network_delay_min = 5;
+    network_delay_max = 40;
+    while (cycle < last_done + third_tick_bound() + 64) @(posedge clk_core);
+    fill_every_tag(32'h0006_8000, 16, 300, 400);
   endtask
 
   task automatic run_timeouts();
@@ -1888,6 +1954,8 @@ module gab_tb;
     tick_length = 256;
     find_tick_phase();
     late_requests_after_mass_timeout();
+    timeouts_in_two_halves(0);
+    timeouts_in_two_halves(1);
     late_requests_behind_credits();
     reads_leaving_at_third_tick(-5, 18);
     wait_cpu_idle(20000);

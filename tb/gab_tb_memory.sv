@@ -139,6 +139,7 @@ module gab_tb_memory
     read.sent = 0;
     read.atomic = (arlen == 8'd0);
     read.ready_at = cycle + 1 + memory_read_delay_min + longint'(random_below(memory_read_delay_max - memory_read_delay_min + 1));
+    if (memory_block_delay.exists(block_of(araddr))) read.ready_at = cycle + 1 + memory_block_delay[block_of(araddr)];
     word = longint'(araddr >> 5);
     for (int beat = 0; beat < read.beats; beat++) begin
       read.data.push_back(local_word(word + beat));

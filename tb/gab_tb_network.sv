@@ -322,6 +322,7 @@ module gab_tb_network
     node = request.head.dest;
     address = request.flits[0][47:0];
     if (node == NODE_FLAKY && flaky_node_down) return;
+    if (request.read != null && network_silent_tag.exists(int'(request.head.tag))) return;
     erroneous = (node == NODE_ERROR);
     packet = new();
     packet.node = node;

@@ -464,6 +464,7 @@ package gab_tb_pkg;
   int network_release;
   int network_interleave_percent;
   bit flaky_node_down;
+  bit network_silent_tag [int];
 
   // A channel end's release is the edge before the first one at which it samples its reset high. The router's
   // receivers drive their first credit router_grant_delay edges after it, and no sooner than
@@ -500,6 +501,7 @@ package gab_tb_pkg;
   int memory_read_delay_max;
   int memory_write_delay_max;
   bit memory_log_reads;
+  int memory_block_delay [longint];
   logic [47:0] memory_read_log[$];
   int memory_busy;
 
