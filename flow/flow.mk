@@ -24,7 +24,7 @@ ORFS_RESULTS = $(GAB)/orfs/results/asap7/gab/base
 STAGE_ENV = GAB_BUILD=$(abspath $(GAB)) GAB_THREADS=$(THREADS) GAB_TAGS=$(TAGS)
 OPENROAD_RUN = $(STAGE_ENV) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: synth floorplan pdn scan global_place stitch place flow-place flow-check place-check early picture FORCE
+.PHONY: synth floorplan pdn scan global_place stitch place flow-place flow-check bus-plan-stitch place-check early picture FORCE
 
 # content stamps: a stage runs again only when the hash of its inputs changes
 define stamp
@@ -98,9 +98,15 @@ flow-place: stitch
 
 # landing checks on the globally placed design
 # The stage itself stops on an SDC warning or an unconstrained endpoint. The floorplan check
-# then covers macros, keep-outs, pins, layers, supply pins and scan flops.
-flow-check: $(GAB)/4_2_stitch.odb
+# then covers macros, keep-outs, pins, layers, supply pins and scan flops, and the bus plan
+# check the register groups.
+flow-check: $(GAB)/4_2_stitch.odb bus-plan-stitch
 	GAB_CHECK_ODB=$(abspath $(GAB)/4_2_stitch.odb) $(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(GAB)/logs/check_floorplan.log
+
+# bus plan register groups on the globally placed design, about a minute
+bus-plan-stitch: $(GAB)/4_2_stitch.odb
+	GAB_BUS_ODB=$(abspath $(GAB)/4_2_stitch.odb) GAB_BUS_PLACEMENT_ONLY=1 GAB_BUS_REPORT=$(abspath $(GAB)/reports/bus_plan_stitch.rpt) \
+	  $(OPENROAD_RUN) scripts/bus_plan.tcl 2>&1 | tee $(GAB)/logs/bus_plan_stitch.log
 
 early: $(GAB)/4_2_stitch.odb
 	$(SIGNOFF) --early $(GAB)/4_2_stitch.odb --out $(BUILD)/signoff/early

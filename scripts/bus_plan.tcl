@@ -8,10 +8,13 @@ set failures 0
 set not_run 0
 set lines {}
 
+set results [dict create]
+
 proc result {status kind bus text} {
   set line [format "%-7s %-9s %-14s %s" $status $kind $bus $text]
   puts $line
   lappend ::lines $line
+  dict incr ::results $kind
   if {$status eq "FAIL"} {
     incr ::failures
   } elseif {$status eq "NOT RUN"} {
@@ -20,8 +23,9 @@ proc result {status kind bus text} {
 }
 
 # plan tables
-# The Bus plan section of the plan holds four simple tables, told apart by their headers.
-# A row whose first column is empty continues the row above.
+# The Bus plan section of the plan holds simple tables, told apart by their headers.
+# A row whose first column is empty continues the row above. Text that runs across a
+# column boundary would be split wrongly, so it stops the check.
 proc read_tables {path} {
   if {![file exists $path]} {
     fail "$path does not exist"
@@ -71,6 +75,11 @@ proc read_tables {path} {
         continue
       }
       if {[string trim $line] eq ""} continue
+      foreach column [lrange $columns 1 end] {
+        if {[string length $line] >= $column && [string index $line [expr {$column - 1}]] ne " "} {
+          fail "plan line $i runs across a column boundary: [string trim $line]"
+        }
+      }
       set cells {}
       for {set c 0} {$c < [llength $columns]} {incr c} {
         set from [lindex $columns $c]
@@ -88,20 +97,42 @@ proc read_tables {path} {
         lappend rows $cells
       }
     }
+    if {$borders < 3} {
+      fail "plan table ending at line $i is not closed"
+    }
     lappend tables $rows
   }
   return $tables
 }
 
 proc range_of {text} {
-  if {![regexp {^([0-9.]+) to ([0-9.]+)$} $text -> low high]} {
+  if {![regexp {^([0-9]+\.?[0-9]*) to ([0-9]+\.?[0-9]*)$} $text -> low high] || $low >= $high} {
     fail "plan: '$text' is not a range in um"
   }
   return [list $low $high]
 }
 
+proc layers_of {text} {
+  set layers [regexp -all -inline {M[0-9]+} $text]
+  if {![llength $layers] || [regsub -all {M[0-9]+|[ ,]} $text {}] ne ""} {
+    fail "plan: '$text' is not a list of layers"
+  }
+  return $layers
+}
+
 proc patterns_of {text} {
-  return [regexp -all -inline {[^\s`,]+} $text]
+  set patterns [regexp -all -inline {[^\s`,]+} $text]
+  if {![llength $patterns]} {
+    fail "plan: a cell or port pattern is empty"
+  }
+  return $patterns
+}
+
+# A measured column holds a figure, a range or a dot for none, and is read by people only.
+proc measured_of {text} {
+  if {$text ne "." && ![string is double -strict $text] && ![regexp {^[0-9.]+ to [0-9.]+$} $text]} {
+    fail "plan: measured value '$text' is not a number"
+  }
 }
 
 set buses {}
@@ -109,38 +140,48 @@ set groups {}
 set crossings {}
 set stages {}
 foreach table [read_tables $plan] {
-  set header [lindex $table 0]
+  set header [join [lindex $table 0] |]
   set rows [lrange $table 1 end]
-  switch -glob -- [join $header |] {
-    "bus|width|from, to|layers|share" {
+  switch -- $header {
+    "bus|width|from, to|layers|share|measured" {
       foreach row $rows {
-        lassign $row bus width ends layers share
-        if {![string is double -strict $share]} {
-          fail "plan: share '$share' of bus $bus is not a number"
+        lassign $row bus width ends layers share measured
+        if {![string is integer -strict $width] || ![string is double -strict $share] || $share > 100} {
+          fail "plan: width '$width' or share '$share' of bus $bus is not a number"
         }
-        dict set buses $bus [list [regexp -all -inline {M[0-9]+} $layers] $share]
+        measured_of $measured
+        dict set buses $bus [list [layers_of $layers] $share]
       }
     }
-    "bus|registers|cells|x (um)" {
+    "bus|registers|cells|x (um)|placed (um)" {
       foreach row $rows {
-        lassign $row bus name cells range
+        lassign $row bus name cells range measured
+        measured_of $measured
         lappend groups [list $bus $name [patterns_of $cells] [range_of $range]]
       }
     }
-    "bus|field|x (um)|channel y|over the macros" {
+    "bus|field|x (um)|channel y|over the macros|measured" {
       foreach row $rows {
-        lassign $row bus field range channel over
+        lassign $row bus field range channel over measured
+        measured_of $measured
         set channel [expr {$channel eq "." ? {} : [range_of $channel]}]
-        lappend crossings [list $bus $field [range_of $range] $channel [regexp -all -inline {M[0-9]+} $over]]
+        lappend crossings [list $bus $field [range_of $range] $channel [layers_of $over]]
       }
     }
-    "bus|stage|from|to|budget*" {
+    "bus|stage|from|to|budget|measured" {
       foreach row $rows {
-        lassign $row bus stage from to budget
+        lassign $row bus stage from to budget measured
         if {![string is double -strict $budget]} {
           fail "plan: budget '$budget' of $bus, $stage is not a number"
         }
+        measured_of $measured
         lappend stages [list $bus $stage [patterns_of $from] [patterns_of $to] $budget]
+      }
+    }
+    default {
+      # the channel budget and results tables are for reading only
+      if {![regexp {^(column|database)\|} $header]} {
+        fail "plan: table '$header' in the Bus plan section is not known"
       }
     }
   }
@@ -191,6 +232,8 @@ if {$wired > 0} {
 puts "bus_plan: $odb, routing $routing, plan $plan"
 
 # register groups
+# Only the flops and macros of a group count. The clock tree copies a group's clock gate
+# under the gate's name beside the registers that it drives, wherever they stand.
 foreach group $groups {
   lassign $group bus name patterns range
   lassign $range low high
@@ -199,6 +242,8 @@ foreach group $groups {
   set left 1e9
   set right -1e9
   foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![regexp {^(ASYNC_DFF|DFF|SDF|DHL|DLL)} [$master getName]]} continue
     set inst_name [$inst getName]
     set matched 0
     foreach pattern $patterns {
@@ -217,7 +262,7 @@ foreach group $groups {
     }
   }
   if {$count == 0} {
-    result FAIL register $bus "$name: no cell matches [join $patterns { }]"
+    result FAIL register $bus "$name: no register or macro matches [join $patterns { }]"
   } elseif {$outside} {
     result FAIL register $bus [format "%s: %d of %d cells outside %.1f to %.1f um (cells at %.1f to %.1f)" $name $outside $count $low $high $left $right]
   } else {
@@ -227,10 +272,11 @@ foreach group $groups {
 
 # timing at SS
 # A routed database is timed with extracted parasitics from the given SPEF or from a
-# fresh extraction, and with the clock tree propagated. Earlier databases are timed on
-# placement estimates, whose figures are printed but not judged.
+# fresh extraction, a globally routed one with the global router's parasitics, and both
+# with the clock tree propagated. A placed database is timed on placement estimates with
+# ideal clocks, and its figures are printed but not judged.
 read_slow_libs
-if {$routing eq "wires"} {
+if {$routing ne "none"} {
   set ::clock_tree_built 1
 }
 read_sdc $project/constraints/func.sdc
@@ -248,9 +294,17 @@ if {$routing eq "wires"} {
     fail "$spef does not exist"
   }
   read_spef $spef
+  set parasitics "extracted"
+} elseif {$routing eq "guides"} {
+  set_propagated_clock [all_clocks]
+  set_wire_parasitics
+  set_wire_rc -clock -layers {M6 M7}
+  estimate_parasitics -global_routing
+  set parasitics "global route"
 } else {
   set_wire_parasitics
   estimate_parasitics -placement
+  set parasitics "placement estimate"
 }
 
 proc timing_objects {patterns role} {
@@ -279,6 +333,7 @@ proc clock_arrival {inst} {
   set name [get_full_name $inst]
   if {![dict exists $::clock_arrivals $name]} {
     set arrival 0.0
+    set found 0
     foreach pin [get_pins -of_objects $inst] {
       if {[get_property $pin direction] ne "input" || ![get_property $pin is_clock]} continue
       set paths [[lindex [$pin vertices] 0] path_iterator rise max]
@@ -286,9 +341,13 @@ proc clock_arrival {inst} {
         set path [$paths next]
         if {[regexp {\(clock prop\)} [$path tag]]} {
           set arrival [expr {max($arrival, [$path arrival])}]
+          set found 1
         }
       }
       $paths finish
+    }
+    if {!$found && $::routing ne "none"} {
+      fail "no propagated clock arrives at $name"
     }
     dict set ::clock_arrivals $name $arrival
   }
@@ -341,9 +400,9 @@ foreach stage $stages {
     }
   }
   set worst [expr {1e12 * $worst}]
-  set text [format "%s: %.0f ps, budget %s ps, %d endpoints, worst %s to %s" $name $worst $budget [llength $ends] {*}$worst_end]
-  if {$routing ne "wires"} {
-    result "NOT RUN" stage $bus "$text (placement estimate)"
+  set text [format "%s: %.0f ps, budget %s ps, %d endpoints, worst %s to %s (%s)" $name $worst $budget [llength $ends] {*}$worst_end $parasitics]
+  if {$routing eq "none"} {
+    result "NOT RUN" stage $bus $text
   } elseif {$worst > $budget} {
     result FAIL stage $bus $text
   } else {
@@ -398,11 +457,17 @@ proc overlap {a1 a2 b1 b2} {
 }
 
 set lines_by_bus [dict create]
+set unrouted [dict create]
 dict for {bus names} $bus_nets {
   set nets {}
+  dict set unrouted $bus 0
   foreach name [dict keys $names] {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+    if {($routing eq "wires" && [$net getWire] eq "NULL") || ($routing eq "guides" && ![llength [$net getGuides]])} {
+      dict incr unrouted $bus
+      continue
+    }
     lappend nets [lines_of $net]
   }
   dict set lines_by_bus $bus $nets
@@ -452,15 +517,23 @@ dict for {bus plan_entry} $buses {
   }
   set measured [expr {$total > 0 ? 100 * $planned / $total : 0}]
   set text [format "%.0f %% on %s (plan at least %s %%), %d nets, %.0f um: %s %%" $measured [join $layers {, }] $share $long_nets $total [join $parts {, }]]
+  set missing [dict get $unrouted $bus]
+  if {$missing} {
+    append text ", $missing nets not routed"
+  }
   if {$routing eq "guides"} {
     append text " (guides)"
   }
-  result [expr {$total > 0 && $measured >= $share ? "PASS" : "FAIL"}] layers $bus $text
+  result [expr {$total > 0 && $measured >= $share && !$missing ? "PASS" : "FAIL"}] layers $bus $text
 }
 
 # crossings of the macro fields
 # Wiring inside the field's x range counts where it lies in the channel or above a macro.
-# Pin channels between the macros count neither way.
+# Pin channels between the macros count neither way. Above a macro only wiring in the
+# direction of the allowed layers counts, because a bus that passes east-west on M6 over
+# the macros reaches that layer by north-south steps on M5 or M7 over the same macros, and
+# a bus that leaves southward on M5 and M7 steps sideways on M6.
+set tech [ord::get_db_tech]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -478,13 +551,14 @@ foreach crossing $crossings {
       lappend field_macros $macro
     }
   }
+  set blocking {}
   if {[llength $channel]} {
     lassign $channel y1 y2
     append text " through y $y1 to $y2"
     foreach macro $field_macros {
       lassign $macro name mx1 my1 mx2 my2
       if {[overlap $my1 $my2 $y1 $y2] > 0} {
-        result FAIL crossing $bus "$text: $name stands in the channel"
+        lappend blocking $name
       }
     }
   } else {
@@ -493,6 +567,18 @@ foreach crossing $crossings {
   }
   if {[llength $over]} {
     append text " or over the macros on [join $over {, }]"
+  }
+  set over_directions {}
+  foreach layer $over {
+    set tech_layer [$tech findLayer $layer]
+    if {$tech_layer eq "NULL"} {
+      fail "plan: layer $layer of the $bus crossing is not in the technology"
+    }
+    lappend over_directions [expr {[$tech_layer getDirection] eq "HORIZONTAL" ? "h" : "v"}]
+  }
+  if {[llength $blocking]} {
+    result FAIL crossing $bus "$text: [join $blocking {, }] in the channel"
+    continue
   }
   if {$routing eq "none"} {
     result "NOT RUN" crossing $bus "$text, not routed"
@@ -529,6 +615,7 @@ foreach crossing $crossings {
           }
         }
       }
+      if {[llength $over] && $direction ni $over_directions} continue
       set over_macros [expr {$over_macros + $above}]
       if {$layer in $over} {
         set over_allowed [expr {$over_allowed + $above}]
@@ -549,6 +636,14 @@ foreach crossing $crossings {
 }
 
 # verdict
+# Every row of the plan gives exactly one line of the report.
+foreach {kind count} [list register [llength $groups] stage [llength $stages] layers [dict size $buses] crossing [llength $crossings]] {
+  set found [expr {[dict exists $results $kind] ? [dict get $results $kind] : 0}]
+  if {$found != $count} {
+    result FAIL report $kind "$found results for $count rows of the plan"
+  }
+}
+
 file mkdir [file dirname $report_file]
 set file [open $report_file w]
 puts $file "bus plan check of $odb, routing $routing"
