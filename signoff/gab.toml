@@ -1,6 +1,9 @@
 include = ["signoff/gab.limits.toml", "signoff/gab.sources.toml"]
 design = "design.json"
 
+# about 130,000 cells after the clock tree: every tool gets three times its time-out
+patience = 3
+
 [files]
 synth = "build/gab/1_synth.v"
 odb = "build/gab/6_final.odb"
