@@ -18,51 +18,86 @@ module gab_noc_rx
   output logic [255:0] out_data
 );
 
-  localparam int POINTER_W = $clog2(CHANNEL_CREDITS);
-  localparam int COUNT_W = $clog2(CHANNEL_CREDITS + 1);
+  // one flit in the output register, the rest queued behind it
+  localparam int QUEUE_DEPTH = CHANNEL_CREDITS - 1;
+  localparam int POINTER_W = $clog2(QUEUE_DEPTH);
+  localparam int COUNT_W = $clog2(QUEUE_DEPTH + 1);
   localparam int OWED_W = $clog2(2 * CHANNEL_CREDITS + 1);
+  localparam logic [POINTER_W-1:0] LAST_ENTRY = POINTER_W'(QUEUE_DEPTH - 1);
 
-  logic [40:0] entry_head [CHANNEL_CREDITS];
-  logic [255:0] entry_data [CHANNEL_CREDITS];
+  logic [40:0] entry_head [QUEUE_DEPTH];
+  logic [255:0] entry_data [QUEUE_DEPTH];
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;
-  logic [COUNT_W-1:0] count;
+  logic [COUNT_W-1:0] queue_count;
   logic buffer_full;
+  logic queue_empty;
   logic push;
   logic pop;
+  logic head_free;
+  logic load_head;
+  logic queue_push;
+  logic queue_pop;
 
   // a flit that arrives without a credit finds the buffer full and is dropped
-  assign buffer_full = count == COUNT_W'(CHANNEL_CREDITS);
+  assign buffer_full = queue_count == COUNT_W'(QUEUE_DEPTH);
+  assign queue_empty = queue_count == '0;
   assign push = noc_valid & !buffer_full;
   assign pop = out_valid & out_ready;
+  assign head_free = !out_valid | pop;
+  assign load_head = head_free & (push | !queue_empty);
+  assign queue_push = push & !(head_free & queue_empty);
+  assign queue_pop = head_free & !queue_empty;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      out_valid <= 1'b0;
       write_pointer <= '0;
       read_pointer <= '0;
-      count <= '0;
+      queue_count <= '0;
     end else begin
-      if (push) begin
-        write_pointer <= write_pointer + 1'b1;
+      if (head_free) begin
+        out_valid <= push | !queue_empty;
       end
 
-      if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+      if (queue_push) begin
+        write_pointer <= write_pointer == LAST_ENTRY ? '0 : write_pointer + 1'b1;
       end
 
-      count <= count + COUNT_W'(push) - COUNT_W'(pop);
+      if (queue_pop) begin
+        read_pointer <= read_pointer == LAST_ENTRY ? '0 : read_pointer + 1'b1;
+      end
+
+      queue_count <= queue_count + COUNT_W'(queue_push) - COUNT_W'(queue_pop);
     end
   end
 
-  // buffer entries
-  for (genvar i = 0; i < CHANNEL_CREDITS; i++) begin : g_entry
+  // output register
+  // The flit leaves from a register, so that the long wire to the next station does not
+  // follow the queue's read multiplexer. The multiplexer's select comes from registers alone.
+  logic head_clk;
+
+  gab_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(load_head),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    out_head <= queue_empty ? noc_head : entry_head[read_pointer];
+    out_data <= queue_empty ? noc_data : entry_data[read_pointer];
+  end
+
+  // queue entries
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
     logic entry_clk;
     logic [40:0] head_q;
     logic [255:0] data_q;
 
     gab_clock_gate u_entry_gate (
       .clk(clk),
-      .enable(push && write_pointer == POINTER_W'(i)),
+      .enable(queue_push && write_pointer == POINTER_W'(i)),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
@@ -75,10 +110,6 @@ module gab_noc_rx
     assign entry_head[i] = head_q;
     assign entry_data[i] = data_q;
   end
-
-  assign out_valid = count != '0;
-  assign out_head = entry_head[read_pointer];
-  assign out_data = entry_data[read_pointer];
 
   // credit return
   logic open_q;
