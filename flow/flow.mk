@@ -129,9 +129,12 @@ $(GAB)/5_cts.odb: $(STAMPS)/cts.hash $(GAB)/4_place.odb
 
 cts: $(GAB)/5_cts.odb
 
-# insertion and skew of clk_core at SS, TT and FF
+# insertion and skew of clk_core at SS, TT and FF, and the failing hold endpoints at FF by
+# class before and after the stage's hold repair
 clock-report: $(GAB)/5_cts.odb
 	$(OPENROAD_RUN) scripts/clock_tree_report.tcl 2>&1 | tee $(GAB)/logs/clock_tree_report.log
+	GAB_CHECK_ODB=$(abspath $(GAB)/5_cts_tree.odb) $(OPENROAD_RUN) scripts/hold_classes.tcl 2>&1 | tee $(GAB)/logs/hold_classes_tree.log
+	GAB_CHECK_ODB=$(abspath $(GAB)/5_cts.odb) $(OPENROAD_RUN) scripts/hold_classes.tcl 2>&1 | tee $(GAB)/logs/hold_classes.log
 
 .PHONY: cts clock-report
 
