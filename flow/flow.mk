@@ -24,7 +24,7 @@ ORFS_RESULTS = $(GAB)/orfs/results/asap7/gab/base
 STAGE_ENV = GAB_BUILD=$(abspath $(GAB)) GAB_THREADS=$(THREADS) GAB_TAGS=$(TAGS)
 OPENROAD_RUN = $(STAGE_ENV) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: synth floorplan pdn scan global_place stitch place flow-place flow-check bus-plan-stitch place-check early picture FORCE
+.PHONY: synth floorplan pdn scan global_place stitch place flow-place flow-check bus-plan-stitch place-check early picture picture-final FORCE
 
 # content stamps: a stage runs again only when the hash of its inputs changes
 define stamp
@@ -117,6 +117,10 @@ place-check: $(GAB)/4_place.odb
 
 picture: $(GAB)/4_place.odb
 	klayout -b -r flow/picture.py -rd source=$(GAB)/4_place.def -rd image=$(GAB)/reports/gab_place.png
+
+# the final layout without fill, as committed in runs/final
+picture-final: $(GAB)/6_final.odb
+	klayout -b -r flow/picture.py -rd source=$(abspath $(GAB)/6_final.def) -rd image=$(abspath $(GAB)/reports/gab_final.png)
 
 # clock tree
 CTS_INPUTS = $(STAMPS)/place.hash flow/common.tcl flow/cts.tcl constraints/func.sdc

@@ -30,7 +30,7 @@ for lef in lef_files:
             sizes[name] = pya.Box(0, 0, round(float(words[1]) / design.dbu), round(float(words[3]) / design.dbu))
 for instance in top.each_inst():
     name = instance.cell.name
-    if name not in sizes:
+    if name not in sizes or name.startswith(("FILLER", "DECAP")):
         continue
     kind = "macros" if name.startswith("fakeram") else "cells"
     canvas.shapes(layers[kind]).insert(sizes[name].transformed(instance.trans))
