@@ -60,7 +60,7 @@ First review
      - Clock insertion to the narrow ends exceeds 350 ps with RVT clock cells.
      - serious
      - LVT or SLVT clock cells, a trunk on M6 and M7, the root at the middle of the north edge.
-     - clock tree run with the insertion and skew script at every corner (not run yet)
+     - ``make clock-report``: the stock tree misses at SS (538.9 ps on the extracted routed database of the Second routed run); the own trunk reads 323.8, 272.4 and 246.9 ps at SS, TT and FF after global route (run record Clock trunk), not yet routed in detail
    * - 9
      - The storage needs more flops than the scan plan and area hold.
      - serious
@@ -70,12 +70,12 @@ First review
      - IR drop over the reorder field is at the 3 % limit.
      - minor
      - Feed points as bump footprints on the M9 straps, denser M8 and M9 over the field.
-     - sign-off IR drop per rail (not run yet)
+     - sign-off IR drop per rail: 8.9 % on VDD and 10.8 % on VSS, both at reorder slot macros, against 3 % (run record Second routed run; feed points of the earlier grid); open
    * - 11
      - Sketch widths and the W bus width do not match the macros.
      - minor
      - Zones redrawn with true macro widths, W assembly in the store buffer.
-     - floorplan check in CI (macro positions, orientations, grids, pin sides)
+     - floorplan check in CI (macro positions, orientations, grids, pin sides); the detailed route of the Second routed run met every macro pin except four, the first read data pin of each upper slot macro, which abuts the macro below it (open)
 
 Second review
 -------------

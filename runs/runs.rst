@@ -7,22 +7,29 @@ with ideal clocks. Overflow is the placer's density overflow in a placement row 
 router's overflow count in a global route row. Hold of the clock tree and global
 route rows is at FF.
 
-========== ========= ============ ====== ======== ======== ===== ======== ====== ========== ==========================
-run        commit    stage        TAGS   WNS ps   TNS ns   hold  overflow DRC    area um2   record
-========== ========= ============ ====== ======== ======== ===== ======== ====== ========== ==========================
-synth-256  f0bf640   synthesis    256    .        .        .     .        .      34,437     First synthesis
-synth-128  f0bf640   synthesis    128    .        .        .     .        .      28,654     First synthesis
-place-1    f0bf640   placement    256    -611     -2,329   .     0.10     .      .          First placement
-place-2a   5688387   placement    128    -50.1    -14.8    -7.6  0.099    .      32,280     Second placement
-place-2b   cfe1637   placement    128    -200.1   -98.2    -7.3  0.098    .      31,710     Second placement
-place-3    80e4735   placement    128    -3.6     -0.004   -6.5  0.099    .      31,947     Third placement
-grt-0      99989a5   global route 128    .        .        .     17,514   .      .          First global route
-place-4    da6764d   placement    128    -275.6   -11.7    .     .        .      31,962     First global route
-place-5    996f1e7   placement    128    -49.7    -0.08    .     .        .      31,935     First global route
-cts-2      996f1e7   clock tree   128    -86.6    -5.1     -104  .        .      34,157     First global route
-grt-1      2ded376   global route 128    -561     -1,062   -252  535      .      .          First global route
-place-6    2b39c1e   placement    128    -1.8     -0.004   .     .        .      31,917     First routed run
-cts-3      2b39c1e   clock tree   128    -20.1    -0.15    -95.9 .        .      34,159     First routed run
-grt-2      2b39c1e   global route 128    -473     -680     -211  518      .      34,159     First routed run
-drt-1      2b39c1e   detail route 128    .        .        .     .        113    .          First routed run
-========== ========= ============ ====== ======== ======== ===== ======== ====== ========== ==========================
+========= ======= ============ ==== ====== ====== ====== ======== === ======== ==================
+run       commit  stage        TAGS WNS ps TNS ns hold   overflow DRC area um2 record
+========= ======= ============ ==== ====== ====== ====== ======== === ======== ==================
+synth-256 f0bf640 synthesis    256  .      .      .      .        .   34,437   First synthesis
+synth-128 f0bf640 synthesis    128  .      .      .      .        .   28,654   First synthesis
+place-1   f0bf640 placement    256  -611   -2,329 .      0.10     .   .        First placement
+place-2a  5688387 placement    128  -50.1  -14.8  -7.6   0.099    .   32,280   Second placement
+place-2b  cfe1637 placement    128  -200.1 -98.2  -7.3   0.098    .   31,710   Second placement
+place-3   80e4735 placement    128  -3.6   -0.004 -6.5   0.099    .   31,947   Third placement
+grt-0     99989a5 global route 128  .      .      .      17,514   .   .        First global route
+place-4   da6764d placement    128  -275.6 -11.7  .      .        .   31,962   First global route
+place-5   996f1e7 placement    128  -49.7  -0.08  .      .        .   31,935   First global route
+cts-2     996f1e7 clock tree   128  -86.6  -5.1   -104   .        .   34,157   First global route
+grt-1     2ded376 global route 128  -561   -1,062 -252   535      .   .        First global route
+place-6   2b39c1e placement    128  -1.8   -0.004 .      .        .   31,917   First routed run
+cts-3     2b39c1e clock tree   128  -20.1  -0.15  -95.9  .        .   34,159   First routed run
+grt-2     2b39c1e global route 128  -473   -680   -211   518      .   34,159   First routed run
+drt-1     2b39c1e detail route 128  .      .      .      .        113 .        First routed run
+place-7   69fc0b3 placement    128  -12.2  -0.08  .      .        .   32,765   Second routed run
+cts-4     69fc0b3 clock tree   128  -27.8  -0.27  -53.9  .        .   34,970   Second routed run
+grt-3     69fc0b3 global route 128  -116.0 -11.9  -118.7 1        .   35,048   Second routed run
+drt-2     69fc0b3 detail route 128  .      .      .      .        4   .        Second routed run
+final-1   198bf3f final        128  -141.6 -38.7  -117.5 .        4   35,048   Second routed run
+cts-5     3144a81 clock tree   128  -37.4  -0.51  3.6    .        .   33,871   Clock trunk
+grt-4     3144a81 global route 128  -130.7 -26.7  -45.5  1        .   33,934   Clock trunk
+========= ======= ============ ==== ====== ====== ====== ======== === ======== ==================
