@@ -69,8 +69,8 @@ First review
    * - 10
      - IR drop over the reorder field is at the 3 % limit.
      - minor
-     - Feed points as bump footprints on the M9 straps, denser M8 and M9 over the field.
-     - sign-off IR drop per rail: 8.9 % on VDD and 10.8 % on VSS, both at reorder slot macros, against 3 % (run record Second routed run; feed points of the earlier grid); open
+     - Feed points as bump footprints on the M9 straps, M8 and M9 at 5.4 um over the whole block, and an M6 and M7 stack of its own on every macro.
+     - sign-off IR drop per rail on the earlier grid: 8.9 % on VDD and 10.8 % on VSS at reorder slot macros, against 3 % (run record Second routed run); with the current grid 2.37 % and 2.63 % in OpenROAD's analysis of the same database (run record Power grid); sign-off on the current grid open
    * - 11
      - Sketch widths and the W bus width do not match the macros.
      - minor

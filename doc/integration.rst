@@ -133,19 +133,18 @@ Power
 -----
 
 The block's supply pins are its M9 straps, which run the full height of the core
-(y 2.15 to 123.13 um), 1.6 um wide. Each net has 25. The straps lie on a 21.6 um
-pitch with VDD 2.0 um east of VSS, and two more pairs stand over the reorder
-field, where the eight slot macros draw their current.
+(y 2.15 to 123.13 um), 1.6 um wide, on a 5.4 um pitch with VDD 2.0 um east of VSS.
 
 ==== ======================================================== =====
 net  x of the M9 strap centres (um)                           count
 ==== ======================================================== =====
-VSS  7.56 + 21.6 k (k = 0 to 22), and 126.36, 147.96           25
-VDD  9.56 + 21.6 k (k = 0 to 22), and 128.36, 149.96           25
+VSS  7.56 + 5.4 k (k = 0 to 91)                               92
+VDD  9.56 + 5.4 k (k = 0 to 90)                               91
 ==== ======================================================== =====
 
-M8 straps inside the block run east-west below them (VSS at y = 4.86 + 10.8 k,
-VDD 2.0 um above, 11 each) and are not pins.
+M8 straps inside the block run east-west below them (VSS at y = 4.86 + 5.4 k,
+VDD 2.0 um above, 22 each) and are not pins. The grid stage of the flow writes
+these straps, and the tables follow from its settings.
 
 The chip feeds the M9 straps from its bumps over the strip. Each rail's bumps
 stand on a 50 um grid, the VSS grid offset by 25 um in x and y from the VDD grid
@@ -159,14 +158,17 @@ The drop of the chip's network down to the bumps adds to the block's own, and th
 two together must stay within the specification's 3 % on each rail. The chip's
 share is what the block's figure leaves.
 
-==== ======= ==================================== ======================================
-rail limit   block's own drop                     chip's share
-==== ======= ==================================== ======================================
-VDD  3 %     awaiting the first routed run        3 % less the block's figure
-             (sign-off ``ir``)
-VSS  3 %     awaiting the first routed run        3 % less the block's figure
-             (sign-off ``ir``)
-==== ======= ==================================== ======================================
+==== ======= ============================================ ==============================
+rail limit   block's own drop                             chip's share
+==== ======= ============================================ ==============================
+VDD  3 %     2.37 % (estimate for the current grid)       3 % less the block's figure
+VSS  3 %     2.63 % (estimate for the current grid)       3 % less the block's figure
+==== ======= ============================================ ==============================
+
+The figures are OpenROAD's static analysis of the routed database of the Second
+routed run with the current grid built into it, at sign-off's instance power and
+layer resistances (run record Power grid). Sign-off's own ``ir`` check read 8.9 %
+and 10.8 % on that run's earlier grid; it has not yet run on the current one.
 
 Keep-outs
 ---------

@@ -1,8 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage 2_floorplan.odb
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # supplies
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -11,33 +9,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# M5, M6 and M7 straps stay under 5 % of their tracks so the central band keeps its
-# routing. M8 and M9 carry only power and end in the block pins on M9.
+# M5, M6 and M7 straps stay near 5 % of their tracks so the central band keeps its
+# routing. M8 and M9 carry only power, so they are dense: each 16 um bump pad lands on
+# three or four straps of its rail, and the drop along them stays small.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 32.4 -offset 8.1
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.4
-
-# denser M9 over the reorder field
-# The eight reorder macros draw their full current in one region, so M9 straps are
-# added between the regular ones across the reorder columns.
-set reorder_left 1e9
-set reorder_right 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [string match *u_sram_slot* [$inst getName]]} {
-    set box [$inst getBBox]
-    set reorder_left [expr {min($reorder_left, [$box xMin])}]
-    set reorder_right [expr {max($reorder_right, [$box xMax])}]
-  }
-}
-set core_left [[$block getCoreArea] xMin]
-set first [expr {ceil(double($reorder_left - $core_left) / $dbu / 21.6) * 21.6 + 5.4 + 10.8}]
-set count [expr {int(double($reorder_right - $reorder_left) / $dbu / 21.6) + 1}]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset $first -number_of_straps $count
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 5.4 -offset 5.4
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -49,12 +31,18 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro grids
-# The macro supply pins are M4 bars across the whole macro, so M5 straps over each macro
-# cross every bar and join the M6 straps above.
+# The macro supply pins are M4 bars across the whole macro. Each macro gets its own
+# stack up to the core M8, with M6 and M7 twice per rail on a 21.6 um macro, because
+# the core M6 and M7 met a slot macro once at most and its drop was 9 to 11 % (run
+# record Power grid).
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macros -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.08
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid macros -layer M7 -width 0.288 -spacing 0.128 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
 
