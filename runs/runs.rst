@@ -32,4 +32,5 @@ drt-2     69fc0b3 detail route 128  .      .      .      .        4   .        S
 final-1   198bf3f final        128  -141.6 -38.7  -117.5 .        4   35,048   Second routed run
 cts-5     3144a81 clock tree   128  -37.4  -0.51  3.6    .        .   33,871   Clock trunk
 grt-4     3144a81 global route 128  -130.7 -26.7  -45.5  1        .   33,934   Clock trunk
+place-8   6debd16 placement    128  -12.2  -0.08  .      .        .   32,963   Port electrical repair
 ========= ======= ============ ==== ====== ====== ====== ======== === ======== ==================
