@@ -241,7 +241,9 @@ Not checked
 -----------
 
 The bench's workload run on the final netlist (``make netlist-bench``) passed with
-5 cycles for the read request and 5 for the read response (bounds 6 and 7). The
-hand-off views and their check against flat timing were started on this database
-but had not finished when this record was written. The DRC deck ran on the tool's draw of 133 of the 663 windows of the
+5 cycles for the read request and 5 for the read response (bounds 6 and 7). ``make views``
+wrote the hand-off views of this database (GDS, LEF, Liberty at SS and FF each in
+its own session, netlist, SPEF per corner, SDC per mode), and ``make views-check``
+found both Liberty models within 50 ps of flat timing at 23 ports
+(``ring_out_valid`` within its 250 ps allowance); the tables are in runs/final. The DRC deck ran on the tool's draw of 133 of the 663 windows of the
 die. The four routing violations were not repaired, and no ECO stage exists yet.
