@@ -50,6 +50,11 @@ set site [expr {int(0.054 * $dbu)}]
 set track [expr {int(0.048 * $dbu)}]
 set m4_offset [expr {int(0.012 * $dbu)}]
 set core [$block getCoreArea]
+# Macros stacked in one column stand 2.16 um apart, a whole number of rows and of M4
+# tracks. Abutted, the first read data pin of the upper macro lay within M4 spacing of
+# the obstruction of the macro below, and the detailed router left one violation at
+# each of the four stacks.
+set stack_gap [expr {int(2.16 * $dbu)}]
 
 # A wrapper instance is u_sram_<purpose>_<n>, or u_sram_<purpose> inside generate block <n>,
 # whose brackets the netlist may escape.
@@ -93,6 +98,7 @@ proc pin_track_offset {inst} {
 proc place_column {names x side pins} {
   set x [expr {[$::core xMin] + (($x - [$::core xMin] + $::site - 1) / $::site) * $::site}]
   set offset 0
+  set below {}
   foreach name $names {
     set inst [macro_of $name]
     set width [[$inst getMaster] getWidth]
@@ -119,10 +125,25 @@ proc place_column {names x side pins} {
       fail "$name was placed at ([$box xMin] [$box yMin]), not ($x $y)"
     }
     $inst setPlacementStatus FIRM
+    if {$below ne ""} {
+      # hard blockage over the gap, so that no cell is placed where only M1 to M3 reach it
+      if {$side eq "north"} {
+        set gap_low [[$inst getBBox] yMax]
+        set gap_high [[$below getBBox] yMin]
+      } else {
+        set gap_low [[$below getBBox] yMax]
+        set gap_high [[$inst getBBox] yMin]
+      }
+      if {$gap_high - $gap_low < $::stack_gap - $::track} {
+        fail "$name stands [expr {double($gap_high - $gap_low) / $::dbu}] um from the macro beside it"
+      }
+      odb::dbBlockage_create $::block $x $gap_low [expr {$x + $width}] $gap_high
+    }
+    set below $inst
     if {$side eq "north"} {
-      set offset [expr {$offset + $height}]
+      set offset [expr {$offset + $height + $::stack_gap}]
     } else {
-      set offset [expr {$y + $height - [$::core yMin]}]
+      set offset [expr {$y + $height + $::stack_gap - [$::core yMin]}]
     }
   }
   return [expr {$x + $width}]

@@ -36,7 +36,7 @@ set fences {
                      {2.2 9.0 2.16 123.12}
   translate_output   {u_translate.load_*}                        {84.0 90.5 46.0 60.0}
   segment_write      {u_core_ctrl.seg_write_*}                   {52.0 80.0 74.0 80.5}
-  serializer         {u_reorder.g_entry*.data*}                  {96.0 138.0 46.0 79.3}
+  serializer         {u_reorder.g_entry*.data*}                  {96.0 138.0 48.2 77.1}
   write_hold         {u_reorder.hold_*}                          {142.0 153.5 45.5 72.0}
   request_station    {u_request_station.*}                       {157.0 194.0 65.0 93.0}
   response_station   {u_response_station.*}                      {155.0 194.0 49.5 65.0}

@@ -103,7 +103,9 @@ foreach inst $macros {
   }
 }
 
-# a stacked macro rests on one of its own column that is already supported
+# a stacked macro stands one stack gap (2.16 um, to within a track) from one of its own
+# column that is already supported
+set stack_gap [expr {round(2.16 * [$block getDbUnitsPerMicron])}]
 set changed 1
 while {$changed} {
   set changed 0
@@ -113,7 +115,8 @@ while {$changed} {
     set box [$inst getBBox]
     foreach other [dict keys $supported] {
       set box2 [$other getBBox]
-      set touching [expr {$north ? [$box2 yMin] == $edge : [$box2 yMax] == $edge}]
+      set gap [expr {$north ? [$box2 yMin] - $edge : $edge - [$box2 yMax]}]
+      set touching [expr {abs($gap - $stack_gap) < $track}]
       if {$touching && [$box2 xMin] == [$box xMin] && [$box2 xMax] == [$box xMax] && [$other getOrient] eq [$inst getOrient]} {
         dict set supported $inst 1
         set changed 1
