@@ -118,12 +118,11 @@ edge  stage                                                     place
 0     output register of the noc_rsi input buffer (gab_noc_rx),  east edge
       loaded from the port when the buffer is empty
 1     response station (2-entry, registered ready)              middle
-2     write-hold register; half and complete bits set; if the   reorder band
-      tag is head of its ID and the serializer is free, it is
-      picked at this edge
+2     reorder SRAMs write (or the write-hold register);          reorder band
+      half and complete bits set; if the tag is head of its
+      ID and the serializer is free, it is picked at this edge
 3     reorder SRAMs (all 8) and ORT latch the read address      reorder band
-4     512-bit slot and ORT fields registered in the             reorder band
-      serializer, the last half from the write-hold register
+4     512-bit slot and ORT fields registered in the serializer  reorder band
 5     R output register, first beat (gab_cpu_port)              CPU port
 ===== ========================================================= ==============
 
@@ -135,15 +134,6 @@ Each receiving channel buffers eight flits, seven in a queue and one in an outpu
 register that drives them on. The queue's read multiplexer therefore ends inside
 the channel ends, and both the wire to the response station and the decode of the
 store acknowledgements start from a register.
-
-Every data flit that ``gab_reorder`` keeps goes into the write-hold register at
-edge 2 and into its slot macros at the next edge without a slot read. The macros'
-enables, address and write data then come from registers, and the tag check in
-``gab_tags`` ends at the register. A read picked at edge 2 latches its address at
-edge 3 while its last flit is still held, because the read wins, and the
-serializer takes that half from the write-hold register instead of the macros at
-edge 4. The held flit is written at the next edge. A flit that finds the register
-full in a cycle with a slot read waits one cycle in the response station.
 
 SRAMs
 -----

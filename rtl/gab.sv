@@ -481,6 +481,7 @@ module gab
   logic response_high;
   logic response_error;
   logic response_drop;
+  logic hold_valid;
   logic pick_ready;
   logic slot_read;
   logic [7:0] slot_read_tag;
@@ -512,8 +513,7 @@ module gab
     .response_high(response_high),
     .response_error(response_error),
     .response_drop(response_drop),
-    // the reorder takes a flit still in its write-hold register from there, so no pick waits for it
-    .hold_valid(1'b0),
+    .hold_valid(hold_valid),
     .pick_ready(pick_ready),
     .slot_read(slot_read),
     .slot_read_tag(slot_read_tag),
@@ -552,6 +552,7 @@ module gab
     .response_high(response_high),
     .response_error(response_error),
     .response_drop(response_drop),
+    .hold_valid(hold_valid),
     .pick_ready(pick_ready),
     .slot_read(slot_read),
     .slot_read_tag(slot_read_tag),

@@ -28,6 +28,7 @@ module gab_reorder
   output logic response_high,
   output logic response_error,
   input  logic response_drop,
+  output logic hold_valid,
   output logic pick_ready,
   input  logic slot_read,
   input  logic [7:0] slot_read_tag,
@@ -64,23 +65,23 @@ module gab_reorder
   assign keep_data = response_valid && !response_drop && !is_error;
 
   // write-hold register
-  // Every kept flit waits here for its slot write, so that the slot macros' enables come from
-  // registers and not from the tag check. A slot read that meets its own flit here takes that
-  // half from the register.
-  logic hold_valid;
   logic [7:0] hold_tag;
   logic hold_high;
   logic [255:0] hold_data;
   logic hold_load;
+  logic hold_drain;
   logic hold_clk;
 
-  assign hold_load = rsp_valid && rsp_ready && is_data;
+  assign hold_load = keep_data && (hold_valid || slot_read);
+  assign hold_drain = hold_valid && !slot_read;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       hold_valid <= 1'b0;
-    else
-      hold_valid <= keep_data || (hold_valid && slot_read);
+    else if (hold_load)
+      hold_valid <= 1'b1;
+    else if (hold_drain)
+      hold_valid <= 1'b0;
   end
 
   gab_clock_gate u_hold_clock_gate (
@@ -97,35 +98,33 @@ module gab_reorder
   end
 
   // slot macros: 0 to 3 hold bytes 0 to 31, 4 to 7 bytes 32 to 63
-  logic write_low;
+  logic write_valid;
   logic write_high;
+  logic [TAG_BITS-1:0] write_tag;
+  logic [255:0] write_data;
   logic [TAG_BITS-1:0] slot_address;
   logic [7:0][63:0] slot_read_data;
 
-  assign write_low = hold_valid && !hold_high;
-  assign write_high = hold_valid && hold_high;
-  assign slot_address = slot_read ? slot_read_tag[TAG_BITS-1:0] : hold_tag[TAG_BITS-1:0];
+  assign write_valid = hold_drain || (keep_data && !hold_valid && !slot_read);
+  assign write_high = hold_valid ? hold_high : response_high;
+  assign write_tag = hold_valid ? hold_tag[TAG_BITS-1:0] : head.tag[TAG_BITS-1:0];
+  assign write_data = hold_valid ? hold_data : rsp_data;
+  assign slot_address = slot_read ? slot_read_tag[TAG_BITS-1:0] : write_tag;
 
-  // slot reads of a held flit
-  logic forward_low;
-  logic forward_high;
-  logic forward_hit;
-
-  assign forward_hit = slot_read && hold_tag == slot_read_tag;
-
+  // a slot is never read while its flit waits in the hold register
   always_ff @(posedge clk) begin
-    forward_low <= forward_hit && write_low;
-    forward_high <= forward_hit && write_high;
+    if (rst_n)
+      assert (!(slot_read && hold_valid && hold_tag == slot_read_tag));
   end
 
   gab_sram_tags #(
     .TAGS(TAGS)
   ) u_sram_slot_0 (
     .clk(clk),
-    .enable(slot_read || write_low),
+    .enable(slot_read || (write_valid && !write_high)),
     .write(!slot_read),
     .address(slot_address),
-    .write_data(hold_data[63:0]),
+    .write_data(write_data[63:0]),
     .read_data(slot_read_data[0])
   );
 
@@ -133,10 +132,10 @@ module gab_reorder
     .TAGS(TAGS)
   ) u_sram_slot_1 (
     .clk(clk),
-    .enable(slot_read || write_low),
+    .enable(slot_read || (write_valid && !write_high)),
     .write(!slot_read),
     .address(slot_address),
-    .write_data(hold_data[127:64]),
+    .write_data(write_data[127:64]),
     .read_data(slot_read_data[1])
   );
 
@@ -144,10 +143,10 @@ module gab_reorder
     .TAGS(TAGS)
   ) u_sram_slot_2 (
     .clk(clk),
-    .enable(slot_read || write_low),
+    .enable(slot_read || (write_valid && !write_high)),
     .write(!slot_read),
     .address(slot_address),
-    .write_data(hold_data[191:128]),
+    .write_data(write_data[191:128]),
     .read_data(slot_read_data[2])
   );
 
@@ -155,10 +154,10 @@ module gab_reorder
     .TAGS(TAGS)
   ) u_sram_slot_3 (
     .clk(clk),
-    .enable(slot_read || write_low),
+    .enable(slot_read || (write_valid && !write_high)),
     .write(!slot_read),
     .address(slot_address),
-    .write_data(hold_data[255:192]),
+    .write_data(write_data[255:192]),
     .read_data(slot_read_data[3])
   );
 
@@ -166,10 +165,10 @@ module gab_reorder
     .TAGS(TAGS)
   ) u_sram_slot_4 (
     .clk(clk),
-    .enable(slot_read || write_high),
+    .enable(slot_read || (write_valid && write_high)),
     .write(!slot_read),
     .address(slot_address),
-    .write_data(hold_data[63:0]),
+    .write_data(write_data[63:0]),
     .read_data(slot_read_data[4])
   );
 
@@ -177,10 +176,10 @@ module gab_reorder
     .TAGS(TAGS)
   ) u_sram_slot_5 (
     .clk(clk),
-    .enable(slot_read || write_high),
+    .enable(slot_read || (write_valid && write_high)),
     .write(!slot_read),
     .address(slot_address),
-    .write_data(hold_data[127:64]),
+    .write_data(write_data[127:64]),
     .read_data(slot_read_data[5])
   );
 
@@ -188,10 +187,10 @@ module gab_reorder
     .TAGS(TAGS)
   ) u_sram_slot_6 (
     .clk(clk),
-    .enable(slot_read || write_high),
+    .enable(slot_read || (write_valid && write_high)),
     .write(!slot_read),
     .address(slot_address),
-    .write_data(hold_data[191:128]),
+    .write_data(write_data[191:128]),
     .read_data(slot_read_data[6])
   );
 
@@ -199,10 +198,10 @@ module gab_reorder
     .TAGS(TAGS)
   ) u_sram_slot_7 (
     .clk(clk),
-    .enable(slot_read || write_high),
+    .enable(slot_read || (write_valid && write_high)),
     .write(!slot_read),
     .address(slot_address),
-    .write_data(hold_data[255:192]),
+    .write_data(write_data[255:192]),
     .read_data(slot_read_data[7])
   );
 
@@ -231,11 +230,6 @@ module gab_reorder
     landing_tag <= slot_read_tag;
   end
 
-  logic [511:0] slot_data;
-
-  assign slot_data[255:0] = forward_low ? hold_data : slot_read_data[3:0];
-  assign slot_data[511:256] = forward_high ? hold_data : slot_read_data[7:4];
-
   // one entry stays free for every pick, counting the read still landing
   assign pick_ready = !(entry_valid[0] && entry_valid[1]) && !(landing && entry_valid != 2'b00);
 
@@ -255,7 +249,7 @@ module gab_reorder
     );
 
     always_ff @(posedge entry_clk) begin
-      data <= slot_data;
+      data <= slot_read_data;
       id <= pick_id;
       size <= pick_size;
       error <= pick_error;
