@@ -24,6 +24,9 @@ export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(ma
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# state machines keep their encoding, because Yosys would recode the store buffer's stage_kind and
+# the response stage's stage_source to one-hot, and with no reset on either the recoded registers
+# cannot be paired with the RTL's when the netlist is compared with the RTL
+export SYNTH_ARGS = -noabc -nofsm
 export ABC_AREA = 0
 export SKIP_REPORT_METRICS = 1

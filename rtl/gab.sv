@@ -641,17 +641,34 @@ module gab
 
   assign load_credit = request_ready;
 
+  // a read is a single flit with opcode 1 and a store has opcode 2 or 3, so these head bits are
+  // driven here and not from the flit registers, whose copies synthesis replaces with ties
+  head_t request_head;
+  head_t store_head;
+
+  always_comb begin
+    request_head = request_flit[MEM_ADDR_W+:HEAD_W];
+    request_head.opcode = OP_READ;
+    request_head.first = 1'b1;
+    request_head.last = 1'b1;
+  end
+
+  always_comb begin
+    store_head = flit_head;
+    store_head.opcode[3:1] = OP_STORE[3:1];
+  end
+
   gab_flit_merge u_flit_merge (
     .clk(clk_core),
     .rst_n(flit_merge_rst_n),
     .scan_en(scan_en),
     .load_valid(request_valid),
     .load_ready(request_ready),
-    .load_head(request_flit[MEM_ADDR_W+:HEAD_W]),
+    .load_head(request_head),
     .load_data({{(FLIT_W-MEM_ADDR_W){1'b0}}, request_flit[MEM_ADDR_W-1:0]}),
     .store_valid(flit_valid),
     .store_ready(flit_ready),
-    .store_head(flit_head),
+    .store_head(store_head),
     .store_data(flit_data),
     .out_valid(rqo_valid),
     .out_ready(rqo_ready),
@@ -819,6 +836,8 @@ module gab
     .mem_rlast(mem_rlast)
   );
 
+  logic [40:0] rso_noc_head;
+
   gab_noc_tx u_rso (
     .clk(clk_core),
     .rst_n(core_rst_n),
@@ -828,9 +847,20 @@ module gab
     .in_head(rso_head),
     .in_data(rso_data),
     .noc_valid(noc_rso_valid),
-    .noc_head(noc_rso_head),
+    .noc_head(rso_noc_head),
     .noc_data(noc_rso_data),
     .noc_credit(noc_rso_credit)
   );
+
+  // every response opcode lies between 8 and 13, so bit 3 is driven high here and not from the
+  // output register, whose copy synthesis replaces with a tie
+  head_t response_head;
+
+  always_comb begin
+    response_head = rso_noc_head;
+    response_head.opcode[3] = 1'b1;
+  end
+
+  assign noc_rso_head = response_head;
 
 endmodule
