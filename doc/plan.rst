@@ -353,8 +353,8 @@ at the reorder field's ends. The segment table pair stands back to back with 7 u
 channels on its outer sides, as does the ORT, whose channel faces the reorder
 field. The eight 128x64 slot macros are half as tall as the 256x64 ones, so they
 stand two high, which makes the reorder field about 47 um wide and halves the reach
-of the 512-bit read bus. The two macros of a stack stand 2.16 um apart (eight rows
-and 45 M4 tracks) under a placement blockage, because abutted, the first read data
+of the 512-bit read bus. The two macros of a stack stand 0.288 um apart (six M4
+tracks) under a placement blockage, because abutted, the first read data
 pin of the upper macro lay within M4 spacing of the macro below, and the detailed
 router left a violation at each stack.
 Positions are computed on the site and track grids and placed exactly, and the
@@ -523,11 +523,11 @@ gives the share at global route (Results).
 bus            field         x (um)         channel y     over the macros measured
 ============== ============= ============== ============= =============== ========
 R beats        lookup field  49.7 to 86.4   23.8 to 81.1  M6              99.7
-request out    reorder field 93.4 to 140.9  47.6 to 77.7  M6              100.0
+request out    reorder field 93.4 to 140.9  45.8 to 79.5  M6              100.0
 request out    east field    174.5 to 446.2 49.0 to 123.1 M6              100.0
 response in    east field    174.5 to 446.2 49.0 to 123.1 M6              100.0
 store data     lookup field  49.7 to 86.4   23.8 to 81.1  M6              100.0
-store data     reorder field 93.4 to 140.9  47.6 to 77.7  M6              100.0
+store data     reorder field 93.4 to 140.9  45.8 to 79.5  M6              100.0
 store data     east field    174.5 to 446.2 49.0 to 123.1 M6              100.0
 mem            target field  174.5 to 355.6 .             M5, M7          100.0
 ============== ============= ============== ============= =============== ========
@@ -560,8 +560,8 @@ column        x (um)         macros (um)  channel M2 and M4 M6 in    M6 over  us
 ============= ============== ============ ======= ========= ======== ======== =====
 lookup field  49.7 to 86.4   42.0 north,  57.4    1,535     735      815      10
                              21.6 south
-reorder field 100.4 to 133.9 45.4 north,  30.2    806       387      1,107    22
-                             45.4 south
+reorder field 100.4 to 133.9 43.5 north,  34.0    908       435      1,107    21
+                             43.5 south
 east field    174.5 to 446.2 46.8 south   74.2    1,983     950      599      31
 ============= ============== ============ ======= ========= ======== ======== =====
 

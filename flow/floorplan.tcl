@@ -50,11 +50,11 @@ set site [expr {int(0.054 * $dbu)}]
 set track [expr {int(0.048 * $dbu)}]
 set m4_offset [expr {int(0.012 * $dbu)}]
 set core [$block getCoreArea]
-# Macros stacked in one column stand 2.16 um apart, a whole number of rows and of M4
-# tracks. Abutted, the first read data pin of the upper macro lay within M4 spacing of
+# Macros stacked in one column stand 0.288 um apart, six M4 tracks.
+# Abutted, the first read data pin of the upper macro lay within M4 spacing of
 # the obstruction of the macro below, and the detailed router left one violation at
 # each of the four stacks.
-set stack_gap [expr {int(2.16 * $dbu)}]
+set stack_gap [expr {int(0.288 * $dbu)}]
 
 # A wrapper instance is u_sram_<purpose>_<n>, or u_sram_<purpose> inside generate block <n>,
 # whose brackets the netlist may escape.

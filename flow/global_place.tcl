@@ -36,7 +36,7 @@ set fences {
                      {2.2 9.0 2.16 123.12}
   translate_output   {u_translate.load_*}                        {84.0 90.5 46.0 60.0}
   segment_write      {u_core_ctrl.seg_write_*}                   {52.0 80.0 74.0 80.5}
-  serializer         {u_reorder.g_entry*.data*}                  {96.0 138.0 48.2 77.1}
+  serializer         {u_reorder.g_entry*.data*}                  {96.0 138.0 46.0 79.3}
   write_hold         {u_reorder.hold_*}                          {142.0 153.5 45.5 72.0}
   request_station    {u_request_station.*}                       {157.0 194.0 65.0 93.0}
   response_station   {u_response_station.*}                      {155.0 194.0 49.5 65.0}
@@ -108,6 +108,50 @@ proc add_logic {group} {
   }
 }
 
+# logic that drives only a group, found backwards from the group
+proc add_feeding_logic {group} {
+  set queue [$group getInsts]
+  while {[llength $queue]} {
+    set next {}
+    foreach inst $queue {
+      foreach input [$inst getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+        set driver [[$input getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set cell [$driver getInst]
+        if {[$cell getGroup] ne "NULL" || [$cell isFixed] || [[$cell getMaster] isBlock]} continue
+        if {[regexp {^(DFF|SDF|ICG)} [[$cell getMaster] getName]]} continue
+        set inside 1
+        foreach output [$cell getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+          foreach sink [[$output getNet] getITerms] {
+            if {[$sink isInputSignal] && [[$sink getInst] getGroup] ne $group} {
+              set inside 0
+              break
+            }
+          }
+          if {!$inside || [llength [[$output getNet] getBTerms]] > 0} {
+            set inside 0
+            break
+          }
+        }
+        if {$inside} {
+          $group addInst $cell
+          lappend next $cell
+        }
+      }
+    }
+    set queue $next
+  }
+}
+
+# The serializer also takes the logic that feeds only its entries. Its 512 read
+# multiplexers, between the slot macros' read data and the write hold, were otherwise
+# drawn toward the write hold east of the field, and the read data crossed the east
+# slot column on M6 at every height: 13,441 global route overflows, all between x 120
+# and 140 um.
+set feeding_fences {serializer}
+
 foreach {name patterns box} $fences {
   lassign [lmap value $box {expr {round($value * $dbu)}}] x1 x2 y1 y2
   set x1 [snap $x1 [$core xMin] $site]
@@ -139,6 +183,9 @@ foreach {name patterns box} $fences {
     fail "fence $name matches no cell"
   }
   add_logic $group
+  if {$name in $feeding_fences} {
+    add_feeding_logic $group
+  }
   set area 0.0
   foreach inst [$group getInsts] {
     set master [$inst getMaster]
@@ -161,7 +208,7 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   set region [odb::dbRegion_create $block keepout_[llength $keepouts]]
   odb::dbBox_create $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  lappend keepouts [list $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend keepouts [list $region [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage isSoft]]
   odb::dbBlockage_destroy $blockage
 }
 
@@ -173,10 +220,12 @@ foreach blockage [$block getBlockages] {
 global_placement -density 0.55 -pad_left 1 -pad_right 1
 
 foreach keepout $keepouts {
-  lassign $keepout region x1 y1 x2 y2
+  lassign $keepout region x1 y1 x2 y2 soft
   odb::dbRegion_destroy $region
   set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
-  $blockage setSoft
+  if {$soft} {
+    $blockage setSoft
+  }
 }
 
 # legal placement for the checks

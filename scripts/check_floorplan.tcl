@@ -103,9 +103,9 @@ foreach inst $macros {
   }
 }
 
-# a stacked macro stands one stack gap (2.16 um, to within a track) from one of its own
+# a stacked macro stands one stack gap (0.288 um, to within a track) from one of its own
 # column that is already supported
-set stack_gap [expr {round(2.16 * [$block getDbUnitsPerMicron])}]
+set stack_gap [expr {round(0.288 * [$block getDbUnitsPerMicron])}]
 set changed 1
 while {$changed} {
   set changed 0
