@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports

@@ -123,13 +123,16 @@ picture-final: $(GAB)/6_final.odb
 	klayout -b -r flow/picture.py -rd source=$(abspath $(GAB)/6_final.def) -rd image=$(abspath $(GAB)/reports/gab_final.png)
 
 # clock tree
-CTS_INPUTS = $(STAMPS)/place.hash flow/common.tcl flow/cts.tcl constraints/func.sdc
+CTS_INPUTS = $(STAMPS)/place.hash flow/common.tcl flow/cts.tcl flow/shift_hold.tcl constraints/func.sdc constraints/shift.sdc
 
 $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
 	$(call stamp,cts,$(CTS_INPUTS))
 
+# the tree with its functional repair, then hold repair in the shift mode in a session of
+# its own; a failed second session leaves no database behind
 $(GAB)/5_cts.odb: $(STAMPS)/cts.hash $(GAB)/4_place.odb
 	$(OPENROAD_RUN) flow/cts.tcl 2>&1 | tee $(GAB)/logs/5_cts.log
+	$(OPENROAD_RUN) flow/shift_hold.tcl 2>&1 | tee $(GAB)/logs/5_cts_shift.log || { rm -f $@; exit 1; }
 
 cts: $(GAB)/5_cts.odb
 
@@ -145,13 +148,16 @@ clock-report: $(GAB)/5_cts.odb
 # routing
 GRT_INPUTS = $(STAMPS)/cts.hash flow/common.tcl flow/global_route.tcl constraints/func.sdc
 DRT_INPUTS = $(STAMPS)/grt.hash flow/common.tcl flow/detail_route.tcl
-FINAL_INPUTS = $(STAMPS)/drt.hash flow/common.tcl flow/final.tcl constraints/func.sdc
+ECO_INPUTS = $(STAMPS)/drt.hash flow/common.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc
+FINAL_INPUTS = $(STAMPS)/eco.hash flow/common.tcl flow/final.tcl constraints/func.sdc
 
 $(STAMPS)/grt.hash: $(STAMPS)/cts.hash FORCE
 	$(call stamp,grt,$(GRT_INPUTS))
 $(STAMPS)/drt.hash: $(STAMPS)/grt.hash FORCE
 	$(call stamp,drt,$(DRT_INPUTS))
-$(STAMPS)/final.hash: $(STAMPS)/drt.hash FORCE
+$(STAMPS)/eco.hash: $(STAMPS)/drt.hash FORCE
+	$(call stamp,eco,$(ECO_INPUTS))
+$(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
 	$(call stamp,final,$(FINAL_INPUTS))
 
 $(GAB)/5_1_grt.odb: $(STAMPS)/grt.hash $(GAB)/5_cts.odb
@@ -160,7 +166,14 @@ $(GAB)/5_1_grt.odb: $(STAMPS)/grt.hash $(GAB)/5_cts.odb
 $(GAB)/5_2_route.odb: $(STAMPS)/drt.hash $(GAB)/5_1_grt.odb
 	$(OPENROAD_RUN) flow/detail_route.tcl 2>&1 | tee $(GAB)/logs/5_2_route.log
 
-$(GAB)/6_final.odb: $(STAMPS)/final.hash $(GAB)/5_2_route.odb
+# ECO on the routed database: a functional round, then a shift-mode hold round on its result
+$(GAB)/5_3_eco.odb: $(STAMPS)/eco.hash $(GAB)/5_2_route.odb
+	GAB_ECO_MODE=func GAB_ECO_IN=5_2_route.odb GAB_ECO_OUT=5_3_eco_func.odb \
+	  $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(GAB)/logs/5_3_eco_func.log
+	GAB_ECO_MODE=shift GAB_ECO_IN=5_3_eco_func.odb GAB_ECO_OUT=5_3_eco.odb \
+	  $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(GAB)/logs/5_3_eco_shift.log
+
+$(GAB)/6_final.odb: $(STAMPS)/final.hash $(GAB)/5_3_eco.odb
 	$(OPENROAD_RUN) flow/final.tcl 2>&1 | tee $(GAB)/logs/6_final.log
 
 # GDS from the final DEF and the kit's cell layouts
@@ -187,7 +200,8 @@ $(GAB)/6_final.gds: $(GAB)/6_final.odb
 
 grt: $(GAB)/5_1_grt.odb
 route: $(GAB)/5_2_route.odb
+eco: $(GAB)/5_3_eco.odb
 final: $(GAB)/6_final.odb
 gds: $(GAB)/6_final.gds
 
-.PHONY: grt route final gds
+.PHONY: grt route eco final gds

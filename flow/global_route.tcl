@@ -49,10 +49,23 @@ report_corner_slack "global route"
 # design (run record First global route). The functional mode holds scan_en at 0 and
 # repair_design leaves a constant net alone, so the case is lifted while the scan enable
 # tree is repaired.
+# The slew and capacitance margins leave room for the difference between global-route
+# estimates and extraction: the second routed run, repaired here without margin, kept
+# 646 pins over the 320 ps limit at SS in sign-off.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
+report_corner_slack "global route electrical repair"
+
+# setup and hold repair against global-route parasitics
+# The second routed run went to detailed routing at -116 ps of setup at SS, because this
+# stage repaired only slew and capacitance; its paths were the tick broadcast to the store
+# buffer entries and detours between store buffer registers (run record Second routed
+# run). Hold repair follows, since setup repair and the routes move hold as well.
+repair_timing -setup -repair_tns 100 -max_utilization 70
+report_corner_slack "global route setup repair"
+repair_timing -hold -hold_margin 5 -max_utilization 70
 set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement {30 60}
 set_placement_padding -global -left 0 -right 0
