@@ -148,7 +148,7 @@ clock-report: $(GAB)/5_cts.odb
 # routing
 GRT_INPUTS = $(STAMPS)/cts.hash flow/common.tcl flow/global_route.tcl constraints/func.sdc
 DRT_INPUTS = $(STAMPS)/grt.hash flow/common.tcl flow/detail_route.tcl
-ECO_INPUTS = $(STAMPS)/drt.hash flow/common.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc
+ECO_INPUTS = $(STAMPS)/drt.hash flow/common.tcl flow/eco.tcl constraints/func.sdc
 FINAL_INPUTS = $(STAMPS)/eco.hash flow/common.tcl flow/final.tcl constraints/func.sdc
 
 $(STAMPS)/grt.hash: $(STAMPS)/cts.hash FORCE
@@ -166,12 +166,9 @@ $(GAB)/5_1_grt.odb: $(STAMPS)/grt.hash $(GAB)/5_cts.odb
 $(GAB)/5_2_route.odb: $(STAMPS)/drt.hash $(GAB)/5_1_grt.odb
 	$(OPENROAD_RUN) flow/detail_route.tcl 2>&1 | tee $(GAB)/logs/5_2_route.log
 
-# ECO on the routed database: a functional round, then a shift-mode hold round on its result
+# ECO on the routed database: threshold swaps against extracted setup, no new routing
 $(GAB)/5_3_eco.odb: $(STAMPS)/eco.hash $(GAB)/5_2_route.odb
-	GAB_ECO_MODE=func GAB_ECO_IN=5_2_route.odb GAB_ECO_OUT=5_3_eco_func.odb \
-	  $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(GAB)/logs/5_3_eco_func.log
-	GAB_ECO_MODE=shift GAB_ECO_IN=5_3_eco_func.odb GAB_ECO_OUT=5_3_eco.odb \
-	  $(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(GAB)/logs/5_3_eco_shift.log
+	$(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(GAB)/logs/5_3_eco.log
 
 $(GAB)/6_final.odb: $(STAMPS)/final.hash $(GAB)/5_3_eco.odb
 	$(OPENROAD_RUN) flow/final.tcl 2>&1 | tee $(GAB)/logs/6_final.log
