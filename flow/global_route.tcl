@@ -56,20 +56,28 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement {30 60}
+set_placement_padding -global -left 0 -right 0
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+estimate_parasitics -global_routing
 report_corner_slack "global route electrical repair"
 
 # setup and hold repair against global-route parasitics
 # The second routed run went to detailed routing at -116 ps of setup at SS, because this
 # stage repaired only slew and capacitance; its paths were the tick broadcast to the store
 # buffer entries and detours between store buffer registers (run record Second routed
-# run). Hold repair follows, since setup repair and the routes move hold as well.
+# run). Inside an incremental window, setup repair stopped the router with GRT-0228 (an
+# edge usage of 65535) after 824 iterations, so timing repair runs between windows, and
+# the window around the legalization routes the changed nets again.
 repair_timing -setup -repair_tns 100 -max_utilization 70
 report_corner_slack "global route setup repair"
 repair_timing -hold -hold_margin 5 -max_utilization 70
+global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement {30 60}
 set_placement_padding -global -left 0 -right 0
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
 estimate_parasitics -global_routing
 report_corner_slack "global route repaired"
 
