@@ -59,7 +59,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement {30 60}
 set_placement_padding -global -left 0 -right 0
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_corner_slack "global route electrical repair"
 
@@ -77,7 +77,7 @@ global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement {30 60}
 set_placement_padding -global -left 0 -right 0
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_timing.rpt
 estimate_parasitics -global_routing
 report_corner_slack "global route repaired"
 
