@@ -33,4 +33,9 @@ final-1   198bf3f final        128  -141.6 -38.7  -117.5 .        4   35,048   S
 cts-5     3144a81 clock tree   128  -37.4  -0.51  3.6    .        .   33,871   Clock trunk
 grt-4     3144a81 global route 128  -130.7 -26.7  -45.5  1        .   33,934   Clock trunk
 place-8   6debd16 placement    128  -12.2  -0.08  .      .        .   32,963   Port electrical repair
+place-9   e985ece placement    128  0.1    0.0    .      .        .   33,153   Third routed run
+cts-6     e985ece clock tree   128  0.3    0.0    4.1    .        .   .        Third routed run
+grt-5     e985ece global route 128  -520.0 -523.1 -94.6  13,441   .   .        Third routed run
+place-10  3ee5d79 placement    128  -18.7  -0.06  .      .        .   32,927   Third routed run
+cts-7     3ee5d79 clock tree   128  -38.0  -0.21  2.8    .        .   33,991   Third routed run
 ========= ======= ============ ==== ====== ====== ====== ======== === ======== ==================
