@@ -134,3 +134,32 @@ setup WNS at SS         -141.6 ps        -84.3 ps
 setup TNS at SS         -38.65 ns        -3.81 ns
 hold WNS at FF          -117.5 ps        -117.5 ps
 ======================= ================ ================
+
+Global route, third start
+-------------------------
+
+With timing repair between the windows the stage went on. The electrical repair
+ended at -106.8 ps of setup at SS, and setup repair then met setup with
+global-route parasitics:
+
+::
+
+  global route electrical repair: setup wns -106.8 ps, tns -12939.5 ps at ss; hold wns -49.7 ps, tns -6220.7 ps at ff
+  global route setup repair: setup wns 0.1 ps, tns 0.0 ps at ss; hold wns -49.7 ps, tns -6220.7 ps at ff
+  [INFO RSZ-0046] Found 2258 endpoints with hold violations.
+
+Hold repair then worked on 2,258 endpoints (worst -49.7 ps at FF, ``u_target.beat_strobe[14]``)
+on one thread and had printed no iteration after its first within 40 minutes, when
+the run was stopped for the end of the session. The stage therefore has no
+database yet, and the detailed route, the ECO stage, the final database and the
+sign-off run of this pass are still to come.
+
+Not checked
+-----------
+
+- The hold repair at global route did not finish, so whether it meets hold, and in
+  what time, is unknown. Moving it to the clock tree stage with a larger margin,
+  where hold repair of 6,078 endpoints took minutes, is the next option.
+- The shift-mode hold repair acts on placement-estimated parasitics only; shift
+  hold after routing is measured only by the sign-off run.
+- The netlist-to-RTL fix was checked on a synthesized netlist, not on a final one.
