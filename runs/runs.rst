@@ -38,5 +38,5 @@ cts-6     e985ece clock tree   128  0.3    0.0    4.1    .        .   .        T
 grt-5     e985ece global route 128  -520.0 -523.1 -94.6  13,441   .   .        Third routed run
 place-10  3ee5d79 placement    128  -18.7  -0.06  .      .        .   32,927   Third routed run
 cts-7     3ee5d79 clock tree   128  -38.0  -0.21  2.8    .        .   33,991   Third routed run
-grt-6     b265dd3 global route 128  0.1    0.0    -49.7  30       .   .        Third routed run
+grt-6     7add151 global route 128  0.1    0.0    -49.7  30       .   .        Third routed run
 ========= ======= ============ ==== ====== ====== ====== ======== === ======== ==================
