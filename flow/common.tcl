@@ -4,6 +4,11 @@ set platform /opt/orfs/flow/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set macros {fakeram_256x64 fakeram7_64x256 fakeram7_128x64}
 
+proc fail {message} {
+  puts "ERROR: $message"
+  exit 1
+}
+
 set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach vt {L R SL} {
   lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -12,10 +17,45 @@ foreach macro $macros {
   lappend lefs $platform/lef/$macro.lef
 }
 
+# Sequential libraries without the clock gates' arc condition
+# The kit's ICG cells give their clock-to-gated-clock fall arc the condition
+# "(ENA) + (!ENA * SE)". Under the shift mode's case on scan_en this OpenSTA leaves the
+# gated clocks unpropagated, so every register behind a clock gate dropped out of the
+# shift-mode hold analysis and its repair, while sign-off reads the cells with the arc
+# unconditional: on the fourth routed run's final database the flow's extracted shift-mode
+# hold read -10.9 ps at FF and sign-off -66.8 ps at 283 endpoints, and the flow read
+# -66.8 ps too once the condition was gone (run record Fourth routed run). In the shift mode
+# the gate is open (SE = 1), and in the functional mode the arc stays enabled, so the copy
+# read by every session, made under the build folder at run time, has that arc's condition
+# removed and nothing else changed (the condition stays on the gates' power and pulse
+# width groups).
+proc kit_lib {path} {
+  if {![string match *_SEQ_* [file tail $path]]} {
+    return $path
+  }
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set removed [regsub -all {(timing_type : combinational_fall;\n)[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} $text {\1} text]
+  if {$removed == 0} {
+    fail "kit_lib: no clock gate arc condition found in $path"
+  }
+  file mkdir $::build/lib
+  set copy $::build/lib/[file tail $path]
+  set temporary $copy.[pid]
+  set file [open $temporary w]
+  puts -nonewline $file $text
+  close $file
+  file rename -force $temporary $copy
+  return $copy
+}
+
 set slow_libs {}
 foreach vt {LVT RVT SLVT} {
   foreach family {AO INVBUF OA SIMPLE SEQ} {
-    lappend slow_libs {*}[glob $lib_dir/asap7sc7p5t_${family}_${vt}_SS_nldm_*.lib*]
+    foreach lib [glob $lib_dir/asap7sc7p5t_${family}_${vt}_SS_nldm_*.lib*] {
+      lappend slow_libs [kit_lib $lib]
+    }
   }
 }
 foreach macro $macros {
@@ -33,7 +73,9 @@ proc read_corner_libs {} {
   set fast_libs {}
   foreach vt {LVT RVT SLVT} {
     foreach family {AO INVBUF OA SIMPLE SEQ} {
-      lappend fast_libs {*}[glob $::lib_dir/asap7sc7p5t_${family}_${vt}_FF_nldm_2\[12\]*]
+      foreach lib [glob $::lib_dir/asap7sc7p5t_${family}_${vt}_FF_nldm_2\[12\]*] {
+        lappend fast_libs [kit_lib $lib]
+      }
     }
   }
   file mkdir $::build/lib
@@ -99,7 +141,3 @@ proc set_wire_parasitics {} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
-proc fail {message} {
-  puts "ERROR: $message"
-  exit 1
-}
