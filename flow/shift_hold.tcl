@@ -24,7 +24,17 @@ estimate_parasitics -placement
 report_corner_slack "shift mode"
 write_report $build/reports/shift_hold_before.rpt {report_checks -path_delay min -scenes {ss ff} -group_path_count 20 -format end}
 
+# Paths between the two clocks get 20 ps more margin than the rest. Their hold slack
+# rests on the difference between the two trees' insertion, which moves after routing
+# (-10.9 ps after extraction on the fourth routed run's final database at +10.0 ps here),
+# while their only other check, the functional mode's 1,111 ps bound, leaves them room for
+# the buffers. The extra uncertainty holds in this session only and is set back for the
+# reports.
+set_clock_uncertainty -hold 30 -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_clock_uncertainty -hold 30 -from [get_clocks clk_core] -to [get_clocks clk_ring]
 repair_timing -hold -hold_margin 10 -max_utilization 70
+set_clock_uncertainty -hold 10 -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_clock_uncertainty -hold 10 -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement {30 60}
 set_placement_padding -global -left 0 -right 0
