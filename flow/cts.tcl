@@ -325,6 +325,91 @@ foreach item $tap_buffers {
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
 }
 
+# ring clock leaves beside their registers
+# The tree builder puts the ring clock's leaf buffers on its branch points, and two of
+# them stood about 100 um from their registers along the ring ports. Their routed wires
+# gave 86.7 ps of clock slew at TT at 10 register clock pins against sign-off's 60 ps
+# (run record Fourth routed run), and 140 ps at SS on placement estimates here. Each
+# leaf buffer therefore moves to the middle of its registers, and a leaf whose registers
+# spread wider or taller than ring_leaf_span is first cut at the widest gap along its
+# longer side, the far part getting a copy of the leaf buffer fed from the same net, so
+# that every register stays the same number of buffers from the pin.
+set ring_leaf_span [expr {40 * $dbu}]
+proc sink_centre {term} {
+  set box [[$term getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc centre_of {terms} {
+  set x 0
+  set y 0
+  foreach term $terms {
+    lassign [sink_centre $term] tx ty
+    incr x $tx
+    incr y $ty
+  }
+  list [expr {$x / [llength $terms]}] [expr {$y / [llength $terms]}]
+}
+proc split_ring_leaf {net count} {
+  set driver [[$net getFirstOutput] getInst]
+  set sinks {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      lappend sinks $term
+    }
+  }
+  if {[llength $sinks] < 2} {
+    return $count
+  }
+  set xs [lmap term $sinks {lindex [sink_centre $term] 0}]
+  set ys [lmap term $sinks {lindex [sink_centre $term] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $::ring_leaf_span} {
+    lassign [centre_of $sinks] x y
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    return $count
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap term $sinks {list $term [lindex [sink_centre $term] $axis]}]]
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex $sorted $i 1] - [lindex $sorted [expr {$i - 1}] 1]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  set low [lmap item [lrange $sorted 0 [expr {$cut - 1}]] {lindex $item 0}]
+  set high [lmap item [lrange $sorted $cut end] {lindex $item 0}]
+  set name [$driver getName]_part$count
+  set copy [odb::dbInst_create $::block [$driver getMaster] $name]
+  set copy_net [odb::dbNet_create $::block [$net getName]_part$count]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach term $high {
+    $term disconnect
+    $term connect $copy_net
+  }
+  foreach {inst part} [list $driver $low $copy $high] {
+    lassign [centre_of $part] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  incr count
+  set count [split_ring_leaf $net $count]
+  return [split_ring_leaf $copy_net $count]
+}
+set ring_leaves 0
+foreach net [$block getNets] {
+  set output [$net getFirstOutput]
+  if {$output eq "NULL" || ![string match clkbuf_*__f_clk_ring [[$output getInst] getName]]} continue
+  set ring_leaves [split_ring_leaf $net $ring_leaves]
+}
+puts "clk_ring: leaf buffers beside their registers, $ring_leaves added where a leaf spanned over [expr {$ring_leaf_span / $dbu}] um"
+
 # legal placement of the tree
 set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement {30 60}
@@ -461,9 +546,12 @@ report_corner_slack tree
 # The gate copies share their enable and scan enable nets, which now reach loads across
 # a tile or more. The functional mode holds scan_en at 0, and repair_design leaves a
 # constant net alone, so the case is lifted while those nets get their buffers.
-unset_case_analysis [get_ports scan_en]
+# The case on scan_mode is lifted as well: under it the reset distribution after the
+# synchronizers' bypass is constant, and those nets kept up to 939 ps of slew at SS in
+# sign-off, which checks every net in both modes (run record Fourth routed run).
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # setup repair
 repair_timing -setup -repair_tns 100 -max_utilization 70

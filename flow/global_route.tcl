@@ -57,9 +57,12 @@ report_corner_slack "global route"
 # estimates and extraction: the second routed run, repaired here without margin, kept
 # 646 pins over the 320 ps limit at SS in sign-off.
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
+# The case on scan_mode is lifted as well: under it the reset distribution after the
+# synchronizers' bypass is constant, and those nets kept up to 939 ps of slew at SS in
+# sign-off, which checks every net in both modes (run record Fourth routed run).
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 15 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement {30 60}
 set_placement_padding -global -left 0 -right 0
@@ -90,6 +93,30 @@ set_placement_padding -global -left 0 -right 0
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_timing.rpt
 estimate_parasitics -global_routing
 report_corner_slack "global route repaired"
+
+# second round against the routes of the repaired nets
+# Repair sees the nets it changes only as estimates until they are routed again. On the
+# fourth routed run setup read +0.1 ps after repair and -47.2 ps once the changed cells
+# were legalized and their nets routed, and extraction of the detailed routes took the
+# worst paths another 20 to 25 ps down (-71.3 ps before the ECO stage's swaps); hold read
+# -2.5 ps here and -8.2 ps after extraction, and setup repair after electrical repair left
+# slew misses that sign-off found (run record Fourth routed run). So hold and setup are
+# repaired again on the routed nets, setup with 20 ps of margin and hold with 5, and
+# electrical repair runs again in the window that routes the changes.
+repair_timing -hold -hold_margin 5 -max_utilization 70
+report_corner_slack "global route second hold repair"
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 70 -skip_buffer_removal
+report_corner_slack "global route second setup repair"
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 15 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement {30 60}
+set_placement_padding -global -left 0 -right 0
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_second.rpt
+estimate_parasitics -global_routing
+report_corner_slack "global route repaired twice"
 
 # reports on global-route parasitics
 # They come before the antenna step: on the third routed run repair_antennas left no

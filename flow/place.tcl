@@ -65,9 +65,12 @@ foreach bterm [$block getBTerms] {
 # The functional mode holds scan_en at 0, and repair_design leaves a constant net alone, so
 # the case is lifted while the 27,000 scan enable loads get their buffer tree.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+# The case on scan_mode is lifted as well: under it the reset distribution after the
+# synchronizers' bypass is constant, and those nets kept up to 939 ps of slew at SS in
+# sign-off, which checks every net in both modes (run record Fourth routed run).
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # setup repair
 set_placement_padding -global -left 1 -right 1
