@@ -8,8 +8,10 @@ source [file join [file dirname [info script]] names.tcl]
 # and pin swaps would need the router again: on the second routed run's database the
 # incremental global route of a freshly read database had not ended after 90 minutes with
 # 18,940 touched nets, and the detailed router then reported 2.8 million violations in its
-# first iteration with 710 nets routed again (run record Third routed run). Hold and slew
-# are therefore repaired at global route with margin and only reported here.
+# first iteration with 710 nets routed again (run record Third routed run). Hold is
+# repaired at global route with margin, and what is left at FF after extraction is
+# repaired by swaps toward slower flavours in sessions of their own, one a mode
+# (flow/eco_hold.tcl); slew is repaired at global route only.
 # The repair only decides the swaps. Made through the resizer on a routed database, they
 # also took the wires off every net at a swapped cell (749 nets open at 255 swaps on the
 # third routed run, found by sign-off's lvs and parasitics checks), so this session writes

@@ -22,10 +22,11 @@ close $file
 set swapped 0
 foreach line $lines {
   if {$line eq ""} continue
-  if {[llength $line] != 2} {
+  # Instance names keep their escapes (u_tags.age\[115\]...), so a line is split at its
+  # space and not read as a Tcl list, which would drop them.
+  if {![regexp {^(\S+) (\S+)$} $line -> name master_name]} {
     fail "eco apply: unparsed line '$line'"
   }
-  lassign $line name master_name
   set inst [$block findInst $name]
   set master [$db findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL"} {

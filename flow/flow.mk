@@ -148,7 +148,7 @@ clock-report: $(GAB)/5_cts.odb
 # routing
 GRT_INPUTS = $(STAMPS)/cts.hash flow/common.tcl flow/global_route.tcl constraints/func.sdc
 DRT_INPUTS = $(STAMPS)/grt.hash flow/common.tcl flow/detail_route.tcl
-ECO_INPUTS = $(STAMPS)/drt.hash flow/common.tcl flow/names.tcl flow/eco.tcl flow/eco_apply.tcl scripts/check_wires.tcl constraints/func.sdc
+ECO_INPUTS = $(STAMPS)/drt.hash flow/common.tcl flow/names.tcl flow/eco.tcl flow/hold_swaps.tcl flow/eco_hold.tcl flow/eco_apply.tcl scripts/check_wires.tcl constraints/func.sdc constraints/shift.sdc
 FINAL_INPUTS = $(STAMPS)/eco.hash flow/common.tcl flow/names.tcl flow/final.tcl constraints/func.sdc
 
 $(STAMPS)/grt.hash: $(STAMPS)/cts.hash FORCE
@@ -166,9 +166,12 @@ $(GAB)/5_1_grt.odb: $(STAMPS)/grt.hash $(GAB)/5_cts.odb
 $(GAB)/5_2_route.odb: $(STAMPS)/drt.hash $(GAB)/5_1_grt.odb
 	$(OPENROAD_RUN) flow/detail_route.tcl 2>&1 | tee $(GAB)/logs/5_2_route.log
 
-# ECO on the routed database: threshold swaps against extracted setup, no new routing
+# ECO on the routed database: threshold swaps against extracted setup and hold in both modes,
+# no new routing
 $(GAB)/5_3_eco.odb: $(STAMPS)/eco.hash $(GAB)/5_2_route.odb
 	$(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(GAB)/logs/5_3_eco.log
+	GAB_ECO_MODE=func $(OPENROAD_RUN) flow/eco_hold.tcl 2>&1 | tee $(GAB)/logs/5_3_eco_hold_func.log
+	GAB_ECO_MODE=shift $(OPENROAD_RUN) flow/eco_hold.tcl 2>&1 | tee $(GAB)/logs/5_3_eco_hold_shift.log
 	$(OPENROAD_RUN) flow/eco_apply.tcl 2>&1 | tee $(GAB)/logs/5_3_eco_apply.log
 
 $(GAB)/6_final.odb: $(STAMPS)/final.hash $(GAB)/5_3_eco.odb
