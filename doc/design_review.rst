@@ -60,7 +60,7 @@ First review
      - Clock insertion to the narrow ends exceeds 350 ps with RVT clock cells.
      - serious
      - LVT or SLVT clock cells, a trunk on M6 and M7, the root at the middle of the north edge.
-     - ``make clock-report``: the stock tree misses at SS (538.9 ps on the extracted routed database of the Second routed run); the own trunk reads 301.1, 246.6 and 222.1 ps of insertion with 64.5, 53.1 and 50.5 ps of skew at SS, TT and FF on the extracted routed database of the Fourth routed run (``08b8e9e``, ``make signoff-scripts``), within 350 and 80 ps; on the Third routed run, whose router took the trunk's east-west runs down to M4, it read 347.8 ps and 115.3 ps of skew at SS (run record Third routed run)
+     - ``make clock-report``: the stock tree misses at SS (538.9 ps on the extracted routed database of the Second routed run); the own trunk reads 301.1, 246.6 and 222.1 ps of insertion with 64.5, 53.1 and 50.5 ps of skew at SS, TT and FF on the extracted routed database of the Fourth routed run (``08b8e9e``, ``make signoff-scripts``), and 283.6, 233.0 and 209.8 ps with 59.7, 51.1 and 49.3 ps on the release database of the Fifth routed run (``85643b9``), within 350 and 80 ps; on the Third routed run, whose router took the trunk's east-west runs down to M4, it read 347.8 ps and 115.3 ps of skew at SS (run record Third routed run)
    * - 9
      - The storage needs more flops than the scan plan and area hold.
      - serious
@@ -70,7 +70,7 @@ First review
      - IR drop over the reorder field is at the 3 % limit.
      - minor
      - Feed points as bump footprints on the M9 straps, M8 and M9 at 5.4 um over the whole block, and an M6 and M7 stack of its own on every macro.
-     - sign-off IR drop per rail on the earlier grid: 8.9 % on VDD and 10.8 % on VSS at reorder slot macros, against 3 % (run record Second routed run); on the current grid sign-off's ir check passes on the routed database of the Third routed run (``fbfbf1d``): 2.27 % on VDD, worst at reorder slot macro 4 (101.8, 13.0 um), and 2.65 % on VSS, worst beside it (121.3, 4.3 um); 2.27 % and 2.66 % on the Fourth routed run (``08b8e9e``)
+     - sign-off IR drop per rail on the earlier grid: 8.9 % on VDD and 10.8 % on VSS at reorder slot macros, against 3 % (run record Second routed run); on the current grid sign-off's ir check passes on the routed database of the Third routed run (``fbfbf1d``): 2.27 % on VDD, worst at reorder slot macro 4 (101.8, 13.0 um), and 2.65 % on VSS, worst beside it (121.3, 4.3 um); 2.27 % and 2.66 % on the Fourth routed run (``08b8e9e``) and on the release database of the Fifth routed run (``85643b9``)
    * - 11
      - Sketch widths and the W bus width do not match the macros.
      - minor

@@ -7,13 +7,14 @@ on the east. Its core is inset 2.16 um on all sides. Signals use M1 to M7, and M
 and M9 carry only its power grid. The chip places four copies, one per cluster,
 each with its cluster on the west.
 
-Figures in this document come from two databases. Those marked *provisional* are
+Figures in this document come from three databases. Those marked *provisional* are
 from the clock tree database of run cts-2 (run record First global route), with
 parasitics estimated from the placement. Those marked *final database of fbfbf1d*
 come from the routed and extracted database of the third routed run (run record
-Third routed run, ``build/gab/6_final.odb``), which is not signed off; they are
-rebuilt by the targets named with them. The chip must not be built to a
-provisional figure.
+Third routed run), and those marked *final database of 85643b9* from that of the
+fifth routed run after the ECO stage's hold swaps (run record Fifth routed run,
+``build/gab/6_final.odb``), the release database, which is not signed off; they are rebuilt by the targets named
+with them. The chip must not be built to a provisional figure.
 
 Views
 -----
@@ -103,19 +104,23 @@ FF     219.6 ps     305.8 ps      89.5 ps   run cts-2, stock tree, provisional
 SS     274.0 ps     347.8 ps      115.3 ps  final database of fbfbf1d, own trunk
 TT     .            293.5 ps      103.6 ps  final database of fbfbf1d, own trunk
 FF     207.1 ps     266.8 ps      98.4 ps   final database of fbfbf1d, own trunk
+SS     240.4 ps     283.6 ps      59.7 ps   final database of 85643b9, own trunk
+TT     .            233.0 ps      51.1 ps   final database of 85643b9, own trunk
+FF     175.3 ps     209.8 ps      49.3 ps   final database of 85643b9, own trunk
 ====== ============ ============= ========= ===================================
 
 The stock tree missed the specification's insertion at SS and TT and its skew at
-all three corners. The own trunk of the third routed run meets the insertion at
-every corner but misses the skew (latest sink ``u_store_buffer.g_slot[13].header_q[0]``,
+all three corners. The own trunk of the third routed run met the insertion at
+every corner but missed the skew (latest sink ``u_store_buffer.g_slot[13].header_q[0]``,
 earliest ``u_target.head[65]`` at SS), because the router took the trunk's
-east-west runs down to M4; the fourth routed run routes the clock on M6 and M7, so
-these figures will change. The mean arrivals are those of ``make views``
+east-west runs down to M4. The release database routes the clock on M6 and M7
+alone and meets both at every corner; the chip should be built to these figures. The mean arrivals are those of ``make views``
 (``gab_ss_clocks.txt``, ``gab_ff_clocks.txt``).
 
 ``clk_ring`` has no insertion target. Its ports (``ring_*``) have budgets of 1.6 ns
-on each side, and its mean arrival was 155.0 ps at SS and 111.4 ps at FF on the
-final database of ``fbfbf1d`` (135.1 and 93.4 ps in run cts-2).
+on each side, and its mean arrival is 152.0 ps at SS and 108.0 ps at FF on the
+final database of ``85643b9`` (155.0 and 111.4 ps on that of ``fbfbf1d``, 135.1 and
+93.4 ps in run cts-2).
 
 Resets and credits
 ------------------
@@ -216,13 +221,19 @@ other outputs, setup             0.7 to 8.4      0.7 to 11.3     final database 
 other outputs, hold              7.9 to 35.4     4.4 to 19.1     final database of fbfbf1d
 ``ring_out_valid``, setup        0.8             0.8             final database of fbfbf1d
 ``ring_out_valid``, hold         135.4           75.6            final database of fbfbf1d
+inputs, setup                    13.4 to 34.6    7.7 to 20.0     final database of 85643b9
+inputs, hold                     4.5 to 17.5     4.1 to 12.1     final database of 85643b9
+other outputs, setup             0.7 to 5.6      0.7 to 5.2      final database of 85643b9
+other outputs, hold              7.5 to 33.4     4.2 to 19.6     final database of 85643b9
+``ring_out_valid``, setup        0.7             0.7             final database of 85643b9
+``ring_out_valid``, hold         135.9           79.0            final database of 85643b9
 ================================ =============== =============== ==================================
 
 Inputs read better through the model by about the 5 % derate of their internal
 path and of the clock insertion, which its check arcs do not carry. On the
 early views of run cts-2 the widest output differences were at ``cpu_bvalid``,
 whose port wire had a slew of about 520 ps at SS before electrical repair; on the
-final database every port but ``ring_out_valid`` lies within 36 ps. The chip should
+final databases every port but ``ring_out_valid`` lies within 36 ps. The chip should
 keep 50 ps of margin on each path that it times through the model and time the
 hold of ``ring_out_valid`` flat. Its sign-off of the boundary paths should time
 the block flat, from ``gab.v`` and the SPEF of the corner.

@@ -5,7 +5,8 @@ One row per run that decided something. Slack is at SS with 5 % OCV and the 35 p
 setup uncertainty unless the record says otherwise. Hold before the clock tree is
 with ideal clocks. Overflow is the placer's density overflow in a placement row and the
 router's overflow count in a global route row. Hold of the clock tree and global
-route rows is at FF.
+route rows is at FF. Row grt-10 is the first global route, before repair, of a
+variant of the fifth run's flow without the M7 reserve, which was not kept.
 
 ========= ======= ============ ==== ====== ====== ====== ======== === ======== ==================
 run       commit  stage        TAGS WNS ps TNS ns hold   overflow DRC area um2 record
@@ -45,4 +46,12 @@ final-2   fbfbf1d final        128  -60.4  -1.56  -65.3  .        0   34,298   T
 grt-8     fd87b1e global route 128  -47.2  -0.12  -2.5   127      .   34,329   Fourth routed run
 drt-4     fd87b1e detail route 128  .      .      .      .        0   .        Fourth routed run
 final-3   08b8e9e final        128  -44.9  -0.42  -8.2   .        0   34,329   Fourth routed run
+final-3r  07716b0 final        128  -44.9  -0.42  -8.2   .        0   34,329   Clean checkout run
+place-11  b066fbc placement    128  -18.7  -0.06  .      .        .   32,930   Fifth routed run
+cts-8     b066fbc clock tree   128  -38.0  -0.21  2.8    .        .   33,993   Fifth routed run
+grt-9     b066fbc global route 128  -8.6   -0.009 2.3    123      .   34,888   Fifth routed run
+grt-10    .       global route 128  -197.5 -60.6  -8.1   100      .   .        Fifth routed run
+drt-5     b066fbc detail route 128  .      .      .      .        0   .        Fifth routed run
+final-4   b066fbc final        128  0.1    0.0    -11.3  .        0   34,888   Fifth routed run
+final-5   85643b9 final        128  0.1    0.0    -2.0   .        0   34,888   Fifth routed run
 ========= ======= ============ ==== ====== ====== ====== ======== === ======== ==================
