@@ -260,3 +260,23 @@ TT, port skew 29.8 ps at SS, DRC on 133 of 663 windows, mutants 27 of 30 and 19 
 Not checked here: a global route without overflow (123, left to the detailed
 router); the views and the netlist bench on the fifth run's own database (they ran
 on the release database).
+
+Own scripts
+-----------
+
+``make signoff-scripts`` (run by the release's ``make signoff`` after sign-off)
+failed only on the bus plan check, so the command's exit status was 2. Scan shift
+(31 chains, 26,452 registers, every bit out after its chain's length), the scan
+chain and floorplan check, SLVT share (10.7 %), utilization (58.1 %), the clock
+tree (insertion and skew 283.6 and 59.7 ps at SS, 233.0 and 51.1 ps at TT, 209.8
+and 49.3 ps at FF, from extraction), four-state on RTL and netlist, the power
+sources and the wire check passed. The bus plan check passed its register groups,
+crossings and the other stage delays and layer shares, and failed the same five
+items as on the fourth run: the response-in stage to the slot enables 965 ps
+against 900 (989 on the fourth run), the store macro read 651 against 600 (658),
+the memory outputs 453 against 420 (499), and the layer shares of the reorder read
+(66 %) and the target payload (69 %) against 70 %.
+
+``make views views-check`` passed at SS and FF (``runs/final/views_check_ss.txt``,
+``views_check_ff.txt``), and ``make netlist-bench`` passed on the final netlist: read
+request 5 cycles (bound 6), read response 5 cycles (bound 7).
