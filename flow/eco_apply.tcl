@@ -7,13 +7,13 @@ source [file join $project scripts check_wires.tcl]
 # instance and its new master, which must be a flavour of the old cell with the same
 # outline, and no net may lose its wires.
 
-read_db $build/5_2_route.odb
+read_db $build/5_3_route.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
 set open_before [llength [open_nets $block]]
 if {$open_before > 0} {
-  fail "eco apply: $open_before nets without wires in 5_2_route.odb"
+  fail "eco apply: $open_before nets without wires in 5_3_route.odb"
 }
 
 set file [open $build/5_3_eco_swaps.txt]

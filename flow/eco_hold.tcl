@@ -23,7 +23,7 @@ if {$mode ni {func shift}} {
 }
 set label "eco hold $mode"
 
-read_db $build/5_2_route.odb
+read_db $build/5_3_route.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 rename_shared_nets $block "eco hold $mode"
@@ -54,7 +54,10 @@ foreach line $lines {
 }
 puts "$label: $listed listed swaps made"
 
+# parasitics before and after the constraints, as in flow/eco.tcl
 read_corner_libs
+read_spef -corner ss $build/5_3_eco.spef
+read_spef -corner ff $build/5_3_eco.spef
 set ::clock_tree_built 1
 read_sdc $project/constraints/$mode.sdc
 set_propagated_clock [all_clocks]

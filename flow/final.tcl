@@ -39,15 +39,18 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog $build/6_final.v -remove_cells $physical_only
 
 # extracted timing at both corners
+# The parasitics come before and after the constraints, as in flow/eco.tcl.
 read_corner_libs
-set ::clock_tree_built 1
-read_sdc $project/constraints/func.sdc
-set_propagated_clock [all_clocks]
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
+read_spef -corner ss $build/6_final.spef
+read_spef -corner ff $build/6_final.spef
+set ::clock_tree_built 1
+read_sdc $project/constraints/func.sdc
+set_propagated_clock [all_clocks]
 read_spef -corner ss $build/6_final.spef
 read_spef -corner ff $build/6_final.spef
 report_corner_slack "final"

@@ -148,7 +148,7 @@ clock-report: $(GAB)/5_cts.odb
 # routing
 GRT_INPUTS = $(STAMPS)/cts.hash flow/common.tcl flow/global_route.tcl constraints/func.sdc
 DRT_INPUTS = $(STAMPS)/grt.hash flow/common.tcl flow/detail_route.tcl
-ECO_INPUTS = $(STAMPS)/drt.hash flow/common.tcl flow/names.tcl flow/eco.tcl flow/hold_swaps.tcl flow/eco_hold.tcl flow/eco_apply.tcl scripts/check_wires.tcl constraints/func.sdc constraints/shift.sdc
+ECO_INPUTS = $(STAMPS)/drt.hash flow/common.tcl flow/names.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_route_drt.tcl flow/eco.tcl flow/hold_swaps.tcl flow/eco_hold.tcl flow/eco_apply.tcl scripts/check_wires.tcl constraints/func.sdc constraints/shift.sdc
 FINAL_INPUTS = $(STAMPS)/eco.hash flow/common.tcl flow/names.tcl flow/final.tcl constraints/func.sdc
 
 $(STAMPS)/grt.hash: $(STAMPS)/cts.hash FORCE
@@ -166,9 +166,22 @@ $(GAB)/5_1_grt.odb: $(STAMPS)/grt.hash $(GAB)/5_cts.odb
 $(GAB)/5_2_route.odb: $(STAMPS)/drt.hash $(GAB)/5_1_grt.odb
 	$(OPENROAD_RUN) flow/detail_route.tcl 2>&1 | tee $(GAB)/logs/5_2_route.log
 
-# ECO on the routed database: threshold swaps against extracted setup and hold in both modes,
-# no new routing
+# ECO on the routed database: electrical and hold repair with the changed nets routed again,
+# then threshold swaps against extracted setup and hold in both modes, with no new routing
+# The detailed router runs again, at most six times, while it stops with DRT-1231 at a pin
+# not yet listed: that net then loses its wires too (flow/eco_route_drt.tcl).
 $(GAB)/5_3_eco.odb: $(STAMPS)/eco.hash $(GAB)/5_2_route.odb
+	$(OPENROAD_RUN) flow/eco_extract.tcl 2>&1 | tee $(GAB)/logs/5_3_eco_extract.log
+	$(OPENROAD_RUN) flow/eco_route.tcl 2>&1 | tee $(GAB)/logs/5_3_eco_route.log
+	rm -f $(GAB)/5_3_route_pins.txt $(GAB)/5_3_route.odb
+	for try in 1 2 3 4 5 6; do \
+	  if $(OPENROAD_RUN) flow/eco_route_drt.tcl > $(GAB)/logs/5_3_eco_route_drt_$$try.log 2>&1; then break; fi; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(GAB)/logs/5_3_eco_route_drt_$$try.log); \
+	  if [ -z "$$pin" ] || grep -qxF "$$pin" $(GAB)/5_3_route_pins.txt 2>/dev/null; then \
+	    echo "eco route drt: try $$try failed, see $(GAB)/logs/5_3_eco_route_drt_$$try.log"; exit 1; fi; \
+	  echo "eco route drt: try $$try stopped at $$pin"; echo "$$pin" >> $(GAB)/5_3_route_pins.txt; \
+	done
+	test -f $(GAB)/5_3_route.odb
 	$(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(GAB)/logs/5_3_eco.log
 	GAB_ECO_MODE=func $(OPENROAD_RUN) flow/eco_hold.tcl 2>&1 | tee $(GAB)/logs/5_3_eco_hold_func.log
 	GAB_ECO_MODE=shift $(OPENROAD_RUN) flow/eco_hold.tcl 2>&1 | tee $(GAB)/logs/5_3_eco_hold_shift.log

@@ -12,7 +12,10 @@
 # capturing register, judged by the slack at the endpoint, since the flavours' hold
 # times differ (on that run an RVT capture register took one endpoint from -2.4 to
 # +0.6 ps at FF, and another from -2.0 to -2.9). No swap may take the worst hold slack
-# at any pin of its cell below the smaller of its old value and the target. Clock gates, latches, macros,
+# at any pin of its cell below the smaller of its old value and the target, nor take
+# the transition of a net that the cell drives above 300 ps, since a slower flavour
+# drives its net more weakly and the ECO stage's electrical repair comes before the
+# swaps. Clock gates, latches, macros,
 # ties and the clock tree's cells are left alone, so no clock arrival moves beyond the
 # small change of a swapped register's clock pin load. The session's timing must be set
 # up (both corners, the mode's SDC, extracted parasitics, which a swap leaves in place);
@@ -73,6 +76,24 @@ proc cell_hold_slack {name} {
   }
   return $worst
 }
+
+# the largest transition on the nets that a cell drives, in ps (the slow corner's)
+proc cell_out_slew {name} {
+  set worst 0
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
+      set slew [get_property $load slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+# A swap may not take a net's transition above this, in ps: the limit is 320 ps, and the
+# flow's extracted transitions equalled sign-off's on the fifth routed run's database.
+set ::hold_swap_slew_limit 300
 
 proc swap_cell {name master_name} {
   replace_cell [get_cells $name] [lindex [get_lib_cells */$master_name] 0]
@@ -135,10 +156,12 @@ proc hold_swaps {target keep {label "eco"} {filter ""}} {
         set old [[$inst getMaster] getName]
         set before [get_property [get_pins $pin] slack_min]
         set cell_before [cell_hold_slack $name]
+        set slew_before [cell_out_slew $name]
         swap_cell $name [slower_flavour $old]
         if {[cell_setup_slack $name] < $keep
             || [get_property [get_pins $pin] slack_min] <= $before + 0.1
-            || [cell_hold_slack $name] < min($cell_before, $target)} {
+            || [cell_hold_slack $name] < min($cell_before, $target)
+            || [cell_out_slew $name] > max($slew_before, $::hold_swap_slew_limit)} {
           swap_cell $name $old
           incr undone
           continue

@@ -1,0 +1,181 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] names.tcl]
+
+# Electrical and hold repair on the routed database, with the changed nets routed again
+# After detailed routing, the fifth routed run kept 49 pins over the 320 ps slew limit at
+# SS (an INVx1 on a long wire to an output buffer read 411 ps) and a hold miss of -2.0 ps
+# at FF on a scan input fed straight from a register's output, which no threshold swap
+# could mend (run record Fifth routed run). Both need cells that the router must reach.
+# This session times the routed database on its extraction (flow/eco_extract.tcl),
+# repairs slew and capacitance with 10 % of margin and hold in the functional mode to
+# 3 ps, legalizes only the new and resized cells, takes the wires off every net whose
+# pins changed or moved, and gives those nets guides by an incremental global route;
+# flow/eco_route_drt.tcl then runs the detailed router on the whole database with the
+# other nets' wires in place. The threshold swaps of flow/eco.tcl and flow/eco_hold.tcl
+# follow on this database's extraction, so that setup lost here to buffers on critical
+# nets is won back, and the shift mode's hold is repaired there.
+
+set start [clock seconds]
+proc elapsed {what} {
+  puts [format "eco route: %s after %d s" $what [expr {[clock seconds] - $::start}]]
+}
+
+read_db $build/5_2_route.odb
+set block [ord::get_db_block]
+rename_shared_nets $block "eco route"
+set reports $build/reports
+file mkdir $reports
+
+# parasitics from flow/eco_extract.tcl, before and after the constraints, as in
+# flow/eco.tcl
+read_corner_libs
+set_wire_parasitics
+read_spef -corner ss $build/5_3_route.spef
+read_spef -corner ff $build/5_3_route.spef
+set ::clock_tree_built 1
+read_sdc $project/constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+read_spef -corner ss $build/5_3_route.spef
+read_spef -corner ff $build/5_3_route.spef
+report_corner_slack "eco route extracted"
+write_report $reports/eco_route_slew_before.rpt {report_check_types -max_slew -max_capacitance -scenes ss -violators}
+elapsed "timing"
+
+# the netlist and placement before repair
+proc net_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  }
+  foreach term [$net getBTerms] {
+    lappend pins [$term getName]
+  }
+  return [lsort $pins]
+}
+set old_master [dict create]
+set old_location [dict create]
+foreach inst [$block getInsts] {
+  dict set old_master [$inst getName] [[$inst getMaster] getName]
+  dict set old_location [$inst getName] [$inst getLocation]
+}
+set old_pins [dict create]
+foreach net [$block getNets] {
+  dict set old_pins [$net getName] [net_pins $net]
+}
+
+global_route -start_incremental
+
+# Nets on paths with less than 20 ps of setup slack at SS are kept out of the repair
+# unless a pin of theirs is within 3 % of the 320 ps slew limit. Repair times its new
+# nets without wires, and on the first try of this stage it put two buffers into the
+# tags' tick broadcast for the 10 % margin alone, which read -76.6 ps here and
+# -117.6 ps once routed and extracted, where the path had been at -62.3 ps (run record
+# Sixth routed run).
+proc net_slew {net} {
+  set worst 0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+# The found paths are gone after the next timing query, so the driving pins are named
+# first.
+set drivers [dict create]
+foreach path [find_timing_paths -path_delay max -scenes ss -slack_max 20 \
+                -group_path_count 100000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {$pin in {"" NULL} || [get_property $pin is_port]} continue
+    if {[get_property $pin direction] ne "output"} continue
+    dict set drivers [get_full_name $pin] 1
+  }
+}
+set critical_nets [dict create]
+foreach name [dict keys $drivers] {
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  if {$net ne ""} {
+    dict set critical_nets [get_full_name $net] 1
+  }
+}
+set protected {}
+foreach name [dict keys $critical_nets] {
+  set net [get_nets $name]
+  if {[net_slew $net] < 0.97 * 320} {
+    lappend protected $net
+  }
+}
+set_dont_touch $protected
+puts "eco route: [llength $protected] of [dict size $critical_nets] nets on paths under 20 ps of setup slack kept out of electrical repair"
+
+# slew and capacitance in both modes' sense: sign-off checks every net in both, so the
+# case on scan_en and scan_mode is lifted while repair runs (as at global route)
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+unset_dont_touch $protected
+write_report $reports/eco_route_slew_after.rpt {report_check_types -max_slew -max_capacitance -scenes ss -violators}
+report_corner_slack "eco route electrical repair"
+
+# hold in the functional mode, keeping 20 ps of setup slack where a hold buffer goes,
+# since the new nets are timed without wires here
+repair_timing -hold -hold_margin 3 -setup_margin 20 -max_utilization 70
+report_corner_slack "eco route hold repair"
+elapsed "repair"
+
+# Only new and resized cells move: every other placed cell is locked while the
+# legalizer runs.
+set locked {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_master $name] && [dict get $old_master $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    incr changed
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "eco route: $changed new or resized cells legalized"
+
+# the wires of every net whose pins changed or whose cells moved or changed master
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set dirty [expr {![dict exists $old_pins $name] || [dict get $old_pins $name] ne [net_pins $net]}]
+  if {!$dirty} {
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      set inst_name [$inst getName]
+      if {[dict get $old_master $inst_name] ne [[$inst getMaster] getName]
+          || [dict get $old_location $inst_name] ne [$inst getLocation]} {
+        set dirty 1
+        break
+      }
+    }
+  }
+  if {$dirty} {
+    incr rerouted
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+puts "eco route: $rerouted nets to route again"
+global_route -end_incremental -allow_congestion
+elapsed "global route"
+# The supply pins of the new cells are connected after detailed routing, as on the
+# database on which this stage was tried.
+write_db $build/5_3_route_grt.odb
