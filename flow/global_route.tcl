@@ -21,15 +21,20 @@ set_dont_use $dont_use_cells
 # first global route with M4 to M7 and -17.9 ps with M6 and M7 (run record Third routed
 # run).
 # The strip carries most of its wiring east-west, so M4 and M6 fill first while M5 and
-# M7 stay under a quarter used. M5 to M7 therefore keep only 15 % in reserve, and M2,
-# under the cell pins, keeps half.
+# M7 stay under a third used. M5 to M7 therefore keep only 5 % in reserve, and M2,
+# under the cell pins, keeps half. With 15 % kept on M5 to M7, the first global route of
+# the fifth routed run's tree left an overflow of 123 after 10 iterations (83 on M7 and
+# 28 on M6, no edge over by more than one track; with the clock nets allowed M5 as well,
+# the share on M7 was gone, so it was theirs), and setup read -211.6 ps at SS; with 5 %
+# the overflow was gone after 11 iterations and setup read -67.3 ps, with the clock nets
+# on M6 and M7 as before (run record Sixth routed run).
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3-M4 0.25
-set_global_routing_layer_adjustment M5-M7 0.15
+set_global_routing_layer_adjustment M5-M7 0.05
 
 # first global route, with a congestion map for the picture
-# Each overflow iteration takes about a minute at this size. After 10 the leftover overflow
+# Each overflow iteration takes about a minute at this size. After 20 any leftover overflow
 # is left to the detailed router, and the count is in the log and the congestion report.
 # The router drops a congested net's non-default rule one net at a time and starts all
 # iterations again for each, so the clock trunk's double-width rule is taken off here.
@@ -42,7 +47,7 @@ foreach net [$block getNets] {
 }
 puts "global route: non-default rule taken off $ndr_nets nets"
 pin_access
-global_route -congestion_iterations 10 -allow_congestion -verbose \
+global_route -congestion_iterations 20 -allow_congestion -verbose \
   -congestion_report_file $reports/grt_congestion.rpt
 estimate_parasitics -global_routing
 report_corner_slack "global route"
