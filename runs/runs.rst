@@ -6,7 +6,11 @@ setup uncertainty unless the record says otherwise. Hold before the clock tree i
 with ideal clocks. Overflow is the placer's density overflow in a placement row and the
 router's overflow count in a global route row. Hold of the clock tree and global
 route rows is at FF. Row grt-10 is the first global route, before repair, of a
-variant of the fifth run's flow without the M7 reserve, which was not kept.
+variant of the fifth run's flow without the M7 reserve, which was not kept. Row
+grt-11 is the first global route of the fifth run's tree with 5 % reserve on M5 to
+M7, which was kept, and row eco-1 the ECO stage's try with routing on the fifth run's
+routed database, before nets on critical paths were kept out of its repair; its
+figures are the flow's extracted timing after the swaps.
 
 ========= ======= ============ ==== ====== ====== ====== ======== === ======== ==================
 run       commit  stage        TAGS WNS ps TNS ns hold   overflow DRC area um2 record
@@ -54,4 +58,8 @@ grt-10    .       global route 128  -197.5 -60.6  -8.1   100      .   .        F
 drt-5     b066fbc detail route 128  .      .      .      .        0   .        Fifth routed run
 final-4   b066fbc final        128  0.1    0.0    -11.3  .        0   34,888   Fifth routed run
 final-5   85643b9 final        128  0.1    0.0    -2.0   .        0   34,888   Fifth routed run
+grt-11    .       global route 128  -67.3  -5.43  -16.3  0        .   .        Sixth routed run
+eco-1     .       ECO          128  -18.9  -0.03  3.1    .        0   .        Sixth routed run
+grt-12    14eb37b global route 128  17.6   0.0    0.7    0        .   34,795   Sixth routed run
+drt-6     14eb37b detail route 128  .      .      .      .        0   .        Sixth routed run
 ========= ======= ============ ==== ====== ====== ====== ======== === ======== ==================
