@@ -140,4 +140,30 @@ the 288 ps repair target, 4 capacitance misses); hold repair added 138 buffers f
 endpoints. The router's first run stopped in its third iteration, after 23 minutes,
 with DRT-1231 at the scan-enable pins of ``u_target.u_write_data.out_data[10]`` and
 ``u_target.beat_strobe[9]`` (a scan-enable pin as on the fifth run's database); the
-restart took those two nets' wires off as well.
+restart took those two nets' wires off as well and routed clean (4,870, 197, 108, 1,
+0 violations; 24.2 minutes, 26.0 GB peak), with no antenna violation. The swap
+sessions and the final database::
+
+  eco extracted: setup wns -57.5 ps, tns -3341.0 ps at ss; hold wns -2.5 ps, tns -2.5 ps at ff; hold wns 16.8 ps at ss
+  eco: 96 cells swapped to another threshold flavour
+  eco repaired: setup wns 0.0 ps, tns 0.0 ps at ss; hold wns -2.5 ps, tns -2.5 ps at ff; hold wns 16.8 ps at ss
+  eco hold func: 6 swaps to a slower flavour for hold, 1 tried and undone, 0 endpoints without a swap in the last round, 0 endpoints below 0 ps at ff
+  eco hold shift: 0 swaps to a slower flavour for hold, 0 tried and undone, 0 endpoints without a swap in the last round, 0 endpoints below 0 ps at ff
+  eco apply: 102 cells swapped, every routed net keeps its wires
+  final: setup wns 0.0 ps, tns 0.0 ps at ss; hold wns 3.1 ps, tns 0.0 ps at ff; hold wns 17.3 ps at ss
+
+The routing of the ECO took setup from -55.2 ps to -57.5 ps, against 55 ps lost on
+the fifth run's database before the critical-net rule. The setup swaps stop at zero
+slack, so setup at SS is met with no margin. The ECO stage took 84 minutes, 49 of
+them in the two router runs; cell area 34,826 um2.
+
+A session of the same kind as the ECO stage's (the final database and its SPEF, the
+SPEF read before and after the SDC, scan_en and scan_mode free for the slew report)
+read before sign-off, in each mode: setup 0.0 ps at SS, hold +3.1 ps at FF, and six
+pins over 320 ps of slew at SS: ``wire26452/A`` 369.1 ps (the input of a buffer that
+the ECO stage's repair added, timed there without wires), ``_104308_/Y`` 353.0 ps,
+``_134423_/A`` 327.3 ps and three under 323 ps; the fifth run's final database read
+49, worst 410.9 ps. The worst register clock pin read 71.3 ps of slew at SS (75.1 ps
+on the fifth run's final database). signoff/pending was set from these figures
+before sign-off started: the slack row was removed and the electrical row gives the
+six pins.
