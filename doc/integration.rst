@@ -7,13 +7,15 @@ on the east. Its core is inset 2.16 um on all sides. Signals use M1 to M7, and M
 and M9 carry only its power grid. The chip places four copies, one per cluster,
 each with its cluster on the west.
 
-Figures in this document come from three databases. Those marked *provisional* are
+Figures in this document come from four databases. Those marked *provisional* are
 from the clock tree database of run cts-2 (run record First global route), with
 parasitics estimated from the placement. Those marked *final database of fbfbf1d*
 come from the routed and extracted database of the third routed run (run record
-Third routed run), and those marked *final database of 85643b9* from that of the
-fifth routed run after the ECO stage's hold swaps (run record Fifth routed run,
-``build/gab/6_final.odb``), the release database, which is not signed off; they are rebuilt by the targets named
+Third routed run), those marked *final database of 85643b9* from that of the fifth
+routed run after the ECO stage's hold swaps (run record Fifth routed run), release
+1.0, and those marked *sixth routed run (14eb37b)* from the final database of the
+sixth routed run (run record Sixth routed run, ``build/gab/6_final.odb``), release
+1.1. Neither release is signed off; the figures are rebuilt by the targets named
 with them. The chip must not be built to a provisional figure.
 
 Views
@@ -227,6 +229,12 @@ other outputs, setup             0.7 to 5.6      0.7 to 5.2      final database 
 other outputs, hold              7.5 to 33.4     4.2 to 19.6     final database of 85643b9
 ``ring_out_valid``, setup        0.7             0.7             final database of 85643b9
 ``ring_out_valid``, hold         135.9           79.0            final database of 85643b9
+inputs, setup                    13.7 to 34.6    7.9 to 20.5     sixth routed run (14eb37b)
+inputs, hold                     4.5 to 16.8     4.2 to 11.7     sixth routed run (14eb37b)
+other outputs, setup             0.6 to 4.6      0.6 to 3.9      sixth routed run (14eb37b)
+other outputs, hold              7.6 to 37.7     4.4 to 23.0     sixth routed run (14eb37b)
+``ring_out_valid``, setup        0.5             0.5             sixth routed run (14eb37b)
+``ring_out_valid``, hold         138.5           80.8            sixth routed run (14eb37b)
 ================================ =============== =============== ==================================
 
 Inputs read better through the model by about the 5 % derate of their internal

@@ -167,3 +167,32 @@ the ECO stage's repair added, timed there without wires), ``_104308_/Y`` 353.0 p
 on the fifth run's final database). signoff/pending was set from these figures
 before sign-off started: the slack row was removed and the electrical row gives the
 six pins.
+
+Sign-off run
+------------
+
+``make signoff THREADS=8`` went on from the final database: GDS, then ``signoff run
+--record`` (8 jobs, 68 minutes, beside ``make views views-check netlist-bench``),
+which ended SIGNOFF OPEN: 26 checks passed and electrical is open.
+
+- electrical: 6 pins over 320 ps of slew at SS in each mode, the flow's six
+  (worst 369.1 ps at ``wire26452/A``, 353.0 ps at ``_104308_/Y``); 277.7 ps at TT and
+  277.2 ps at FF; no capacitance miss (worst 18.7 fF at SS against 23.0).
+- slack passed: setup +0.02 ps at SS (``u_tags.link_id[2]`` to
+  ``u_tags.order_linked``), output setup +35.8 ps; hold +2.9 ps at FF
+  (``cpu_wdata[60]`` to ``u_cpu_port.w_slot_1[77]``) and +11.2 ps at TT in each mode.
+  Sign-off's figures equal the flow's own extracted timing of the final database.
+- clocks passed: clock slew 51.4 ps at TT (56.0 on the fifth run's database), port
+  skew 29.0 ps at SS against 55.6.
+- IR drop 2.27 % on VDD and 2.65 % on VSS, power 92.63 mW at TT, DRC on 133 of 663
+  windows, mutants 27 of 30 and 19 of 20, 98,880 logic cells, wire length 1.816 m
+  (1.872 m on the fifth run's database).
+
+``make views-check`` passed at SS and FF (runs/final) and ``make netlist-bench``
+read the read request and response latencies as 5 and 5 cycles on the final
+netlist. The lock check had nothing to compare in the worktree; ``signoff run
+--only lock`` in the project's own checkout passed.
+
+Not checked here: whether the ECO stage's detailed route moved wires of nets it
+did not take the wires off; why the router stops with DRT-1231 at scan-enable
+pins that had access points; a second ECO round for the six slew pins.
