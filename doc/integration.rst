@@ -109,20 +109,26 @@ FF     207.1 ps     266.8 ps      98.4 ps   final database of fbfbf1d, own trunk
 SS     240.4 ps     283.6 ps      59.7 ps   final database of 85643b9, own trunk
 TT     .            233.0 ps      51.1 ps   final database of 85643b9, own trunk
 FF     175.3 ps     209.8 ps      49.3 ps   final database of 85643b9, own trunk
+SS     242.4 ps     296.3 ps      68.7 ps   sixth routed run (14eb37b), own trunk
+TT     .            247.1 ps      62.4 ps   sixth routed run (14eb37b), own trunk
+FF     177.7 ps     223.3 ps      60.1 ps   sixth routed run (14eb37b), own trunk
 ====== ============ ============= ========= ===================================
 
 The stock tree missed the specification's insertion at SS and TT and its skew at
 all three corners. The own trunk of the third routed run met the insertion at
 every corner but missed the skew (latest sink ``u_store_buffer.g_slot[13].header_q[0]``,
 earliest ``u_target.head[65]`` at SS), because the router took the trunk's
-east-west runs down to M4. The release database routes the clock on M6 and M7
-alone and meets both at every corner; the chip should be built to these figures. The mean arrivals are those of ``make views``
+east-west runs down to M4. The fifth and sixth routed runs route the clock on M6
+and M7 alone and meet both at every corner. The sixth run's global route keeps 5 %
+of M5 to M7 in reserve instead of 15 %, and its clock nets were routed anew: skew
+at SS rose from 59.7 to 68.7 ps and insertion from 283.6 to 296.3 ps. The chip
+should be built to the sixth run's figures (release 1.1). The mean arrivals are those of ``make views``
 (``gab_ss_clocks.txt``, ``gab_ff_clocks.txt``).
 
 ``clk_ring`` has no insertion target. Its ports (``ring_*``) have budgets of 1.6 ns
-on each side, and its mean arrival is 152.0 ps at SS and 108.0 ps at FF on the
-final database of ``85643b9`` (155.0 and 111.4 ps on that of ``fbfbf1d``, 135.1 and
-93.4 ps in run cts-2).
+on each side, and its mean arrival is 157.8 ps at SS and 113.1 ps at FF on the
+sixth routed run's final database (152.0 and 108.0 ps on that of ``85643b9``, 155.0
+and 111.4 ps on that of ``fbfbf1d``, 135.1 and 93.4 ps in run cts-2).
 
 Resets and credits
 ------------------

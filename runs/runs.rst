@@ -62,4 +62,5 @@ grt-11    .       global route 128  -67.3  -5.43  -16.3  0        .   .        S
 eco-1     .       ECO          128  -18.9  -0.03  3.1    .        0   .        Sixth routed run
 grt-12    14eb37b global route 128  17.6   0.0    0.7    0        .   34,795   Sixth routed run
 drt-6     14eb37b detail route 128  .      .      .      .        0   .        Sixth routed run
+final-6   cb481a5 final        128  0.02   0.0    2.9    .        0   34,826   Sixth routed run
 ========= ======= ============ ==== ====== ====== ====== ======== === ======== ==================

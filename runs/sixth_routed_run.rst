@@ -193,6 +193,11 @@ read the read request and response latencies as 5 and 5 cycles on the final
 netlist. The lock check had nothing to compare in the worktree; ``signoff run
 --only lock`` in the project's own checkout passed.
 
+Hold buffers by stage on this database: 6,561 after the tree in the functional
+mode and 7,774 in the shift mode (the fifth run's tree, by class in run record Fifth
+routed run), 121 and 186 in the two hold repairs at global route, 138 in the ECO
+stage, with 6 hold swaps after it.
+
 Not checked here: whether the ECO stage's detailed route moved wires of nets it
 did not take the wires off; why the router stops with DRT-1231 at scan-enable
 pins that had access points; a second ECO round for the six slew pins.
