@@ -193,6 +193,16 @@ read the read request and response latencies as 5 and 5 cycles on the final
 netlist. The lock check had nothing to compare in the worktree; ``signoff run
 --only lock`` in the project's own checkout passed.
 
+The own scripts (``make signoff-scripts``, run by ``make signoff`` after the OPEN
+verdict) passed but for the bus plan, so the command exited 2: clock insertion
+296.3 ps and skew 68.7 ps at SS (247.1 / 62.4 ps at TT, 223.3 / 60.1 ps at FF;
+283.6 / 59.7 ps at SS on the fifth run's database from the same tree), SLVT 10.7 %,
+utilization 58.0 %, scan shift of 31 chains and four-state simulation of RTL and
+netlist, wires and power sources. The bus plan check failed the same five items as
+on release 1.0: the response-in stage to the slot enables 959 ps (budget 900), the
+store macro read 626 ps (600), the memory outputs 459 ps (420), and the layer shares
+of the reorder read (64 %) and the target payload (just under 70 %).
+
 Hold buffers by stage on this database: 6,561 after the tree in the functional
 mode and 7,774 in the shift mode (the fifth run's tree, by class in run record Fifth
 routed run), 121 and 186 in the two hold repairs at global route, 138 in the ECO
