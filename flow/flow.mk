@@ -148,14 +148,17 @@ clock-report: $(GAB)/5_cts.odb
 # routing
 GRT_INPUTS = $(STAMPS)/cts.hash flow/common.tcl flow/global_route.tcl constraints/func.sdc
 DRT_INPUTS = $(STAMPS)/grt.hash flow/common.tcl flow/detail_route.tcl
-ECO_INPUTS = $(STAMPS)/drt.hash flow/common.tcl flow/names.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_route_drt.tcl flow/eco.tcl flow/hold_swaps.tcl flow/eco_hold.tcl flow/eco_apply.tcl scripts/check_wires.tcl constraints/func.sdc constraints/shift.sdc
+ECO_ROUTE_INPUTS = $(STAMPS)/drt.hash flow/common.tcl flow/names.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_route_drt.tcl constraints/func.sdc
+ECO_INPUTS = $(STAMPS)/eco_route.hash flow/common.tcl flow/names.tcl flow/eco.tcl flow/hold_swaps.tcl flow/eco_hold.tcl flow/eco_apply.tcl scripts/check_wires.tcl constraints/func.sdc constraints/shift.sdc
 FINAL_INPUTS = $(STAMPS)/eco.hash flow/common.tcl flow/names.tcl flow/final.tcl constraints/func.sdc
 
 $(STAMPS)/grt.hash: $(STAMPS)/cts.hash FORCE
 	$(call stamp,grt,$(GRT_INPUTS))
 $(STAMPS)/drt.hash: $(STAMPS)/grt.hash FORCE
 	$(call stamp,drt,$(DRT_INPUTS))
-$(STAMPS)/eco.hash: $(STAMPS)/drt.hash FORCE
+$(STAMPS)/eco_route.hash: $(STAMPS)/drt.hash FORCE
+	$(call stamp,eco_route,$(ECO_ROUTE_INPUTS))
+$(STAMPS)/eco.hash: $(STAMPS)/eco_route.hash FORCE
 	$(call stamp,eco,$(ECO_INPUTS))
 $(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
 	$(call stamp,final,$(FINAL_INPUTS))
@@ -166,11 +169,13 @@ $(GAB)/5_1_grt.odb: $(STAMPS)/grt.hash $(GAB)/5_cts.odb
 $(GAB)/5_2_route.odb: $(STAMPS)/drt.hash $(GAB)/5_1_grt.odb
 	$(OPENROAD_RUN) flow/detail_route.tcl 2>&1 | tee $(GAB)/logs/5_2_route.log
 
-# ECO on the routed database: electrical and hold repair with the changed nets routed again,
-# then threshold swaps against extracted setup and hold in both modes, with no new routing
+# ECO on the routed database, in two targets: 5_3_route.odb, electrical and hold repair with
+# the changed nets routed again, and 5_3_eco.odb, threshold swaps against extracted setup,
+# slew and hold in both modes with no new routing, so that a change to the swaps starts
+# from the routed ECO database and not from the router
 # The detailed router runs again, at most six times, while it stops with DRT-1231 at a pin
 # not yet listed: that net then loses its wires too (flow/eco_route_drt.tcl).
-$(GAB)/5_3_eco.odb: $(STAMPS)/eco.hash $(GAB)/5_2_route.odb
+$(GAB)/5_3_route.odb: $(STAMPS)/eco_route.hash $(GAB)/5_2_route.odb
 	$(OPENROAD_RUN) flow/eco_extract.tcl 2>&1 | tee $(GAB)/logs/5_3_eco_extract.log
 	$(OPENROAD_RUN) flow/eco_route.tcl 2>&1 | tee $(GAB)/logs/5_3_eco_route.log
 	rm -f $(GAB)/5_3_route_pins.txt $(GAB)/5_3_route.odb
@@ -181,7 +186,9 @@ $(GAB)/5_3_eco.odb: $(STAMPS)/eco.hash $(GAB)/5_2_route.odb
 	    echo "eco route drt: try $$try failed, see $(GAB)/logs/5_3_eco_route_drt_$$try.log"; exit 1; fi; \
 	  echo "eco route drt: try $$try stopped at $$pin"; echo "$$pin" >> $(GAB)/5_3_route_pins.txt; \
 	done
-	test -f $(GAB)/5_3_route.odb
+	test -f $@
+
+$(GAB)/5_3_eco.odb: $(STAMPS)/eco.hash $(GAB)/5_3_route.odb
 	$(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(GAB)/logs/5_3_eco.log
 	GAB_ECO_MODE=func $(OPENROAD_RUN) flow/eco_hold.tcl 2>&1 | tee $(GAB)/logs/5_3_eco_hold_func.log
 	GAB_ECO_MODE=shift $(OPENROAD_RUN) flow/eco_hold.tcl 2>&1 | tee $(GAB)/logs/5_3_eco_hold_shift.log
