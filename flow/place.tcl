@@ -39,6 +39,80 @@ foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
   repair_tie_fanout -separation 0.5 [get_lib_pins */$tie]
 }
 
+# mem_ pins below their registers
+# The floorplan packs each mem_ channel's pins in name order along its macro pair before
+# any cell is placed, up to 60 um sideways from the registers behind them. Each pin
+# moves to the next free M5 track pair at or east of its placed register, in x order,
+# over a target macro and never in the pin channel between two.
+proc register_x {bterm} {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "OUTPUT" && [$net getFirstOutput] ne "NULL"} {
+    set inst [[$net getFirstOutput] getInst]
+    while {[regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+      set driver [[[$inst findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+    }
+    return [lindex [$inst getLocation] 0]
+  }
+  set sum 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    incr sum [lindex [[$iterm getInst] getLocation] 0]
+    incr count
+  }
+  if {$count == 0} {
+    return [[$bterm getBBox] xMin]
+  }
+  return [expr {$sum / $count}]
+}
+
+set mem_pins {}
+foreach bterm [$block getBTerms] {
+  if {[string match mem_* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    lappend mem_pins [list $bterm [register_x $bterm]]
+  }
+}
+set mem_macros {}
+foreach inst [$block getInsts] {
+  if {[regexp {u_sram_(payload|response)_} [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend mem_macros [list [$box xMin] [$box xMax] [$box yMax]]
+  }
+}
+set mem_macros [lsort -integer -index 0 $mem_macros]
+set m5 [[ord::get_db_tech] findLayer M5]
+set m5_tracks [[$block findTrackGrid $m5] getGridX]
+set pitch [expr {2 * ([lindex $m5_tracks 1] - [lindex $m5_tracks 0])}]
+set first_track [lindex $m5_tracks 0]
+set next_x -1
+foreach entry [lsort -integer -index 1 $mem_pins] {
+  lassign $entry bterm x
+  set x [expr {max($x, $next_x)}]
+  set track {}
+  foreach macro $mem_macros {
+    lassign $macro left right
+    set low [expr {$first_track + (($left - $first_track) / $pitch + 1) * $pitch}]
+    set high [expr {$right - $pitch}]
+    if {$x > $high} continue
+    set track [expr {max($low, $first_track + (($x - $first_track + $pitch - 1) / $pitch) * $pitch)}]
+    break
+  }
+  if {$track eq ""} {
+    fail "no track left for [$bterm getName] over the target macros"
+  }
+  set next_x [expr {$track + $pitch}]
+  foreach bpin [$bterm getBPins] {
+    set box [lindex [$bpin getBoxes] 0]
+    set half [expr {[$box getDX] / 2}]
+    set height [$box getDY]
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $m5 [expr {$track - $half}] 0 [expr {$track + $half}] $height
+  $bpin setPlacementStatus PLACED
+}
+
 # port buffers
 # Every switching port gets a buffer of its own at the pin. Under the functional case
 # analysis buffer_ports skips the clocks, scan_en and scan_mode, which keep their nets.
@@ -59,6 +133,42 @@ foreach bterm [$block getBTerms] {
   [$buffer findITerm A] connect $gated
   [$buffer findITerm Y] connect $port_net
   place_at_port $buffer $bterm
+}
+
+# mem_ port buffers on the macro edge
+# A mem_ pin lies under a target macro, so its buffer would be legalized into the
+# nearest pin channel and reach the pin along the die edge. It is set on the macro's top
+# edge above the pin instead. Global placement drew the inverters and buffers between an
+# output buffer and its register toward the pin's first position, so they go back
+# beside the register.
+foreach bterm [$block getBTerms] {
+  if {![string match mem_* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+  set pin_x [[$bterm getBBox] xMin]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set buffer [$iterm getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    foreach macro $mem_macros {
+      lassign $macro left right top
+      if {$pin_x >= $left && $pin_x <= $right} {
+        $buffer setLocation [expr {min($pin_x, $right - [[$buffer getMaster] getWidth])}] $top
+      }
+    }
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set chain {}
+    set inst $buffer
+    while {1} {
+      set driver [[[$inst findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} break
+      lappend chain $inst
+    }
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      foreach cell $chain {
+        $cell setLocation {*}[$inst getLocation]
+      }
+    }
+  }
 }
 
 # electrical repair
