@@ -457,29 +457,60 @@ module gab_store_buffer
     .gated_clk(stage_clk)
   );
 
+  // read data selects, decoded a cycle ahead
+  // The macros' read data arrives 240 ps into the cycle at SS. Each bit therefore takes
+  // one AND-OR level to the flit register, on selects registered with the stage, instead
+  // of the lane, pair and kind multiplexers in a row.
+  logic [3:0] send_upper;
+  logic [1:0] send_lower;
+  logic [3:0] stage_upper;
+  logic [1:0] stage_lower;
+
+  always_comb begin
+    send_upper = '0;
+    send_lower = '0;
+    case (send_kind)
+      FLIT_STORE: send_upper[send_lane] = 1'b1;
+      FLIT_HEADER: send_upper = '0;
+      FLIT_LOW: begin
+        send_upper[1] = 1'b1;
+        send_lower[0] = 1'b1;
+      end
+      default: begin
+        send_upper[3] = 1'b1;
+        send_lower[1] = 1'b1;
+      end
+    endcase
+  end
+
   always_ff @(posedge stage_clk) begin
     stage_kind <= send_kind;
     stage_head <= send_head;
     stage_address <= send_header.address;
     stage_strobes <= send_strobes;
     stage_lane <= send_lane;
+    stage_upper <= send_upper;
+    stage_lower <= send_lower;
   end
 
   logic [255:0] stage_data;
-  logic [255:0] lane_pair;
-  logic [127:0] lane_data;
-
-  assign lane_pair = stage_lane[1] ? read_high_data : read_low_data;
-  assign lane_data = stage_lane[0] ? lane_pair[255:128] : lane_pair[127:0];
+  logic [127:0] stage_fields;
 
   always_comb begin
     case (stage_kind)
-      FLIT_STORE: stage_data = {lane_data, 64'd0, stage_strobes[16*stage_lane +: 16], stage_address, 4'd0};
-      FLIT_HEADER: stage_data = {128'd0, stage_strobes, 16'd0, stage_address[43:2], 6'd0};
-      FLIT_LOW: stage_data = read_low_data;
-      default: stage_data = read_high_data;
+      FLIT_STORE: stage_fields = {64'd0, stage_strobes[16*stage_lane +: 16], stage_address, 4'd0};
+      FLIT_HEADER: stage_fields = {stage_strobes, 16'd0, stage_address[43:2], 6'd0};
+      default: stage_fields = '0;
     endcase
   end
+
+  assign stage_data[255:128] = ({128{stage_upper[0]}} & read_low_data[127:0])
+                             | ({128{stage_upper[1]}} & read_low_data[255:128])
+                             | ({128{stage_upper[2]}} & read_high_data[127:0])
+                             | ({128{stage_upper[3]}} & read_high_data[255:128]);
+  assign stage_data[127:0] = ({128{stage_lower[0]}} & read_low_data[127:0])
+                           | ({128{stage_lower[1]}} & read_high_data[127:0])
+                           | stage_fields;
 
   // flit output buffer
   logic flit_push;
