@@ -59,8 +59,9 @@ Pins
 
 Each interface has an edge of its own, as the data flow through the strip
 requires. The spans below are those of the floorplan of run cts-2. The first
-routed run moves ``clk_core`` onto its nearest M7 track, and its abstract gives
-the exact position of each pin.
+routed run moves ``clk_core`` onto its nearest M7 track, the place stage moves
+each ``mem_`` pin below its register (the ``mem_`` row is that of the placed
+design of ``c581d3a``), and the abstract gives the exact position of each pin.
 
 ====== ========================== ===== ===== ========================
 edge   ports                      layer pins  span (um)
@@ -69,8 +70,7 @@ west   ``cpu_*``                  M4    226   y 47.7 to 69.3
 west   ``cpu_*``                  M6    200   y 47.5 to 73.0
 east   ``noc_*``                  M4    636   y 0.8 to 96.7
 east   ``noc_*``                  M6    560   y 26.6 to 98.2
-south  ``mem_*``                  M5    400   x 248.6 to 286.9
-south  ``mem_*``                  M7    306   x 248.6 to 287.6
+south  ``mem_*``                  M5    706   x 174.5 to 344.7
 north  ``clk_core``               M7    1     x 250.56
 north  ``clk_ring``               M5    1     x 259.88
 north  ``ring_*``                 M5    64    x 255.7 to 265.2

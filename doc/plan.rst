@@ -363,14 +363,18 @@ channels keep the placer's cells away from the macro pins, so that their hold
 buffers find room after the clock tree.
 
 Pins follow the edges: ``cpu_*`` west, ``noc_*`` east on M4 and M6, ``mem_*``
-south on M5 and M7, and the ring, clocks, resets and scan pins north near the
-middle, with ``clk_core`` at the middle of the north edge. Each flit channel has a
-section of the east edge of its own, in the order of its fence at the channel ends
-(``noc_rqi`` from y = 0 to 40 um, ``noc_rso`` to 62, ``noc_rqo`` to 84 and
-``noc_rsi`` above), so that the 297-bit buses do not cross there. The memory write
-channels lie under the payload pair (174.5 to 265.1 um), whose buffer drives them,
-and the read channels under the response data pair (265.1 to 355.6 um), which the
-read data fills.
+south, and the ring, clocks, resets and scan pins north near the middle, with
+``clk_core`` at the middle of the north edge. Each flit channel has a section of the
+east edge of its own, in the order of its fence at the channel ends (``noc_rqi``
+from y = 0 to 40 um, ``noc_rso`` to 62, ``noc_rqo`` to 84 and ``noc_rsi`` above),
+so that the 297-bit buses do not cross there. The floorplan puts the memory write
+channels under the payload pair (174.5 to 265.1 um), whose buffer drives them, and
+the read channels under the response data pair (265.1 to 355.6 um), which the read
+data fills. The place stage then moves each ``mem_`` pin onto the M5 track pair
+below its placed register, over a target macro and outside the pin channels, and
+sets its port buffer on the macro's top edge above it, so that the wire climbs
+straight over the macro. Placed in name order along a pair, a ``mem_wdata`` bit ran
+up to 50 um sideways from its register and its buffer stood in the pin channel.
 
 The registers at the ends and stations of the long buses are placed by fences,
 one exclusive region per register group of the bus plan, inside the group's range.
