@@ -61,7 +61,7 @@ Each interface has an edge of its own, as the data flow through the strip
 requires. The spans below are those of the floorplan of run cts-2. The first
 routed run moves ``clk_core`` onto its nearest M7 track, the place stage moves
 each ``mem_`` pin below its register (the ``mem_`` row is that of the placed
-design of ``c581d3a``), and the abstract gives the exact position of each pin.
+design of ``528b42e``), and the abstract gives the exact position of each pin.
 
 ====== ========================== ===== ===== ========================
 edge   ports                      layer pins  span (um)

@@ -35,7 +35,7 @@ of the macros (clock tree database, placement estimates)::
   output1741/Y BUFx2    (223.9,2.4)    net 23.9 x 2.5 um    105 ps
   mem_wdata[60]         (248.1,0.0)
 
-The place stage (``c581d3a``) now moves each ``mem_`` pin onto the next free M5
+The place stage (``528b42e``) now moves each ``mem_`` pin onto the next free M5
 track pair at or east of its placed register, over a target macro and outside the
 pin channels, sets each ``mem_`` port buffer on the top edge of the macro above its
 pin, and puts the inverters between an output buffer and its register back beside
@@ -51,7 +51,7 @@ The read data of the store macros passed seven gates (lane pair, lane, flit kind
 the flit register's shift multiplexer, 375 ps) after the macro's 240 ps at SS. The
 wires were short: the multiplexers stood in the pin channel beside the read data
 pins, and the longest net ran 39 um to the flit register fence. In
-``gab_store_buffer`` (``9bf43be``) the flit stage now registers one-hot selects for
+``gab_store_buffer`` (``2f49dcc``) the flit stage now registers one-hot selects for
 each half of the flit with the stage, so that each read data bit passes one AND-OR
 level before the flit register's multiplexer. The bench passes (16 of 16, read
 latencies 5 and 5). The stage read 499 ps instead of 615 on the placement, 585
@@ -128,7 +128,7 @@ Results
 Stage delays in ps, shares in %, budgets and plan shares in parentheses. Release
 1.1 is its routed database; "flow" and "first" are the flow's global route and the
 first route of the repeated run and "place" its timing-repaired placement, before
-(old) and after (new) the changes. The new flow column has both changes (``9bf43be``,
+(old) and after (new) the changes. The new flow column has both changes (``2f49dcc``,
 setup +20.1 ps at SS and hold +4.3 ps at FF after the stage's repair, against +17.6
 and +0.7 before, no overflow); the new first-route and placement figures are those of
 each change alone.
@@ -137,12 +137,12 @@ each change alone.
 item                         release flow  first place flow  first place commit
                              1.1     old   old   old   new   new   new
 ============================ ======= ===== ===== ===== ===== ===== ===== =========
-memory outputs (420)         459     394   530   344   282   279   242   c581d3a
-store macro read (600)       626     637   614   615   590   585   499   9bf43be
+memory outputs (420)         459     394   530   344   282   279   242   528b42e
+store macro read (600)       626     637   614   615   590   585   499   2f49dcc
 response station to slot     959     918   1,077 1,024 981   .     1,025 .
 enables (900)
 reorder read share (70)      64      64    66    .     72    .     .     .
-target payload share (70)    < 70    70    74    .     72    75    .     c581d3a
+target payload share (70)    < 70    70    74    .     72    75    .     528b42e
 ============================ ======= ===== ===== ===== ===== ===== ===== =========
 
 Not checked: any detailed route or extraction of the changes; the netlist-to-RTL

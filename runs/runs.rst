@@ -63,6 +63,6 @@ eco-1     .       ECO          128  -18.9  -0.03  3.1    .        0   .        S
 grt-12    14eb37b global route 128  17.6   0.0    0.7    0        .   34,795   Sixth routed run
 drt-6     14eb37b detail route 128  .      .      .      .        0   .        Sixth routed run
 final-6   cb481a5 final        128  0.02   0.0    2.9    .        0   34,826   Sixth routed run
-place-12  9bf43be placement    128  0.1    0.0    .      .        .   32,833   Bus plan misses
-grt-13    9bf43be global route 128  20.1   0.0    4.3    0        .   34,675   Bus plan misses
+place-12  2f49dcc placement    128  0.1    0.0    .      .        .   32,833   Bus plan misses
+grt-13    2f49dcc global route 128  20.1   0.0    4.3    0        .   34,675   Bus plan misses
 ========= ======= ============ ==== ====== ====== ====== ======== === ======== ==================
