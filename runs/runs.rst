@@ -65,4 +65,7 @@ drt-6     14eb37b detail route 128  .      .      .      .        0   .        S
 final-6   cb481a5 final        128  0.02   0.0    2.9    .        0   34,826   Sixth routed run
 place-12  2f49dcc placement    128  0.1    0.0    .      .        .   32,833   Bus plan misses
 grt-13    2f49dcc global route 128  20.1   0.0    4.3    0        .   34,675   Bus plan misses
+grt-14    b7790c0 global route 128  17.6   0.0    0.7    0        .   34,795   Seventh routed run
+drt-7     b7790c0 detail route 128  .      .      .      .        0   .        Seventh routed run
+final-7   452481b final        128  0.02   0.0    2.9    .        0   34,826   Seventh routed run
 ========= ======= ============ ==== ====== ====== ====== ======== === ======== ==================
