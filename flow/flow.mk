@@ -221,8 +221,9 @@ $(GAB)/6_final.gds: $(GAB)/6_final.odb
 
 grt: $(GAB)/5_1_grt.odb
 route: $(GAB)/5_2_route.odb
+eco-route: $(GAB)/5_3_route.odb
 eco: $(GAB)/5_3_eco.odb
 final: $(GAB)/6_final.odb
 gds: $(GAB)/6_final.gds
 
-.PHONY: grt route eco final gds
+.PHONY: grt route eco-route eco final gds
