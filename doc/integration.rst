@@ -15,8 +15,13 @@ Third routed run), those marked *final database of 85643b9* from that of the fif
 routed run after the ECO stage's hold swaps (run record Fifth routed run), release
 1.0, and those marked *sixth routed run (14eb37b)* from the final database of the
 sixth routed run (run record Sixth routed run, ``build/gab/6_final.odb``), release
-1.1. Neither release is signed off; the figures are rebuilt by the targets named
-with them. The chip must not be built to a provisional figure.
+1.1. The seventh routed run (``452481b``, release 1.2) rebuilt that database with
+eight more threshold swaps for slew, and every figure marked *sixth routed run*
+read the same on it: the clock figures of ``make signoff-scripts`` and ``make
+views``, and the model check of ``make views-check`` (run record Seventh routed
+run). Release 1.2 is signed off by the sign-off command; releases 1.0 and 1.1 are
+not. The figures are rebuilt by the targets named with them. The chip must not be
+built to a provisional figure.
 
 Views
 -----
@@ -62,6 +67,8 @@ requires. The spans below are those of the floorplan of run cts-2. The first
 routed run moves ``clk_core`` onto its nearest M7 track, the place stage moves
 each ``mem_`` pin below its register (the ``mem_`` row is that of the placed
 design of ``528b42e``), and the abstract gives the exact position of each pin.
+Release 1.2 (``452481b``) predates that move and keeps the floorplan's ``mem_*``
+pins: 400 on M5 at x 248.6 to 286.9 and 306 on M7 at x 248.6 to 287.6.
 
 ====== ========================== ===== ===== ========================
 edge   ports                      layer pins  span (um)
@@ -122,7 +129,7 @@ east-west runs down to M4. The fifth and sixth routed runs route the clock on M6
 and M7 alone and meet both at every corner. The sixth run's global route keeps 5 %
 of M5 to M7 in reserve instead of 15 %, and its clock nets were routed anew: skew
 at SS rose from 59.7 to 68.7 ps and insertion from 283.6 to 296.3 ps. The chip
-should be built to the sixth run's figures (release 1.1). The mean arrivals are those of ``make views``
+should be built to the sixth run's figures, which release 1.2 repeats. The mean arrivals are those of ``make views``
 (``gab_ss_clocks.txt``, ``gab_ff_clocks.txt``).
 
 ``clk_ring`` has no insertion target. Its ports (``ring_*``) have budgets of 1.6 ns
