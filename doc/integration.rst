@@ -19,8 +19,9 @@ sixth routed run (run record Sixth routed run, ``build/gab/6_final.odb``), relea
 eight more threshold swaps for slew, and every figure marked *sixth routed run*
 read the same on it: the clock figures of ``make signoff-scripts`` and ``make
 views``, and the model check of ``make views-check`` (run record Seventh routed
-run). Release 1.2 is signed off by the sign-off command; releases 1.0 and 1.1 are
-not. The figures are rebuilt by the targets named with them. The chip must not be
+run). The sign-off command passes on release 1.2 and not on releases 1.0 and 1.1;
+release 1.2 still misses five items of the bus plan check, so no release is signed
+off. The figures are rebuilt by the targets named with them. The chip must not be
 built to a provisional figure.
 
 Views
