@@ -480,7 +480,6 @@ module gab
   logic [7:0] response_tag;
   logic response_high;
   logic response_error;
-  logic response_drop;
   logic hold_valid;
   logic pick_ready;
   logic slot_read;
@@ -512,7 +511,6 @@ module gab
     .response_tag(response_tag),
     .response_high(response_high),
     .response_error(response_error),
-    .response_drop(response_drop),
     .hold_valid(hold_valid),
     .pick_ready(pick_ready),
     .slot_read(slot_read),
@@ -551,7 +549,6 @@ module gab
     .response_tag(response_tag),
     .response_high(response_high),
     .response_error(response_error),
-    .response_drop(response_drop),
     .hold_valid(hold_valid),
     .pick_ready(pick_ready),
     .slot_read(slot_read),

@@ -27,8 +27,7 @@ module gab_reorder
   output logic [7:0] response_tag,
   output logic response_high,
   output logic response_error,
-  input  logic response_drop,
-  output logic hold_valid,
+  input  logic hold_valid,
   output logic pick_ready,
   input  logic slot_read,
   input  logic [7:0] slot_read_tag,
@@ -49,7 +48,6 @@ module gab_reorder
   // verilator lint_on UNUSEDSIGNAL
   logic is_data;
   logic is_error;
-  logic keep_data;
 
   assign head = rsp_head;
   assign is_data = head.opcode == OP_READ_DATA && (head.first || head.last);
@@ -62,27 +60,20 @@ module gab_reorder
   assign response_tag = head.tag;
   assign response_high = !head.first;
   assign response_error = is_error;
-  assign keep_data = response_valid && !response_drop && !is_error;
 
   // write-hold register
+  // Every data flit that the station hands over is taken here, and its slot write comes
+  // one edge later from this register, or waits while a slot read takes the macros. The
+  // tag lookup decides in the same cycle whether the flit is kept, and gab_tags registers
+  // that decision as hold_valid, so the slot enables start from registers and the lookup
+  // ends at a register beside the tag states. A flit that is dropped only loads the data.
   logic [7:0] hold_tag;
   logic hold_high;
   logic [255:0] hold_data;
   logic hold_load;
-  logic hold_drain;
   logic hold_clk;
 
-  assign hold_load = keep_data && (hold_valid || slot_read);
-  assign hold_drain = hold_valid && !slot_read;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      hold_valid <= 1'b0;
-    else if (hold_load)
-      hold_valid <= 1'b1;
-    else if (hold_drain)
-      hold_valid <= 1'b0;
-  end
+  assign hold_load = response_valid && !is_error;
 
   gab_clock_gate u_hold_clock_gate (
     .clk(clk),
@@ -105,10 +96,10 @@ module gab_reorder
   logic [TAG_BITS-1:0] slot_address;
   logic [7:0][63:0] slot_read_data;
 
-  assign write_valid = hold_drain || (keep_data && !hold_valid && !slot_read);
-  assign write_high = hold_valid ? hold_high : response_high;
-  assign write_tag = hold_valid ? hold_tag[TAG_BITS-1:0] : head.tag[TAG_BITS-1:0];
-  assign write_data = hold_valid ? hold_data : rsp_data;
+  assign write_valid = hold_valid && !slot_read;
+  assign write_high = hold_high;
+  assign write_tag = hold_tag[TAG_BITS-1:0];
+  assign write_data = hold_data;
   assign slot_address = slot_read ? slot_read_tag[TAG_BITS-1:0] : write_tag;
 
   // a slot is never read while its flit waits in the hold register

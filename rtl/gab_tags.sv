@@ -25,8 +25,7 @@ module gab_tags
   input  logic [7:0] response_tag,
   input  logic response_high,
   input  logic response_error,
-  output logic response_drop,
-  input  logic hold_valid,
+  output logic hold_valid,
   input  logic pick_ready,
   output logic slot_read,
   output logic [7:0] slot_read_tag,
@@ -237,6 +236,7 @@ module gab_tags
   tag_t response_index;
   logic response_in_range;
   logic [3:0] response_current;
+  logic response_drop;
   logic response_accept;
   logic response_completes;
   logic response_expiring;
@@ -252,7 +252,6 @@ module gab_tags
 
   // pick among complete heads, round robin over groups of 16 from the last pick
   logic pick_pending;
-  logic pick_bypassed;
   logic [TAGS-1:0] event_onehot;
   logic [TAGS-1:0] eligible;
   logic [GROUPS-1:0] group_any;
@@ -286,23 +285,24 @@ module gab_tags
   assign search_tag = {search_group, group_first[search_group]};
   assign search_found = search_all[GROUP_BITS];
 
-  // a flit that completes a head tag is picked at the edge that takes it, unless it goes to the hold register
-  assign bypass = response_accept && response_completes && head[response_index] && !hold_valid;
+  // A flit that completes a head tag is picked at the edge after the one that took it, while
+  // the event register holds it and its data drains from the write-hold register to the slot.
+  // The hold register drains at that edge, because a pick waits for the slot read of the last
+  // one, which is the only thing that holds the register.
+  assign bypass = event_valid && event_state[3] && head[event_tag];
 
   assign pick_valid = pick_ready && !pick_pending && (search_found || bypass);
-  assign pick_next = search_found ? search_tag : response_index;
+  assign pick_next = search_found ? search_tag : event_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_pending <= 1'b0;
       pick_activate <= 1'b0;
-      pick_bypassed <= 1'b0;
       pick_tag <= '0;
     end else begin
       pick_activate <= pick_valid;
       if (pick_valid) begin
         pick_pending <= 1'b1;
-        pick_bypassed <= !search_found;
         pick_tag <= pick_next;
       end else if (slot_read) begin
         pick_pending <= 1'b0;
@@ -318,10 +318,22 @@ module gab_tags
       event_valid <= response_accept && (response_completes || !response_expiring);
   end
 
+  // The data of a kept flit waits in the write-hold register of gab_reorder until its slot
+  // write, which a slot read puts off. The station offers no flit while the register is
+  // kept and a slot read comes, so a flit taken finds the register free or draining.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      hold_valid <= 1'b0;
+    else if (response_valid)
+      hold_valid <= response_accept && !response_error;
+    else if (!slot_read)
+      hold_valid <= 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     event_tag <= response_index;
     if (response_completes)
-      event_state <= {pick_valid && !search_found ? PICKED : COMPLETE, 1'b0, response_error};
+      event_state <= {COMPLETE, 1'b0, response_error};
     else
       event_state <= {WAITING, response_current[1] || response_high, response_current[0] || !response_high};
   end
@@ -422,7 +434,7 @@ module gab_tags
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(pick_activate && !pick_bypassed && !complete[pick_tag]));
+      assert (!(pick_activate && !complete[pick_tag]));
       assert (!(release_valid && state[release_tag[TAG_BITS-1:0]][3:2] != PICKED));
       assert (!(release_valid && int'(release_tag) >= TAGS));
       assert (!(ort_write_valid && int'(ort_write_tag) >= TAGS));
@@ -481,9 +493,9 @@ module gab_tags
   logic read_error;
   logic [24:0] read_entry;
 
-  // a bypassed pick has its outcome still in the event register
+  // every pick, a bypass too, finds its outcome in the tag state
   always_ff @(posedge clk) begin
-    read_error <= pick_activate && pick_bypassed ? event_state[0] : failed[pick_tag];
+    read_error <= failed[pick_tag];
   end
 
   // the buffer drains in the cycle after a write or the one after that, and a pick comes
