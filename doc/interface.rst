@@ -232,7 +232,7 @@ the bridge's output register. With no other traffic:
   design takes 5).
 - From the edge that samples the last response flit of a read on ``noc_rsi`` to
   the edge that launches its first R beat on ``cpu_r*``, when the read is the
-  oldest of its ID and ``cpu_rready`` is 1: at most 7 cycles (the design takes 5).
+  oldest of its ID and ``cpu_rready`` is 1: at most 7 cycles (the design takes 6).
 
 An observer that samples outputs at each edge therefore sees the flit one edge
 later than the launching edge: the READ flit of an AR accepted at edge ``n`` is

@@ -118,17 +118,27 @@ edge  stage                                                     place
 0     output register of the noc_rsi input buffer (gab_noc_rx),  east edge
       loaded from the port when the buffer is empty
 1     response station (2-entry, registered ready)              middle
-2     reorder SRAMs write (or the write-hold register);          reorder band
-      half and complete bits set; if the tag is head of its
-      ID and the serializer is free, it is picked at this edge
-3     reorder SRAMs (all 8) and ORT latch the read address      reorder band
-4     512-bit slot and ORT fields registered in the serializer  reorder band
-5     R output register, first beat (gab_cpu_port)              CPU port
+2     write-hold register takes the flit; the tag lookup's      reorder band,
+      keep decision registered; half and complete bits set      lookup band
+3     reorder SRAMs write from the write-hold register (it      reorder band
+      waits while a slot read takes them); if the tag is head
+      of its ID and the serializer is free, it is picked at
+      this edge
+4     reorder SRAMs (all 8) and ORT latch the read address      reorder band
+5     512-bit slot and ORT fields registered in the serializer  reorder band
+6     R output register, first beat (gab_cpu_port)              CPU port
 ===== ========================================================= ==============
 
 So ``gab_reorder`` shows the first beat on ``r_*`` in the cycle after edge
-``k + 2``, where ``k`` is the edge at which it took the read's last flit on
+``k + 3``, where ``k`` is the edge at which it took the read's last flit on
 ``rsp_*``.
+
+The tag lookup of a response flit (128 tag states in the lookup band) and the
+write enables of the slot SRAMs (in the reorder field) are 65 um apart, and with
+the wire from the station the lookup and the enables did not fit in one cycle at
+SS. Every flit therefore passes the write-hold register, which already existed for
+the flits that meet a slot read, and the lookup ends at a register of its own
+beside the tag states. This costs the response leg one cycle, within its bound of 7.
 
 Each receiving channel buffers eight flits, seven in a queue and one in an output
 register that drives them on. The queue's read multiplexer therefore ends inside
@@ -169,7 +179,7 @@ ORT                              one write and one read per read    one single-b
 reorder SRAMs                    two half writes and one read per   one 64-byte read per 3 cycles
                                  read
 R channel                        one 16-byte beat per cycle         16 B per cycle
-tags                             128 x 64 B per tag loop            8.1 B per cycle at 1,016 cycles
+tags                             128 x 64 B per tag loop            8.1 B per cycle at 1,017 cycles
 store entries                    64 per loop, not posted            4 B per cycle of 64-byte stores
 request out, response in         one flit per cycle each            32 B per cycle of response data
 ================================ ================================== ==================================
@@ -177,13 +187,13 @@ request out, response in         one flit per cycle each            32 B per cyc
 The tag loop is the remote round trip (1,000 cycles from the edge at which the
 router takes the READ flit to the edge at which the first response flit is
 presented) plus the time on chip: five edges from allocation to the flit's
-launch, one for the second response flit, five to the first R beat and four beats.
-That is about 1,016 cycles. With ``TAGS`` = 256, 256 x 64 / 1,016 = 16.1 bytes
+launch, one for the second response flit, six to the first R beat and four beats.
+That is about 1,017 cycles. With ``TAGS`` = 256, 256 x 64 / 1,017 = 16.1 bytes
 per cycle, so the R channel binds at 16, and the serializer must be refilled every
 fourth cycle, with the slot read of the next read made while the current one is
 still sending. The first synthesis counted 131,354 cells at 256 tags and 108,490
 at 128, and ``TAGS`` is 128 in this build, the size nearer the estimate of 50,000
-cells. The tags then bind at 128 x 64 / 1,016 = 8.1 bytes per cycle. The
+cells. The tags then bind at 128 x 64 / 1,017 = 8.1 bytes per cycle. The
 serializer is still built for 16.
 
 The request target is an acceptance rate: a burst of 192 requests (128 reads of 64
