@@ -8,6 +8,10 @@ const
   -- false gives the ORT port of the plan as written, which overflows its write buffer
   ORT_WRITE_PRIORITY: true;
 
+  -- false picks the tag of a completing flit at the edge that takes the flit, one edge
+  -- before the write-hold register writes it to the slot
+  EVENT_REGISTER_BYPASS: true;
+
 type
   tag_t: 0..TAGS-1;
   id_t: 0..IDS-1;
@@ -81,7 +85,8 @@ begin
   return true;
 end;
 
--- complete at this edge, including the completions that the pick sees in the same edge
+-- a response flit completes its tag at the edge that takes it, and the event register
+-- offers the tag to the pick from the next edge
 function complete_now(t: tag_t; event: event_t; event_tag: tag_t): boolean;
 begin
   if phase[t] = COMPLETE then return true; endif;
@@ -90,7 +95,9 @@ begin
     if stage_entry.tag = t & stage_entry.entry.failed then return true; endif;
   endif;
   if event_tag != t then return false; endif;
-  if event = READ_ERROR | event = TIMEOUT then return true; endif;
+  if event = TIMEOUT then return true; endif;
+  if EVENT_REGISTER_BYPASS then return false; endif;
+  if event = READ_ERROR then return true; endif;
   if !isundefined(hold.tag) then return false; endif;
   if event = DATA_0 then return arrived[t][1]; endif;
   if event = DATA_1 then return arrived[t][0]; endif;
@@ -104,6 +111,17 @@ begin
          & !isundefined(stage_entry.tag);
 end;
 
+function slot_read(): boolean;
+begin
+  return !isundefined(picked) & !read_stalls();
+end;
+
+-- the station stalls while a slot read keeps the write-hold register
+function station_ready(): boolean;
+begin
+  return isundefined(hold.tag) | !slot_read();
+end;
+
 function can_pick(t: tag_t; event: event_t; event_tag: tag_t): boolean;
 begin
   return head[t] & complete_now(t, event, event_tag) & serializer_free() & !read_stalls();
@@ -113,9 +131,9 @@ function event_allowed(event: event_t; t: tag_t): boolean;
 begin
   switch event
   case NO_EVENT: return t = 0;
-  case DATA_0: return phase[t] = WAITING & sent[t] & !arrived[t][0] & isundefined(hold.tag);
-  case DATA_1: return phase[t] = WAITING & sent[t] & !arrived[t][1] & isundefined(hold.tag);
-  case READ_ERROR: return phase[t] = WAITING & sent[t] & !arrived[t][0] & !arrived[t][1];
+  case DATA_0: return phase[t] = WAITING & sent[t] & !arrived[t][0] & station_ready();
+  case DATA_1: return phase[t] = WAITING & sent[t] & !arrived[t][1] & station_ready();
+  case READ_ERROR: return phase[t] = WAITING & sent[t] & !arrived[t][0] & !arrived[t][1] & station_ready();
   case TIMEOUT: return phase[t] = WAITING & sent[t];
   case RELEASE: return phase[t] = TIMEOUT_HOLD;
   endswitch;
@@ -193,9 +211,9 @@ var
   ort_data: ort_entry_t;
   half_data: array [half_t] of generation_t;
   serializer_empty: boolean;
-  stalled: boolean;
   port_busy: boolean;
   last: tag_t;
+  half: half_t;
 begin
   -- decode the inputs of this edge
   if request != 0 then
@@ -211,8 +229,7 @@ begin
   else
     undefine pick_tag;
   endif;
-  stalled := read_stalls();
-  sram_read := !isundefined(picked) & !stalled;
+  sram_read := slot_read();
 
   -- serializer sends one beat
   serializer_empty := isundefined(serializer.tag);
@@ -253,6 +270,9 @@ begin
        | ort_data.failed != owner[read_tag].failed | ort_data.generation != generation[read_tag] then
       error "ORT read returns another request's entry";
     endif;
+    if !isundefined(hold.tag) & hold.tag = read_tag then
+      error "slot read meets its flit in the write-hold register";
+    endif;
     if !slave_error[read_tag] then
       for h: half_t do
         if isundefined(slot[read_tag][h]) then
@@ -285,31 +305,18 @@ begin
     endif;
   endif;
 
-  -- response flit into the slot or the write-hold register
+  -- write-hold register to the slot, then the response flit into the register
   if !isundefined(hold.tag) & !sram_read then
     slot[hold.tag][hold.half] := hold.generation;
     undefine hold;
   endif;
   if event = DATA_0 | event = DATA_1 then
-    if event = DATA_0 then
-      arrived[event_tag][0] := true;
-      if sram_read then
-        hold.tag := event_tag;
-        hold.half := 0;
-        hold.generation := generation[event_tag];
-      else
-        slot[event_tag][0] := generation[event_tag];
-      endif;
-    else
-      arrived[event_tag][1] := true;
-      if sram_read then
-        hold.tag := event_tag;
-        hold.half := 1;
-        hold.generation := generation[event_tag];
-      else
-        slot[event_tag][1] := generation[event_tag];
-      endif;
-    endif;
+    if event = DATA_0 then half := 0; else half := 1; endif;
+    if !isundefined(hold.tag) then error "write-hold register overwritten"; endif;
+    arrived[event_tag][half] := true;
+    hold.tag := event_tag;
+    hold.half := half;
+    hold.generation := generation[event_tag];
     if arrived[event_tag][0] & arrived[event_tag][1] then
       phase[event_tag] := COMPLETE;
       sent[event_tag] := false;

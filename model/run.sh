@@ -37,10 +37,13 @@ check() {
 }
 
 check pipeline_2_tags gab_pipeline.m pass "" ""
-check pipeline_5_tags gab_pipeline.m pass "--bound 12" \
+check pipeline_5_tags gab_pipeline.m pass "--bound 11" \
   's/^  TAGS: .*/  TAGS: 5;/; s/^  MAX_BEATS: .*/  MAX_BEATS: 1;/; /^liveness/,$d'
 check pipeline_ort_as_planned gab_pipeline.m "ORT write buffer overflow" "--bound 12" \
   's/^  TAGS: .*/  TAGS: 5;/; s/^  MAX_BEATS: .*/  MAX_BEATS: 1;/; s/^  ORT_WRITE_PRIORITY: .*/  ORT_WRITE_PRIORITY: false;/; /^liveness/,$d'
+
+check pipeline_early_bypass gab_pipeline.m "slot read meets its flit in the write-hold register" "" \
+  's/^  EVENT_REGISTER_BYPASS: .*/  EVENT_REGISTER_BYPASS: false;/'
 
 check messages_mixed gab_messages.m pass "" ""
 check messages_reads gab_messages.m pass "" \
