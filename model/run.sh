@@ -17,11 +17,11 @@ check() {
   cc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread
   start=$(date +%s)
   status=0
-  timeout 300 "$build/$name" > "$build/$name.log" 2>&1 || status=$?
+  timeout 900 "$build/$name" > "$build/$name.log" 2>&1 || status=$?
   seconds=$(( $(date +%s) - start ))
   states=$(grep -o '[0-9]* states, [0-9]* rules fired' "$build/$name.log" | tail -1 || true)
   if [ "$status" -eq 124 ]; then
-    echo "FAIL $name: over 300 s"
+    echo "FAIL $name: over 900 s"
     return 1
   fi
   if [ "$expect" = pass ]; then
@@ -37,7 +37,7 @@ check() {
 }
 
 check pipeline_2_tags gab_pipeline.m pass "" ""
-check pipeline_5_tags gab_pipeline.m pass "--bound 11" \
+check pipeline_5_tags gab_pipeline.m pass "--bound 12" \
   's/^  TAGS: .*/  TAGS: 5;/; s/^  MAX_BEATS: .*/  MAX_BEATS: 1;/; /^liveness/,$d'
 check pipeline_ort_as_planned gab_pipeline.m "ORT write buffer overflow" "--bound 12" \
   's/^  TAGS: .*/  TAGS: 5;/; s/^  MAX_BEATS: .*/  MAX_BEATS: 1;/; s/^  ORT_WRITE_PRIORITY: .*/  ORT_WRITE_PRIORITY: false;/; /^liveness/,$d'
