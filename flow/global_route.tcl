@@ -108,20 +108,30 @@ report_corner_slack "global route repaired"
 # slew misses that sign-off found (run record Fourth routed run). So hold and setup are
 # repaired again on the routed nets, setup with 20 ps of margin and hold with 5, and
 # electrical repair runs again in the window that routes the changes.
-repair_timing -hold -hold_margin 5 -max_utilization 70
-report_corner_slack "global route second hold repair"
-repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 70 -skip_buffer_removal
-report_corner_slack "global route second setup repair"
-global_route -start_incremental
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin 15 -cap_margin 10
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
-set_placement_padding -global -left 1 -right 1
-detailed_placement -max_displacement {30 60}
-set_placement_padding -global -left 0 -right 0
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_second.rpt
-estimate_parasitics -global_routing
-report_corner_slack "global route repaired twice"
+# A third and a fourth round run only while the routes of the last one leave setup below
+# zero. On the eighth routed run's tree the second round read +8.9 ps after its setup
+# repair and -144.1 ps once its changes were legalized and routed: an enable of eight
+# successor registers in the reorder field's south pin channel was driven by a NAND2x1
+# legalized 45 um away, at 378 ps of slew (run record Eighth routed run).
+set round 2
+while {$round == 2 || ($round <= 4 && [sta::worst_slack_scene [sta::find_scene ss] max] < 0)} {
+  set name [lindex {. . second third fourth} $round]
+  repair_timing -hold -hold_margin 5 -max_utilization 70
+  report_corner_slack "global route $name hold repair"
+  repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 70 -skip_buffer_removal
+  report_corner_slack "global route $name setup repair"
+  global_route -start_incremental
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design -slew_margin 15 -cap_margin 10
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement -max_displacement {30 60}
+  set_placement_padding -global -left 0 -right 0
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_$name.rpt
+  estimate_parasitics -global_routing
+  report_corner_slack "global route repaired in the $name round"
+  incr round
+}
 
 # reports on global-route parasitics
 # They come before the antenna step: on the third routed run repair_antennas left no
