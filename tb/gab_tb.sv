@@ -670,6 +670,71 @@ module gab_tb;
     end
   endtask
 
+  // scripted reads, whose response flits the test sends
+  function automatic read_record scripted_read(logic [7:0] id, logic [31:0] offset, logic [7:0] len);
+    read_record read;
+    read = cpu_read(id, {SEG_A, offset}, len, 3'd4, 2'd1);
+    read.scripted = 1;
+    return read;
+  endfunction
+
+  function automatic void script(read_record read, scripted_e kind, longint not_before = 0);
+    scripted_flit flit;
+    flit = new(read, kind, not_before);
+    flit_script.push_back(flit);
+  endfunction
+
+  task automatic wait_served(read_record reads[$], int limit);
+    int waited;
+    int left;
+    waited = 0;
+    left = 1;
+    while (left > 0) begin
+      left = 0;
+      foreach (reads[i])
+        if (!reads[i].served) left++;
+      if (left > 0) begin
+        @(posedge clk_core);
+        waited++;
+        if (waited > limit) fail($sformatf("bench: %0d scripted reads did not reach their node", left));
+      end
+    end
+  endtask
+
+  function automatic void script_both_halves(read_record read, bit high_first);
+    script(read, high_first ? FLIT_HIGH : FLIT_LOW);
+    script(read, high_first ? FLIT_LOW : FLIT_HIGH);
+  endfunction
+
+  // the data flits of reads from the given index on, in random order, either half first
+  function automatic void script_shuffled(read_record reads[$], int from, output int order[$]);
+    order.delete();
+    for (int i = from; i < reads.size(); i++) begin
+      order.push_back(2 * i);
+      order.push_back(2 * i + 1);
+    end
+    order.shuffle();
+  endfunction
+
+  function automatic int beats_within(read_record reads[$], longint first, longint last);
+    int count;
+    count = 0;
+    foreach (reads[i])
+      foreach (reads[i].beat_at[k])
+        if (reads[i].beat_at[k] >= first && reads[i].beat_at[k] <= last) count++;
+    return count;
+  endfunction
+
+  function automatic void answer_window(read_record reads[$], output longint first, output longint last);
+    first = -1;
+    last = -1;
+    foreach (reads[i]) begin
+      if (reads[i].answer_started_at >= 0 && (first < 0 || reads[i].answer_started_at < first))
+        first = reads[i].answer_started_at;
+      if (reads[i].answered_at > last) last = reads[i].answered_at;
+    end
+  endfunction
+
   // isolated reads, where both latency bounds apply
   task automatic latency_probes(int count, int spacing = 80);
     int saved_rready;
@@ -1363,6 +1428,87 @@ module gab_tb;
     network_interleave_percent = 50;
   endtask
 
+  // READ_ERROR flits right behind data flits of other reads, while R beats stream out. Errors complete a read at the
+  // head of its ID behind another read's last half, a read between the halves of another, a read that has one half,
+  // and a read behind an older one of its ID that is still waiting. A data flit after an error is dropped.
+  task automatic errors_behind_data(int rready_percent, logic [31:0] base);
+    read_record streaming[$];
+    read_record reads[$];
+    read_record all[$];
+    wait_cpu_idle(30000);
+    wait_network_idle(3000);
+    for (int i = 0; i < 8; i++)
+      streaming.push_back(scripted_read(8'hA0 + 8'(i), base + 32'(i) * 64, 8'd3));
+    for (int i = 0; i < 9; i++)
+      reads.push_back(scripted_read(8'hA8 + 8'(i == 8 ? 6 : i), base + 32'h400 + 32'(i) * 64, 8'(i % 4)));
+    all = {streaming, reads};
+    wait_served(all, 2000);
+    cpu_rready_percent = rready_percent;
+
+    foreach (streaming[i])
+      script_both_halves(streaming[i], i % 3 == 2);
+    script(reads[5], FLIT_LOW);
+    script(reads[0], FLIT_LOW);
+    script(reads[0], FLIT_HIGH);
+    script(reads[1], FLIT_ERROR);
+    script(reads[2], FLIT_LOW);
+    script(reads[3], FLIT_ERROR);
+    script(reads[2], FLIT_HIGH);
+    script(reads[4], FLIT_HIGH);
+    script(reads[5], FLIT_ERROR);
+    script(reads[6], FLIT_LOW);
+    script(reads[8], FLIT_ERROR);
+    script(reads[7], FLIT_LOW);
+    script(reads[7], FLIT_HIGH);
+    script(reads[3], FLIT_LOW);
+    script(reads[6], FLIT_HIGH);
+    script(reads[4], FLIT_LOW);
+    script(reads[1], FLIT_HIGH);
+    wait_cpu_idle(5000);
+    cpu_rready_percent = 100;
+
+    foreach (reads[i])
+      if (reads[i].error_seen != (i == 1 || i == 3 || i == 5 || i == 8))
+        fail($sformatf("read ID %02h: rresp %s, expected %s (Interface, Requester)", reads[i].id,
+                       reads[i].error_seen ? "SLVERR" : "OKAY", reads[i].error_seen ? "OKAY" : "SLVERR"));
+  endtask
+
+  // Stale and repeated flits among the data flits, back to back while R beats stream out, so that some of them wait
+  // in the response station while the write-hold register holds kept data. Each carries the complement of the data
+  // that it copies, which must never reach the CPU.
+  task automatic stale_and_repeated_flits(int rready_percent, logic [31:0] base);
+    read_record reads[$];
+    int order[$];
+    int other;
+    longint first;
+    longint last;
+    wait_cpu_idle(30000);
+    wait_network_idle(3000);
+    for (int i = 0; i < 28; i++)
+      reads.push_back(scripted_read(8'hB0 + 8'(i % 14), base + 32'(i) * 64, 8'(random_below(4))));
+    wait_served(reads, 2000);
+    cpu_rready_percent = rready_percent;
+
+    for (int i = 0; i < 4; i++)
+      script_both_halves(reads[i], 0);
+    script_shuffled(reads, 4, order);
+    foreach (order[i]) begin
+      script(reads[order[i] / 2], (order[i] % 2 == 1) ? FLIT_HIGH : FLIT_LOW);
+      other = 4 + int'(random_below(reads.size() - 4));
+      case (random_below(3))
+        0: script(reads[order[i] / 2], (order[i] % 2 == 1) ? FLIT_REPEATED_HIGH : FLIT_REPEATED_LOW);
+        1: script(reads[other], FLIT_STALE_LOW);
+        default: script(reads[other], FLIT_STALE_HIGH);
+      endcase
+    end
+    wait_cpu_idle(5000);
+    cpu_rready_percent = 100;
+
+    answer_window(reads, first, last);
+    $display("responses: %0d reads among stale and repeated flits in %0d cycles, %0d R beats among them",
+             reads.size(), last - first, beats_within(reads, first, last));
+  endtask
+
   task automatic run_errors();
     power_up();
     latency_probes(2);
@@ -1379,6 +1525,10 @@ module gab_tb;
     wait_cpu_idle(30000);
 
     bad_responses();
+    errors_behind_data(100, 32'h0A20_0000);
+    errors_behind_data(60, 32'h0A20_1000);
+    stale_and_repeated_flits(100, 32'h0A30_0000);
+    stale_and_repeated_flits(60, 32'h0A30_1000);
     error_reads_among_returns();
 
     target_traffic = 1;
@@ -1389,9 +1539,92 @@ module gab_tb;
     finish_run();
   endtask
 
+  // Response flits back to back while the R beats of reads completed before them stream out, so that slot reads
+  // and flit arrivals meet and the response station waits for the write-hold register. Half of the reads wait
+  // behind an older read of their ID, and either half may come first.
+  task automatic responses_back_to_back(int rready_percent, logic [31:0] base);
+    read_record reads[$];
+    int order[$];
+    longint first;
+    longint last;
+    int beats;
+    wait_cpu_idle(30000);
+    wait_network_idle(3000);
+    for (int i = 0; i < 40; i++)
+      reads.push_back(scripted_read(8'h70 + 8'(i % 20), base + 32'(i) * 64, 8'(random_below(4))));
+    wait_served(reads, 2000);
+    cpu_rready_percent = rready_percent;
+
+    for (int i = 0; i < 4; i++)
+      script_both_halves(reads[i], 0);
+    script_shuffled(reads, 4, order);
+    foreach (order[i])
+      script(reads[order[i] / 2], (order[i] % 2 == 1) ? FLIT_HIGH : FLIT_LOW);
+    wait_cpu_idle(5000);
+    cpu_rready_percent = 100;
+
+    answer_window(reads, first, last);
+    beats = beats_within(reads, first, last);
+    $display("responses: %0d flits in %0d cycles, %0d R beats among them, cpu_rready %0d%%", 2 * reads.size(),
+             last - first, beats, rready_percent);
+    if (beats < 16) fail("bench: too few R beats went out while the response flits arrived");
+  endtask
+
+  // Reads at the head of their ID whose halves come in consecutive cycles: with the R channel idle, with a burst
+  // waiting for cpu_rready in one R entry, and with both entries held, where the read waits for an entry. One read
+  // completes the same way behind an older read of its ID.
+  task automatic halves_back_to_back();
+    read_record idle[$];
+    read_record stopped[$];
+    int waited;
+    wait_cpu_idle(30000);
+    wait_network_idle(3000);
+    for (int i = 0; i < 4; i++)
+      idle.push_back(scripted_read(8'h90 + 8'(i), 32'h0A10_0000 + 32'(i) * 64, 8'(i)));
+    wait_served(idle, 2000);
+    foreach (idle[i]) begin
+      script_both_halves(idle[i], i % 2 == 1);
+      wait_read(idle[i], 200);
+    end
+
+    cpu_rready_stopped = 1;
+    cpu_rready_grants = 0;
+    stopped.push_back(scripted_read(8'h94, 32'h0A10_1000, 8'd3));
+    stopped.push_back(scripted_read(8'h95, 32'h0A10_1040, 8'd3));
+    stopped.push_back(scripted_read(8'h96, 32'h0A10_1080, 8'd1));
+    stopped.push_back(scripted_read(8'h95, 32'h0A10_10C0, 8'd2));
+    wait_served(stopped, 2000);
+    script_both_halves(stopped[0], 0);
+    waited = 0;
+    while (!cpu_rvalid) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 100) fail("bench: no R beat waits for cpu_rready");
+    end
+    wait_cycles(4);
+    script_both_halves(stopped[1], 0);
+    wait_cycles(12);
+    script_both_halves(stopped[2], 1);
+    script_both_halves(stopped[3], 0);
+    wait_cycles(12);
+    foreach (stopped[i])
+      if (stopped[i].beats > 0) fail("bench: an R beat went out while cpu_rready was held at 0");
+
+    // beats let through one at a time, then the channel opens
+    for (int i = 0; i < 6; i++) begin
+      cpu_rready_grants = 1;
+      wait_cycles(3);
+    end
+    cpu_rready_stopped = 0;
+    wait_cpu_idle(2000);
+  endtask
+
   task automatic run_backpressure();
     power_up();
     latency_probes(2);
+    responses_back_to_back(100, 32'h0A00_0000);
+    responses_back_to_back(50, 32'h0A00_1000);
+    halves_back_to_back();
     network_delay_max = 100;
     network_withhold_percent = 1;
     network_withhold_min = 100;
@@ -1947,12 +2180,98 @@ module gab_tb;
     fill_every_tag(32'h0006_8000, 16, 300, 400);
   endtask
 
+  function automatic longint shared_third_tick(read_record reads[$]);
+    longint third;
+    third = next_tick(reads[0].accepted + 1) + 2 * tick_length;
+    foreach (reads[i])
+      if (reads[i].accepted < 0 || next_tick(reads[i].accepted + 1) + 2 * tick_length != third)
+        fail("bench: the reads of a third-tick group were not accepted within one tick");
+    return third;
+  endfunction
+
+  // Within a group that shares its third tick, a read still waiting at the tick gets SLVERR, so every read completed
+  // by data after one that got SLVERR must get SLVERR too. The group must straddle the tick.
+  function automatic void check_tick_group(read_record reads[$], longint third, string name);
+    longint first_error;
+    longint last_okay;
+    first_error = -1;
+    last_okay = -1;
+    foreach (reads[i]) begin
+      if (reads[i].answer_error) continue;
+      if (reads[i].error_seen && (first_error < 0 || reads[i].answered_at < first_error))
+        first_error = reads[i].answered_at;
+      if (!reads[i].error_seen && reads[i].answered_at > last_okay)
+        last_okay = reads[i].answered_at;
+    end
+    if (first_error >= 0 && last_okay > first_error)
+      fail($sformatf("read completed at cycle %0d got OKAY, after a read of its tick completed at cycle %0d got SLVERR (Interface, Timeouts)",
+                     last_okay, first_error));
+    if (first_error < 0 || last_okay < 0)
+      fail($sformatf("bench: the %s completions around cycle %0d did not straddle the third tick", name, third));
+    $display("timeouts: %s completions, OKAY up to %0d and SLVERR from %0d cycles after the estimated third tick",
+             name, last_okay - third, first_error - third);
+  endfunction
+
+  // reads queued early in a tick, so that they share their third tick
+  task automatic tick_group(logic [7:0] first_id, logic [31:0] base, int count, output read_record reads[$]);
+    reads.delete();
+    wait_after_tick(16);
+    for (int i = 0; i < count; i++)
+      reads.push_back(scripted_read(first_id + 8'(i), base + 32'(i) * 64, 8'(i % 4)));
+    wait_cycles(64);
+  endtask
+
+  // Reads completed in the cycles around their third tick, in three groups accepted one tick apart. In the first
+  // the last flits come one a cycle from eight cycles before the estimated tick to eight after it, each read's other
+  // half well before, and every fourth is a READ_ERROR. In the other two both halves come in consecutive cycles, the
+  // first halves at even cycles from the tick in one group and at odd ones in the other, so that the tick falls on a
+  // first half in one of them.
+  task automatic completions_at_third_tick();
+    read_record last_half[$];
+    read_record even_pairs[$];
+    read_record odd_pairs[$];
+    read_record all[$];
+    longint last_half_third;
+    longint even_third;
+    longint odd_third;
+    wait_holds_over();
+    tick_group(8'h60, 32'h0A40_0000, 17, last_half);
+    tick_group(8'h80, 32'h0A40_1000, 8, even_pairs);
+    tick_group(8'hA0, 32'h0A40_2000, 8, odd_pairs);
+    all = {last_half, even_pairs, odd_pairs};
+    wait_served(all, 2000);
+    last_half_third = shared_third_tick(last_half);
+    even_third = shared_third_tick(even_pairs);
+    odd_third = shared_third_tick(odd_pairs);
+    if (even_third != last_half_third + tick_length || odd_third != even_third + tick_length)
+      fail("bench: the third-tick groups are not one tick apart");
+
+    foreach (last_half[i])
+      script(last_half[i], FLIT_LOW);
+    foreach (last_half[i])
+      script(last_half[i], (i % 4 == 3) ? FLIT_ERROR : FLIT_HIGH, last_half_third - 8 + i);
+    foreach (even_pairs[i]) begin
+      script(even_pairs[i], FLIT_LOW, even_third - 8 + 2 * i);
+      script(even_pairs[i], FLIT_HIGH, even_third - 7 + 2 * i);
+    end
+    foreach (odd_pairs[i]) begin
+      script(odd_pairs[i], FLIT_LOW, odd_third - 7 + 2 * i);
+      script(odd_pairs[i], FLIT_HIGH, odd_third - 6 + 2 * i);
+    end
+    wait_cpu_idle(int'(4 * tick_length));
+
+    check_tick_group(last_half, last_half_third, "last-half");
+    check_tick_group(even_pairs, even_third, "even paired");
+    check_tick_group(odd_pairs, odd_third, "odd paired");
+  endtask
+
   task automatic run_timeouts();
     power_up();
     latency_probes(2);
     set_timeout(16'd1);
     tick_length = 256;
     find_tick_phase();
+    completions_at_third_tick();
     late_requests_after_mass_timeout();
     timeouts_in_two_halves(0);
     timeouts_in_two_halves(1);

@@ -323,6 +323,12 @@ module gab_tb_network
     address = request.flits[0][47:0];
     if (node == NODE_FLAKY && flaky_node_down) return;
     if (request.read != null && network_silent_tag.exists(int'(request.head.tag))) return;
+    if (request.read != null && request.read.scripted) begin
+      request.read.data = remote_block(node, address);
+      request.read.reply_head = response_head(request.head, OP_READ_DATA, 1, 0);
+      request.read.served = 1;
+      return;
+    end
     erroneous = (node == NODE_ERROR);
     packet = new();
     packet.node = node;
@@ -420,6 +426,63 @@ module gab_tb_network
     return ready[random_below(ready.size())];
   endfunction
 
+  // A scripted flit goes ahead of the other responses. Its read counts as answered at the flit that completes it.
+  task automatic send_scripted();
+    scripted_flit flit;
+    read_record read;
+    head_t head;
+    logic [FLIT_W-1:0] payload;
+    flit = flit_script.pop_front();
+    read = flit.read;
+    head = read.reply_head;
+    case (flit.kind)
+      FLIT_LOW, FLIT_STALE_LOW, FLIT_REPEATED_LOW: begin
+        head.first = 1;
+        head.last = 0;
+        payload = read.data[255:0];
+      end
+      FLIT_HIGH, FLIT_STALE_HIGH, FLIT_REPEATED_HIGH: begin
+        head.first = 0;
+        head.last = 1;
+        payload = read.data[511:256];
+      end
+      default: begin
+        head.opcode = OP_READ_ERROR;
+        head.first = 1;
+        head.last = 1;
+        payload = '0;
+      end
+    endcase
+
+    // stale and repeated copies carry other data, which must never reach the CPU
+    if (flit.kind == FLIT_STALE_LOW || flit.kind == FLIT_STALE_HIGH) begin
+      head.epoch = head.epoch - 3'd1;
+      payload = ~payload;
+    end
+    if (flit.kind == FLIT_REPEATED_LOW || flit.kind == FLIT_REPEATED_HIGH) begin
+      if (tag_owner[read.tag] != read)
+        fail("bench: a repeated half scripted after its tag was taken again");
+      if (!read.halves_sent[flit.kind == FLIT_REPEATED_HIGH] && !read.answered)
+        fail("bench: a repeated half scripted ahead of the half itself");
+      payload = ~payload;
+    end
+
+    rsi_valid <= 1;
+    rsi_head <= head;
+    rsi_data <= payload;
+    rsi_credits--;
+    sent_serial = read.serial;
+    if (read.answered || !(flit.kind == FLIT_LOW || flit.kind == FLIT_HIGH || flit.kind == FLIT_ERROR)) return;
+    if (read.answer_started_at < 0) read.answer_started_at = cycle + 1;
+    if (flit.kind == FLIT_LOW) read.halves_sent[0] = 1;
+    if (flit.kind == FLIT_HIGH) read.halves_sent[1] = 1;
+    if (flit.kind == FLIT_ERROR || read.halves_sent == 2'b11) begin
+      read.answered = 1;
+      read.answer_error = (flit.kind == FLIT_ERROR);
+      read.answered_at = cycle + 1;
+    end
+  endtask
+
   always @(posedge clk) begin
     int slot;
     int choice;
@@ -452,6 +515,7 @@ module gab_tb_network
       rsi_initial = 0;
       if (current != null)
         if (current.next > 0) current = null;
+      flit_script.delete();
       network_open = 0;
       rqo_credit <= 0;
       rsi_valid <= 0;
@@ -538,7 +602,10 @@ module gab_tb_network
       // response flits, only with a credit, so the first response flit lands on its cycle exactly
       rsi_valid <= 0;
       sent_serial = -1;
-      if (rsi_credits > 0 && network_open) begin
+      if (rsi_credits > 0 && network_open && flit_script.size() > 0 && flit_script[0].read.served
+          && cycle >= flit_script[0].not_before) begin
+        send_scripted();
+      end else if (rsi_credits > 0 && network_open) begin
         choice = -1;
         if (current != null)
           if (network_round_trip_fixed || chance(100 - network_interleave_percent))
@@ -578,7 +645,7 @@ module gab_tb_network
     network_rqo_credits = credits;
     network_rsi_credits = rsi_credits;
     network_held_flits = held_heads.size();
-    network_responses_waiting = responses.size();
+    network_responses_waiting = responses.size() + flit_script.size();
     history_network_blocked[slot] = (credits == 0);
   end
 

@@ -224,6 +224,10 @@ package gab_tb_pkg;
     logic [511:0] data;
     bit stale_twin;
     bit duplicate_half;
+    bit scripted;
+    bit served;
+    head_t reply_head;
+    logic [1:0] halves_sent;
     bit timed_out;
     bit error_seen;
     int beats;
@@ -249,6 +253,9 @@ package gab_tb_pkg;
       data = '0;
       stale_twin = 0;
       duplicate_half = 0;
+      scripted = 0;
+      served = 0;
+      halves_sent = '0;
       timed_out = 0;
       error_seen = 0;
       beats = 0;
@@ -314,6 +321,31 @@ package gab_tb_pkg;
       abandoned = 0;
     endfunction
   endclass
+
+  // response flits of scripted reads, sent in the order and not before the cycles that a test sets
+  typedef enum int {
+    FLIT_LOW,
+    FLIT_HIGH,
+    FLIT_ERROR,
+    FLIT_STALE_LOW,
+    FLIT_STALE_HIGH,
+    FLIT_REPEATED_LOW,
+    FLIT_REPEATED_HIGH
+  } scripted_e;
+
+  class scripted_flit;
+    read_record read;
+    scripted_e kind;
+    longint not_before;
+
+    function new(read_record read, scripted_e kind, longint not_before);
+      this.read = read;
+      this.kind = kind;
+      this.not_before = not_before;
+    endfunction
+  endclass
+
+  scripted_flit flit_script[$];
 
   function automatic read_record make_read(logic [7:0] id, logic [39:0] address, logic [7:0] len,
                                            logic [2:0] size, logic [1:0] burst);
@@ -692,6 +724,7 @@ package gab_tb_pkg;
     extra_rqo_credits = 0;
     extra_rso_credits = 0;
     network_responses_waiting = 0;
+    flit_script.delete();
     network_held_flits = 0;
     network_rqo_credits = 0;
     network_rsi_credits = 0;
