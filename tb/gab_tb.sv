@@ -1473,34 +1473,33 @@ module gab_tb;
                        reads[i].error_seen ? "SLVERR" : "OKAY", reads[i].error_seen ? "OKAY" : "SLVERR"));
   endtask
 
-  // Stale and repeated flits among the data flits, back to back while R beats stream out, so that some of them wait
-  // in the response station while the write-hold register holds kept data. Each carries the complement of the data
-  // that it copies, which must never reach the CPU.
+  // Stale and repeated flits right behind kept data flits, while R beats stream out. Each read's last half comes
+  // just before the first half of the next read and one stale or repeated flit, so that the pick of the completed
+  // read takes the SRAMs while the first half waits in the write-hold register, and the flit behind it waits in the
+  // response station. Each copy carries the complement of the data that it copies, which must never reach the CPU.
   task automatic stale_and_repeated_flits(int rready_percent, logic [31:0] base);
     read_record reads[$];
-    int order[$];
-    int other;
     longint first;
     longint last;
     wait_cpu_idle(30000);
     wait_network_idle(3000);
     for (int i = 0; i < 28; i++)
-      reads.push_back(scripted_read(8'hB0 + 8'(i % 14), base + 32'(i) * 64, 8'(random_below(4))));
+      reads.push_back(scripted_read(8'hB0 + 8'(i), base + 32'(i) * 64, 8'(chance(80) ? random_below(2) : 3)));
     wait_served(reads, 2000);
     cpu_rready_percent = rready_percent;
 
-    for (int i = 0; i < 4; i++)
-      script_both_halves(reads[i], 0);
-    script_shuffled(reads, 4, order);
-    foreach (order[i]) begin
-      script(reads[order[i] / 2], (order[i] % 2 == 1) ? FLIT_HIGH : FLIT_LOW);
-      other = 4 + int'(random_below(reads.size() - 4));
-      case (random_below(3))
-        0: script(reads[order[i] / 2], (order[i] % 2 == 1) ? FLIT_REPEATED_HIGH : FLIT_REPEATED_LOW);
-        1: script(reads[other], FLIT_STALE_LOW);
-        default: script(reads[other], FLIT_STALE_HIGH);
+    script(reads[0], FLIT_LOW);
+    for (int i = 0; i + 1 < reads.size(); i++) begin
+      script(reads[i], FLIT_HIGH);
+      script(reads[i + 1], FLIT_LOW);
+      case (i % 4)
+        0: script(reads[i + 1], FLIT_REPEATED_LOW);
+        1: script(reads[i + 1], FLIT_STALE_HIGH);
+        2: script(reads[i], FLIT_REPEATED_HIGH);
+        default: script(reads[(i + 2) % reads.size()], FLIT_STALE_LOW);
       endcase
     end
+    script(reads[$], FLIT_HIGH);
     wait_cpu_idle(5000);
     cpu_rready_percent = 100;
 
