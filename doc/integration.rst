@@ -283,6 +283,11 @@ clock tree database of cts-2   5 cycles     5 cycles      ``make netlist-bench``
 final netlist of fbfbf1d       5 cycles     5 cycles      ``make netlist-bench`` on its netlist
 ============================== ============ ============= ===================================
 
+The RTL from ``fbeefa4`` on takes every read response flit through the reorder
+write-hold register and needs 6 cycles for the read response on the bench (5 for
+the request), with 8,055 bytes per 1,000 cycles of sustained load. No final netlist
+of that RTL has been simulated yet.
+
 On the cts-2 netlist the same run gave 8,062 bytes per 1,000 cycles of sustained
 load and 1,000 requests per 1,000 cycles. ``make netlist-bench-faults`` gives the
 target a missing netlist, the bench's atomics run, which prints no latency
