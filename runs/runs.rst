@@ -68,4 +68,7 @@ grt-13    2f49dcc global route 128  20.1   0.0    4.3    0        .   34,675   B
 grt-14    b7790c0 global route 128  17.6   0.0    0.7    0        .   34,795   Seventh routed run
 drt-7     b7790c0 detail route 128  .      .      .      .        0   .        Seventh routed run
 final-7   452481b final        128  0.02   0.0    2.9    .        0   34,826   Seventh routed run
+place-13  fbeefa4 placement    128  -0.4   -0.001 .      .        .   32,835   Eighth routed run
+grt-15    fbeefa4 global route 128  -144.1 -16.1  4.5    0        .   34,730   Eighth routed run
+grt-16    e243c84 global route 128  18.0   0.0    4.9    0        .   34,732   Eighth routed run
 ========= ======= ============ ==== ====== ====== ====== ======== === ======== ==================
