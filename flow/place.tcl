@@ -86,6 +86,15 @@ set m5_tracks [[$block findTrackGrid $m5] getGridX]
 set pitch [expr {2 * ([lindex $m5_tracks 1] - [lindex $m5_tracks 0])}]
 set first_track [lindex $m5_tracks 0]
 set next_x -1
+
+# Every moved pin takes M5's own width and the length that its minimum area needs. The
+# pins that the floorplan had put on M7 kept M7's 32 nm width on M5 in the eighth routed
+# run, off M5's width table and 68 nm from their neighbours, and the detailed router
+# left 1,205 spacing and shape violations at them (run record Eighth routed run).
+set m5_width [$m5 getWidth]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set dbu [$block getDbUnitsPerMicron]
+set m5_length [expr {int(ceil([$m5 getArea] * $dbu * $dbu / $m5_width / $grid)) * $grid}]
 foreach entry [lsort -integer -index 1 $mem_pins] {
   lassign $entry bterm x
   set x [expr {max($x, $next_x)}]
@@ -103,13 +112,10 @@ foreach entry [lsort -integer -index 1 $mem_pins] {
   }
   set next_x [expr {$track + $pitch}]
   foreach bpin [$bterm getBPins] {
-    set box [lindex [$bpin getBoxes] 0]
-    set half [expr {[$box getDX] / 2}]
-    set height [$box getDY]
     odb::dbBPin_destroy $bpin
   }
   set bpin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $bpin $m5 [expr {$track - $half}] 0 [expr {$track + $half}] $height
+  odb::dbBox_create $bpin $m5 [expr {$track - $m5_width / 2}] 0 [expr {$track + $m5_width / 2}] $m5_length
   $bpin setPlacementStatus PLACED
 }
 
