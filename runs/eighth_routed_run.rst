@@ -86,6 +86,28 @@ kept its repair (+18.0 ps, no overflow), so no fourth round ran and the stage to
 60 minutes. The bus plan figures on this database equal those of the stopped run's
 global route, since the third round touched none of the plan's stage paths.
 
+Detailed route
+--------------
+
+The detailed route of the third round's database (``e243c84``) fell from 40,906
+violations to 1,205 by its fourth iteration and kept 1,205 through its twentieth::
+
+  [INFO DRT-0199]   Number of violations = 1205.
+  violation type: Metal Spacing
+        srcs: net:mem_wdata[225] net:mem_wdata[245]
+        bbox = (239.0640, 0.0000) - (239.1320, 0.0690) on Layer M5
+
+All of them (729 of the shape rule and 476 of spacing) lie at the ``mem_`` pins on
+the south edge. The place stage's pin move (``528b42e``) put every ``mem_`` pin on
+M5 but kept each pin's old box, so the 243 pins that the floorplan had put on M7
+came out 32 x 69 nm on M5. That width is off M5's width table and needs 72 nm to
+the 24 nm neighbours two tracks away, which stood 68 nm off. Release 1.2, built
+before the move, kept the floorplan's pins and routed clean. The move now gives
+each pin M5's width and the length of its minimum area, 24 x 84 nm like the
+floorplan's own M5 pins (``604605e``). On the placement of that commit all 706
+``mem_`` pins are 24 x 84 nm and no two on M5 stand closer than 72 nm; the other
+cells moved by a few sites at six instances. It has not been routed.
+
 Layer share of the reorder read bus
 -----------------------------------
 
@@ -126,5 +148,6 @@ overflow                    0           .            0            0
 Stage times of the run at 8 threads from an empty build folder: synthesis 5
 minutes, placement 17, clock tree 36 and global route 92.
 
-Not run: detailed routing, extraction and sign-off of the write-hold RTL; the
-netlist-to-RTL check and the bench on its netlist.
+Not run: a detailed route of ``604605e``, the ECO stage, the final database and
+sign-off of the write-hold RTL; the netlist-to-RTL check and the bench on its
+netlist.
