@@ -6,8 +6,9 @@ checkout of ``fbeefa4``, whose RTL takes every read response flit through the
 write-hold register of ``gab_reorder``. It was stopped when the global route stage
 ended at -144.1 ps of setup at SS, before the detailed route. The global route
 stage was then run again from the same clock tree database with further repair
-rounds (``e243c84``). All figures rest on the macros' single timing view and are
-estimates.
+rounds (``e243c84``), and its database was routed in detail, which left violations
+at the ``mem_`` pins. The ECO stage, the final database and sign-off were not run.
+All figures rest on the macros' single timing view and are estimates.
 
 Response-in stage
 -----------------
@@ -107,6 +108,20 @@ each pin M5's width and the length of its minimum area, 24 x 84 nm like the
 floorplan's own M5 pins (``604605e``). On the placement of that commit all 706
 ``mem_`` pins are 24 x 84 nm and no two on M5 stand closer than 72 nm; the other
 cells moved by a few sites at six instances. It has not been routed.
+
+The route left no antenna violation. The ECO stage's first extraction of it read::
+
+  eco route extracted: setup wns -70.9 ps, tns -5075.6 ps at ss; hold wns -2.9 ps, tns -9.2 ps at ff; hold wns 4.5 ps at ss
+
+against -55.2 ps, -3,700.8 ps and -10.1 ps on the seventh run's route, whose ECO
+stage ended at 0.0 ps (run record Seventh routed run). The stage was stopped there,
+before its repairs, for lack of time in the session.
+
+The place stage with the mended pins (``604605e``) was run from the stopped run's
+stitched database, and its clock tree stage repeated the stopped run's figures
+(+0.1 ps of setup at SS, +1.9 ps of hold at FF). Its global route began at -323.4 ps
+of setup at SS, against -252.4 ps from the earlier placement: the pin shapes and
+six cells moved by a few sites were enough to change the first route. GRT3_TEXT
 
 Layer share of the reorder read bus
 -----------------------------------

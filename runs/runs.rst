@@ -12,63 +12,64 @@ M7, which was kept, and row eco-1 the ECO stage's try with routing on the fifth 
 routed database, before nets on critical paths were kept out of its repair; its
 figures are the flow's extracted timing after the swaps.
 
-========= ======= ============ ==== ====== ====== ====== ======== === ======== ==================
-run       commit  stage        TAGS WNS ps TNS ns hold   overflow DRC area um2 record
-========= ======= ============ ==== ====== ====== ====== ======== === ======== ==================
-synth-256 f0bf640 synthesis    256  .      .      .      .        .   34,437   First synthesis
-synth-128 f0bf640 synthesis    128  .      .      .      .        .   28,654   First synthesis
-place-1   f0bf640 placement    256  -611   -2,329 .      0.10     .   .        First placement
-place-2a  5688387 placement    128  -50.1  -14.8  -7.6   0.099    .   32,280   Second placement
-place-2b  cfe1637 placement    128  -200.1 -98.2  -7.3   0.098    .   31,710   Second placement
-place-3   80e4735 placement    128  -3.6   -0.004 -6.5   0.099    .   31,947   Third placement
-grt-0     99989a5 global route 128  .      .      .      17,514   .   .        First global route
-place-4   da6764d placement    128  -275.6 -11.7  .      .        .   31,962   First global route
-place-5   996f1e7 placement    128  -49.7  -0.08  .      .        .   31,935   First global route
-cts-2     996f1e7 clock tree   128  -86.6  -5.1   -104   .        .   34,157   First global route
-grt-1     2ded376 global route 128  -561   -1,062 -252   535      .   .        First global route
-place-6   2b39c1e placement    128  -1.8   -0.004 .      .        .   31,917   First routed run
-cts-3     2b39c1e clock tree   128  -20.1  -0.15  -95.9  .        .   34,159   First routed run
-grt-2     2b39c1e global route 128  -473   -680   -211   518      .   34,159   First routed run
-drt-1     2b39c1e detail route 128  .      .      .      .        113 .        First routed run
-place-7   69fc0b3 placement    128  -12.2  -0.08  .      .        .   32,765   Second routed run
-cts-4     69fc0b3 clock tree   128  -27.8  -0.27  -53.9  .        .   34,970   Second routed run
-grt-3     69fc0b3 global route 128  -116.0 -11.9  -118.7 1        .   35,048   Second routed run
-drt-2     69fc0b3 detail route 128  .      .      .      .        4   .        Second routed run
-final-1   198bf3f final        128  -141.6 -38.7  -117.5 .        4   35,048   Second routed run
-cts-5     3144a81 clock tree   128  -37.4  -0.51  3.6    .        .   33,871   Clock trunk
-grt-4     3144a81 global route 128  -130.7 -26.7  -45.5  1        .   33,934   Clock trunk
-place-8   6debd16 placement    128  -12.2  -0.08  .      .        .   32,963   Port electrical repair
-place-9   e985ece placement    128  0.1    0.0    .      .        .   33,153   Third routed run
-cts-6     e985ece clock tree   128  0.3    0.0    4.1    .        .   .        Third routed run
-grt-5     e985ece global route 128  -520.0 -523.1 -94.6  13,441   .   .        Third routed run
-place-10  3ee5d79 placement    128  -18.7  -0.06  .      .        .   32,927   Third routed run
-cts-7     3ee5d79 clock tree   128  -38.0  -0.21  2.8    .        .   33,991   Third routed run
-grt-6     7add151 global route 128  0.1    0.0    -49.7  30       .   .        Third routed run
-grt-7     fa08219 global route 128  -79.4  -4.10  -49.7  30       .   .        Third routed run
-drt-3     fa08219 detail route 128  .      .      .      .        0   .        Third routed run
-final-2   fbfbf1d final        128  -60.4  -1.56  -65.3  .        0   34,298   Third routed run
-grt-8     fd87b1e global route 128  -47.2  -0.12  -2.5   127      .   34,329   Fourth routed run
-drt-4     fd87b1e detail route 128  .      .      .      .        0   .        Fourth routed run
-final-3   08b8e9e final        128  -44.9  -0.42  -8.2   .        0   34,329   Fourth routed run
-final-3r  07716b0 final        128  -44.9  -0.42  -8.2   .        0   34,329   Clean checkout run
-place-11  b066fbc placement    128  -18.7  -0.06  .      .        .   32,930   Fifth routed run
-cts-8     b066fbc clock tree   128  -38.0  -0.21  2.8    .        .   33,993   Fifth routed run
-grt-9     b066fbc global route 128  -8.6   -0.009 2.3    123      .   34,888   Fifth routed run
-grt-10    .       global route 128  -197.5 -60.6  -8.1   100      .   .        Fifth routed run
-drt-5     b066fbc detail route 128  .      .      .      .        0   .        Fifth routed run
-final-4   b066fbc final        128  0.1    0.0    -11.3  .        0   34,888   Fifth routed run
-final-5   85643b9 final        128  0.1    0.0    -2.0   .        0   34,888   Fifth routed run
-grt-11    .       global route 128  -67.3  -5.43  -16.3  0        .   .        Sixth routed run
-eco-1     .       ECO          128  -18.9  -0.03  3.1    .        0   .        Sixth routed run
-grt-12    14eb37b global route 128  17.6   0.0    0.7    0        .   34,795   Sixth routed run
-drt-6     14eb37b detail route 128  .      .      .      .        0   .        Sixth routed run
-final-6   cb481a5 final        128  0.02   0.0    2.9    .        0   34,826   Sixth routed run
-place-12  2f49dcc placement    128  0.1    0.0    .      .        .   32,833   Bus plan misses
-grt-13    2f49dcc global route 128  20.1   0.0    4.3    0        .   34,675   Bus plan misses
-grt-14    b7790c0 global route 128  17.6   0.0    0.7    0        .   34,795   Seventh routed run
-drt-7     b7790c0 detail route 128  .      .      .      .        0   .        Seventh routed run
-final-7   452481b final        128  0.02   0.0    2.9    .        0   34,826   Seventh routed run
-place-13  fbeefa4 placement    128  -0.4   -0.001 .      .        .   32,835   Eighth routed run
-grt-15    fbeefa4 global route 128  -144.1 -16.1  4.5    0        .   34,730   Eighth routed run
-grt-16    e243c84 global route 128  18.0   0.0    4.9    0        .   34,732   Eighth routed run
-========= ======= ============ ==== ====== ====== ====== ======== === ======== ==================
+========= ======= ============ ==== ====== ====== ====== ======== ===== ======== ==================
+run       commit  stage        TAGS WNS ps TNS ns hold   overflow DRC   area um2 record
+========= ======= ============ ==== ====== ====== ====== ======== ===== ======== ==================
+synth-256 f0bf640 synthesis    256  .      .      .      .        .     34,437   First synthesis
+synth-128 f0bf640 synthesis    128  .      .      .      .        .     28,654   First synthesis
+place-1   f0bf640 placement    256  -611   -2,329 .      0.10     .     .        First placement
+place-2a  5688387 placement    128  -50.1  -14.8  -7.6   0.099    .     32,280   Second placement
+place-2b  cfe1637 placement    128  -200.1 -98.2  -7.3   0.098    .     31,710   Second placement
+place-3   80e4735 placement    128  -3.6   -0.004 -6.5   0.099    .     31,947   Third placement
+grt-0     99989a5 global route 128  .      .      .      17,514   .     .        First global route
+place-4   da6764d placement    128  -275.6 -11.7  .      .        .     31,962   First global route
+place-5   996f1e7 placement    128  -49.7  -0.08  .      .        .     31,935   First global route
+cts-2     996f1e7 clock tree   128  -86.6  -5.1   -104   .        .     34,157   First global route
+grt-1     2ded376 global route 128  -561   -1,062 -252   535      .     .        First global route
+place-6   2b39c1e placement    128  -1.8   -0.004 .      .        .     31,917   First routed run
+cts-3     2b39c1e clock tree   128  -20.1  -0.15  -95.9  .        .     34,159   First routed run
+grt-2     2b39c1e global route 128  -473   -680   -211   518      .     34,159   First routed run
+drt-1     2b39c1e detail route 128  .      .      .      .        113   .        First routed run
+place-7   69fc0b3 placement    128  -12.2  -0.08  .      .        .     32,765   Second routed run
+cts-4     69fc0b3 clock tree   128  -27.8  -0.27  -53.9  .        .     34,970   Second routed run
+grt-3     69fc0b3 global route 128  -116.0 -11.9  -118.7 1        .     35,048   Second routed run
+drt-2     69fc0b3 detail route 128  .      .      .      .        4     .        Second routed run
+final-1   198bf3f final        128  -141.6 -38.7  -117.5 .        4     35,048   Second routed run
+cts-5     3144a81 clock tree   128  -37.4  -0.51  3.6    .        .     33,871   Clock trunk
+grt-4     3144a81 global route 128  -130.7 -26.7  -45.5  1        .     33,934   Clock trunk
+place-8   6debd16 placement    128  -12.2  -0.08  .      .        .     32,963   Port electrical repair
+place-9   e985ece placement    128  0.1    0.0    .      .        .     33,153   Third routed run
+cts-6     e985ece clock tree   128  0.3    0.0    4.1    .        .     .        Third routed run
+grt-5     e985ece global route 128  -520.0 -523.1 -94.6  13,441   .     .        Third routed run
+place-10  3ee5d79 placement    128  -18.7  -0.06  .      .        .     32,927   Third routed run
+cts-7     3ee5d79 clock tree   128  -38.0  -0.21  2.8    .        .     33,991   Third routed run
+grt-6     7add151 global route 128  0.1    0.0    -49.7  30       .     .        Third routed run
+grt-7     fa08219 global route 128  -79.4  -4.10  -49.7  30       .     .        Third routed run
+drt-3     fa08219 detail route 128  .      .      .      .        0     .        Third routed run
+final-2   fbfbf1d final        128  -60.4  -1.56  -65.3  .        0     34,298   Third routed run
+grt-8     fd87b1e global route 128  -47.2  -0.12  -2.5   127      .     34,329   Fourth routed run
+drt-4     fd87b1e detail route 128  .      .      .      .        0     .        Fourth routed run
+final-3   08b8e9e final        128  -44.9  -0.42  -8.2   .        0     34,329   Fourth routed run
+final-3r  07716b0 final        128  -44.9  -0.42  -8.2   .        0     34,329   Clean checkout run
+place-11  b066fbc placement    128  -18.7  -0.06  .      .        .     32,930   Fifth routed run
+cts-8     b066fbc clock tree   128  -38.0  -0.21  2.8    .        .     33,993   Fifth routed run
+grt-9     b066fbc global route 128  -8.6   -0.009 2.3    123      .     34,888   Fifth routed run
+grt-10    .       global route 128  -197.5 -60.6  -8.1   100      .     .        Fifth routed run
+drt-5     b066fbc detail route 128  .      .      .      .        0     .        Fifth routed run
+final-4   b066fbc final        128  0.1    0.0    -11.3  .        0     34,888   Fifth routed run
+final-5   85643b9 final        128  0.1    0.0    -2.0   .        0     34,888   Fifth routed run
+grt-11    .       global route 128  -67.3  -5.43  -16.3  0        .     .        Sixth routed run
+eco-1     .       ECO          128  -18.9  -0.03  3.1    .        0     .        Sixth routed run
+grt-12    14eb37b global route 128  17.6   0.0    0.7    0        .     34,795   Sixth routed run
+drt-6     14eb37b detail route 128  .      .      .      .        0     .        Sixth routed run
+final-6   cb481a5 final        128  0.02   0.0    2.9    .        0     34,826   Sixth routed run
+place-12  2f49dcc placement    128  0.1    0.0    .      .        .     32,833   Bus plan misses
+grt-13    2f49dcc global route 128  20.1   0.0    4.3    0        .     34,675   Bus plan misses
+grt-14    b7790c0 global route 128  17.6   0.0    0.7    0        .     34,795   Seventh routed run
+drt-7     b7790c0 detail route 128  .      .      .      .        0     .        Seventh routed run
+final-7   452481b final        128  0.02   0.0    2.9    .        0     34,826   Seventh routed run
+place-13  fbeefa4 placement    128  -0.4   -0.001 .      .        .     32,835   Eighth routed run
+grt-15    fbeefa4 global route 128  -144.1 -16.1  4.5    0        .     34,730   Eighth routed run
+grt-16    e243c84 global route 128  18.0   0.0    4.9    0        .     34,732   Eighth routed run
+drt-8     e243c84 detail route 128  .      .      .      .        1,205 .        Eighth routed run
+========= ======= ============ ==== ====== ====== ====== ======== ===== ======== ==================
