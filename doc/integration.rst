@@ -69,7 +69,9 @@ routed run moves ``clk_core`` onto its nearest M7 track, the place stage moves
 each ``mem_`` pin below its register (the ``mem_`` row is that of the placed
 design of ``528b42e``), and the abstract gives the exact position of each pin.
 Release 1.2 (``452481b``) predates that move and keeps the floorplan's ``mem_*``
-pins: 400 on M5 at x 248.6 to 286.9 and 306 on M7 at x 248.6 to 287.6.
+pins: 400 on M5 at x 248.6 to 286.9 and 306 on M7 at x 248.6 to 287.6. From
+``604605e`` on, every moved ``mem_`` pin is 24 x 84 nm on M5, two M5 tracks from the
+next; before it the pins taken from M7 kept a 32 nm box that broke M5's rules.
 
 ====== ========================== ===== ===== ========================
 edge   ports                      layer pins  span (um)
