@@ -121,7 +121,15 @@ The place stage with the mended pins (``604605e``) was run from the stopped run'
 stitched database, and its clock tree stage repeated the stopped run's figures
 (+0.1 ps of setup at SS, +1.9 ps of hold at FF). Its global route began at -323.4 ps
 of setup at SS, against -252.4 ps from the earlier placement: the pin shapes and
-six cells moved by a few sites were enough to change the first route. GRT3_TEXT
+six cells moved by a few sites were enough to change the first route. The stage needed all four rounds::
+
+  global route repaired: setup wns -72.5 ps, tns -6851.1 ps at ss; hold wns 1.0 ps, tns 0.0 ps at ff; hold wns 15.0 ps at ss
+  global route repaired in the second round: setup wns -56.9 ps, tns -5308.8 ps at ss; hold wns -0.1 ps, tns -0.1 ps at ff; hold wns 15.0 ps at ss
+  global route repaired in the third round: setup wns -12.6 ps, tns -404.4 ps at ss; hold wns 5.0 ps, tns 0.0 ps at ff; hold wns 15.0 ps at ss
+  global route repaired in the fourth round: setup wns 18.3 ps, tns 0.0 ps at ss; hold wns 5.0 ps, tns 0.0 ps at ff; hold wns 15.0 ps at ss
+
+with no overflow and 34,749 um2 of cells. That database was not routed in detail,
+and its bus plan figures were not taken.
 
 Layer share of the reorder read bus
 -----------------------------------

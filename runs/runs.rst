@@ -72,4 +72,5 @@ place-13  fbeefa4 placement    128  -0.4   -0.001 .      .        .     32,835  
 grt-15    fbeefa4 global route 128  -144.1 -16.1  4.5    0        .     34,730   Eighth routed run
 grt-16    e243c84 global route 128  18.0   0.0    4.9    0        .     34,732   Eighth routed run
 drt-8     e243c84 detail route 128  .      .      .      .        1,205 .        Eighth routed run
+grt-17    604605e global route 128  18.3   0.0    5.0    0        .     34,749   Eighth routed run
 ========= ======= ============ ==== ====== ====== ====== ======== ===== ======== ==================
