@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] names.tcl]
+source [file join [file dirname [info script]] modes.tcl]
 
 # Electrical and hold repair on the routed database, with the changed nets routed again
 # After detailed routing, the fifth routed run kept 49 pins over the 320 ps slew limit at
@@ -7,13 +8,12 @@ source [file join [file dirname [info script]] names.tcl]
 # at FF on a scan input fed straight from a register's output, which no threshold swap
 # could mend (run record Fifth routed run). Both need cells that the router must reach.
 # This session times the routed database on its extraction (flow/eco_extract.tcl),
-# repairs slew and capacitance with 10 % of margin and hold in the functional mode to
-# 3 ps, legalizes only the new and resized cells, takes the wires off every net whose
+# repairs slew and capacitance with 10 % of margin and hold in both modes to 3 ps, legalizes only the new and resized cells, takes the wires off every net whose
 # pins changed or moved, and gives those nets guides by an incremental global route;
 # flow/eco_route_drt.tcl then runs the detailed router on the whole database with the
 # other nets' wires in place. The threshold swaps of flow/eco.tcl and flow/eco_hold.tcl
 # follow on this database's extraction, so that setup lost here to buffers on critical
-# nets is won back, and the shift mode's hold is repaired there.
+# nets is won back.
 
 set start [clock seconds]
 proc elapsed {what} {
@@ -28,17 +28,22 @@ file mkdir $reports
 
 # parasitics from flow/eco_extract.tcl, before and after the constraints, as in
 # flow/eco.tcl
-read_corner_libs
+# flow/eco.tcl, with the shift mode's scenes beside the functional ones (flow/modes.tcl)
+read_mode_libs
 set_wire_parasitics
-read_spef -corner ss $build/5_3_route.spef
-read_spef -corner ff $build/5_3_route.spef
+foreach scene {ss ff ss_shift ff_shift} {
+  read_spef -corner $scene $build/5_3_route.spef
+}
 set ::clock_tree_built 1
 read_sdc $project/constraints/func.sdc
+read_shift_sdc
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
-read_spef -corner ss $build/5_3_route.spef
-read_spef -corner ff $build/5_3_route.spef
+foreach scene {ss ff ss_shift ff_shift} {
+  read_spef -corner $scene $build/5_3_route.spef
+}
 report_corner_slack "eco route extracted"
+report_shift_hold "eco route extracted"
 write_report $reports/eco_route_slew_before.rpt {report_check_types -max_slew -max_capacitance -scenes ss -violators}
 elapsed "timing"
 
@@ -120,10 +125,11 @@ unset_dont_touch $protected
 write_report $reports/eco_route_slew_after.rpt {report_check_types -max_slew -max_capacitance -scenes ss -violators}
 report_corner_slack "eco route electrical repair"
 
-# hold in the functional mode, keeping 20 ps of setup slack where a hold buffer goes,
-# since the new nets are timed without wires here
+# hold in both modes, keeping 20 ps of setup slack where a hold buffer goes, since the
+# new nets are timed without wires here
 repair_timing -hold -hold_margin 3 -setup_margin 20 -max_utilization 70
 report_corner_slack "eco route hold repair"
+report_shift_hold "eco route hold repair"
 elapsed "repair"
 
 # Only new and resized cells move: every other placed cell is locked while the

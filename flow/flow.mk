@@ -146,9 +146,9 @@ clock-report: $(GAB)/5_cts.odb
 .PHONY: cts clock-report
 
 # routing
-GRT_INPUTS = $(STAMPS)/cts.hash flow/common.tcl flow/global_route.tcl constraints/func.sdc
+GRT_INPUTS = $(STAMPS)/cts.hash flow/common.tcl flow/modes.tcl flow/global_route.tcl constraints/func.sdc constraints/shift.sdc
 DRT_INPUTS = $(STAMPS)/grt.hash flow/common.tcl flow/detail_route.tcl
-ECO_ROUTE_INPUTS = $(STAMPS)/drt.hash flow/common.tcl flow/names.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_route_drt.tcl constraints/func.sdc
+ECO_ROUTE_INPUTS = $(STAMPS)/drt.hash flow/common.tcl flow/modes.tcl flow/names.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_route_drt.tcl constraints/func.sdc constraints/shift.sdc
 ECO_INPUTS = $(STAMPS)/eco_route.hash flow/common.tcl flow/names.tcl flow/eco.tcl flow/hold_swaps.tcl flow/eco_hold.tcl flow/eco_apply.tcl scripts/check_wires.tcl constraints/func.sdc constraints/shift.sdc
 FINAL_INPUTS = $(STAMPS)/eco.hash flow/common.tcl flow/names.tcl flow/final.tcl constraints/func.sdc
 

@@ -1,15 +1,19 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] modes.tcl]
 
 read_db $build/5_cts.odb
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
 
-read_corner_libs
+# both modes, so that each hold repair of this stage repairs the shift mode too
+# (flow/modes.tcl)
+read_mode_libs
 set_wire_parasitics
 set_wire_rc -clock -layers {M6 M7}
 set ::clock_tree_built 1
 read_sdc $project/constraints/func.sdc
+read_shift_sdc
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 
@@ -51,6 +55,7 @@ global_route -congestion_iterations 20 -allow_congestion -verbose \
   -congestion_report_file $reports/grt_congestion.rpt
 estimate_parasitics -global_routing
 report_corner_slack "global route"
+report_shift_hold "global route"
 
 # electrical repair against global-route parasitics
 # The incremental route must be open before repair changes the netlist, so that it reroutes
@@ -74,6 +79,7 @@ set_placement_padding -global -left 0 -right 0
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_corner_slack "global route electrical repair"
+report_shift_hold "global route electrical repair"
 
 # setup and hold repair against global-route parasitics
 # The second routed run went to detailed routing at -116 ps of setup at SS, because this
@@ -87,8 +93,11 @@ report_corner_slack "global route electrical repair"
 # repair of 2,258 endpoints had not finished in 40 minutes; ahead of it, with the clock on
 # M6 and M7, it cleared 741 endpoints in about 110 iterations (run record Third routed
 # run). Setup repair then keeps the hold buffers (no buffer removal).
+shift_crossing_hold_uncertainty 30
 repair_timing -hold -hold_margin 2 -max_utilization 70
+shift_crossing_hold_uncertainty 10
 report_corner_slack "global route hold repair"
+report_shift_hold "global route hold repair"
 repair_timing -setup -repair_tns 100 -max_utilization 70 -skip_buffer_removal
 report_corner_slack "global route setup repair"
 global_route -start_incremental
@@ -98,6 +107,7 @@ set_placement_padding -global -left 0 -right 0
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_timing.rpt
 estimate_parasitics -global_routing
 report_corner_slack "global route repaired"
+report_shift_hold "global route repaired"
 
 # second round against the routes of the repaired nets
 # Repair sees the nets it changes only as estimates until they are routed again. On the
@@ -116,8 +126,11 @@ report_corner_slack "global route repaired"
 set round 2
 while {$round == 2 || ($round <= 4 && [sta::worst_slack_scene [sta::find_scene ss] max] < 0)} {
   set name [lindex {. . second third fourth} $round]
+  shift_crossing_hold_uncertainty 30
   repair_timing -hold -hold_margin 5 -max_utilization 70
+  shift_crossing_hold_uncertainty 10
   report_corner_slack "global route $name hold repair"
+  report_shift_hold "global route $name hold repair"
   repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 70 -skip_buffer_removal
   report_corner_slack "global route $name setup repair"
   global_route -start_incremental
@@ -130,6 +143,7 @@ while {$round == 2 || ($round <= 4 && [sta::worst_slack_scene [sta::find_scene s
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/grt_congestion_$name.rpt
   estimate_parasitics -global_routing
   report_corner_slack "global route repaired in the $name round"
+  report_shift_hold "global route repaired in the $name round"
   incr round
 }
 
@@ -140,8 +154,10 @@ while {$round == 2 || ($round <= 4 && [sta::worst_slack_scene [sta::find_scene s
 estimate_parasitics -global_routing
 write_report $reports/grt_setup_ss.rpt {report_checks -path_delay max -scenes ss -group_path_count 10 -fields {slew capacitance fanout}}
 write_report $reports/grt_hold_ff.rpt {report_checks -path_delay min -scenes ff -group_path_count 10}
+write_report $reports/grt_hold_ff_shift.rpt {report_checks -path_delay min -scenes ff_shift -group_path_count 10}
 write_report $reports/grt_area.rpt {report_design_area}
 report_corner_slack "global route final"
+report_shift_hold "global route final"
 
 # antennas
 repair_antennas -iterations 3 -ratio_margin 20
