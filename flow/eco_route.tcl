@@ -124,9 +124,38 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 unset_dont_touch $protected
 write_report $reports/eco_route_slew_after.rpt {report_check_types -max_slew -max_capacitance -scenes ss -violators}
 report_corner_slack "eco route electrical repair"
+report_shift_hold "eco route electrical repair"
 
-# hold in both modes, keeping 20 ps of setup slack where a hold buffer goes, since the
-# new nets are timed without wires here
+# A net whose pins the electrical repair changed keeps the extraction of its whole old
+# wire, though it now ends at the first new buffer, and the new nets have no wires. On
+# the ninth routed run's database a crossing's INVx1 so drove 16.97 fF of its old wire
+# in this session (86.4 ps at FF, shift-mode hold +4.6 ps) and 1.22 fF once routed
+# (34.0 ps, -35.3 ps), so hold repair here passed it by. Those nets are renamed, all nets
+# get placement estimates, and the extraction is read again, so that it annotates only
+# the nets that it still describes.
+set stale 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $old_pins $name] || [dict get $old_pins $name] eq [net_pins $net]} continue
+  set new ${name}_eco
+  set count 0
+  while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+    set new ${name}_eco[incr count]
+  }
+  if {![$net rename $new]} {
+    fail "eco route: net $name could not be renamed"
+  }
+  incr stale
+}
+puts "eco route: $stale nets changed by electrical repair renamed off the extraction"
+estimate_parasitics -placement
+foreach scene {ss ff ss_shift ff_shift} {
+  read_spef -corner $scene $build/5_3_route.spef
+}
+report_corner_slack "eco route changed nets estimated"
+report_shift_hold "eco route changed nets estimated"
+
+# hold in both modes, keeping 20 ps of setup slack where a hold buffer goes
 repair_timing -hold -hold_margin 3 -setup_margin 20 -max_utilization 70
 report_corner_slack "eco route hold repair"
 report_shift_hold "eco route hold repair"
