@@ -12,7 +12,11 @@ M7, which was kept, and row eco-1 the ECO stage's try with routing on the fifth 
 routed database, before nets on critical paths were kept out of its repair; its
 figures are the flow's extracted timing after the swaps. The hold of row final-9 is the
 shift mode's at FF (the functional mode's read +3.0 ps), and row place-14 is a trial
-branch that was not kept.
+branch that was not kept. Row eco-2 is the ECO stage of ``77277f4`` run on the ninth
+run's routed database outside the flow, with the flow's extracted figures after the
+swaps; its hold is the shift mode's at FF (the functional mode's +3.0 ps). From row
+grt-20 on, the hold of a global route row is the worse of the two modes at FF, and
+row final-10 gives the flow's extracted figures of the final stage, not sign-off's.
 
 ========= ======= ============ ==== ====== ====== ====== ======== ===== ======== ==================
 run       commit  stage        TAGS WNS ps TNS ns hold   overflow DRC   area um2 record
@@ -80,4 +84,8 @@ drt-9     368821b detail route 128  .      .      .      .        0     .       
 final-9   368821b final        128  -14.8  -0.077 -60.1  .        0     34,769   Ninth routed run
 place-14  d28a7e1 placement    128  -980   -570.6 .      .        .     33,120   Ninth routed run
 grt-19    c91dc5e global route 128  19.3   0.0    5.1    0        .     34,853   Ninth routed run
+eco-2     77277f4 ECO          128  -16.3  -0.084 -35.3  .        0     .        Tenth routed run
+grt-20    77277f4 global route 128  19.4   0.0    5.0    0        .     34,925   Tenth routed run
+drt-10    77277f4 detail route 128  .      .      .      .        0     .        Tenth routed run
+final-10  bbdd933 final        128  -19.3  -0.350 3.1    .        0     34,953   Tenth routed run
 ========= ======= ============ ==== ====== ====== ====== ======== ===== ======== ==================
