@@ -90,14 +90,22 @@ module gab_tags
   endfunction
 
   // tick is registered before it fans out to the age counters, so a timeout can come one
-  // cycle after its third tick
-  logic tick_late;
+  // cycle after its third tick. The register has one copy for each TICK_TAGS tags, kept
+  // apart in synthesis, so that each copy drives the state and age logic of its own tags:
+  // a single register for all 128 tags drove 763 loads in synthesis, through 85 buffers and
+  // inverters up to 11 deep.
+  localparam int TICK_TAGS = 8;
+  localparam int TICK_COPIES = (TAGS + TICK_TAGS - 1) / TICK_TAGS;
+  logic [TICK_COPIES-1:0] tick_late;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      tick_late <= 1'b0;
-    else
-      tick_late <= tick;
+  for (genvar g = 0; g < TICK_COPIES; g++) begin : g_tick
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        tick_late[g] <= 1'b0;
+      else
+        tick_late[g] <= tick;
+    end
   end
 
   // per-tag state
@@ -248,7 +256,7 @@ module gab_tags
                          || (!response_error && (response_high ? response_current[1] : response_current[0]));
   assign response_accept = response_valid && !response_drop;
   assign response_completes = response_error || (response_high ? response_current[0] : response_current[1]);
-  assign response_expiring = tick_late && age[response_index][1];
+  assign response_expiring = tick_late[0] && age[response_index][1];
 
   // pick among complete heads, round robin over groups of 16 from the last pick
   logic pick_pending;
@@ -364,8 +372,8 @@ module gab_tags
   // waited for a tag or a credit at the CPU port.
   always_comb begin
     for (int t = 0; t < TAGS; t++) begin
-      overdue[t] = age[t] == 2'd3 || (tick_late && age[t] == 2'd2);
-      timeout[t] = (tick_late && waiting[t] && age[t][1]) || (ort_write_onehot[t] && !ort_error && overdue[t]);
+      overdue[t] = age[t] == 2'd3 || (tick_late[t / TICK_TAGS] && age[t] == 2'd2);
+      timeout[t] = (tick_late[t / TICK_TAGS] && waiting[t] && age[t][1]) || (ort_write_onehot[t] && !ort_error && overdue[t]);
       event_hit[t] = event_onehot[t] && (event_state[3] || (waiting[t] && !timeout[t]));
     end
   end
@@ -386,7 +394,7 @@ module gab_tags
         state[t] <= {PICKED, state[t][1:0]};
       else if (release_onehot[t] && state[t][1] && !overdue[t])
         state[t] <= HELD;
-      else if (release_onehot[t] || (state[t] == HELD && tick_late && age[t] == 2'd2))
+      else if (release_onehot[t] || (state[t] == HELD && tick_late[t / TICK_TAGS] && age[t] == 2'd2))
         state[t] <= FREE;
     end
   end
@@ -394,7 +402,7 @@ module gab_tags
   // ages count ticks from the acceptance at the CPU port, and again from a timeout for the hold
   logic [1:0] take_age;
 
-  assign take_age = tick_late && link_ticks != 2'd3 ? link_ticks + 2'd1 : link_ticks;
+  assign take_age = tick_late[0] && link_ticks != 2'd3 ? link_ticks + 2'd1 : link_ticks;
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < TAGS; t++) begin
@@ -402,7 +410,7 @@ module gab_tags
         age[t] <= take_age;
       else if (timeout[t])
         age[t] <= '0;
-      else if (tick_late && age[t] != 2'd3)
+      else if (tick_late[t / TICK_TAGS] && age[t] != 2'd3)
         age[t] <= age[t] + 2'd1;
     end
   end
