@@ -16,7 +16,8 @@ branch that was not kept. Row eco-2 is the ECO stage of ``77277f4`` run on the n
 run's routed database outside the flow, with the flow's extracted figures after the
 swaps; its hold is the shift mode's at FF (the functional mode's +3.0 ps). From row
 grt-20 on, the hold of a global route row is the worse of the two modes at FF, and
-row final-10 gives the flow's extracted figures of the final stage, not sign-off's.
+row final-10 gives the flow's extracted figures of the final stage, not sign-off's;
+row sign-10 gives sign-off's on the same database.
 
 ========= ======= ============ ==== ====== ====== ====== ======== ===== ======== ==================
 run       commit  stage        TAGS WNS ps TNS ns hold   overflow DRC   area um2 record
@@ -88,4 +89,5 @@ eco-2     77277f4 ECO          128  -16.3  -0.084 -35.3  .        0     .       
 grt-20    77277f4 global route 128  19.4   0.0    5.0    0        .     34,925   Tenth routed run
 drt-10    77277f4 detail route 128  .      .      .      .        0     .        Tenth routed run
 final-10  bbdd933 final        128  -19.3  -0.350 3.1    .        0     34,953   Tenth routed run
+sign-10   bbdd933 sign-off     128  -19.3  -0.350 3.1    .        0     34,953   Tenth routed run
 ========= ======= ============ ==== ====== ====== ====== ======== ===== ======== ==================

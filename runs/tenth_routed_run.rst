@@ -200,8 +200,34 @@ The bus plan check missed one item, the layer share of the reorder read bus (65 
 M4 to M6 against 70 %), and passed the store macro read (582 ps against 600, 600 ps
 on the ninth run) and every other stage. The supply points and wires checks passed.
 
-Not run or not checked: ``make signoff-run`` on this database, so none of its figures
-is signed off; the views, the view check and the netlist bench; the trial of
+Sign-off
+--------
+
+``make signoff-run THREADS=8`` on the same worktree and database at ``bbdd933``
+(stamps unchanged, so no stage ran again) ended in 83 minutes::
+
+  FAIL  slack        44 of 46 items passed, 1182 s
+        fail setup/func/SS: -0.019312 ns (at least 0), u_tags.tick_late$_SDFF_PN0_/QN to u_tags.age[39][1]$_DFFE_PP_/D; 36 of 56814 endpoints miss, by 0.3497 ns in all
+        fail pending/hold/shift/*: nothing fails under the pending row gab:slack:hold/shift/*: remove the row
+  SIGNOFF FAIL gab (not signed off): 26 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Sign-off agrees with the flow's extraction: setup -19.3 ps at SS on the ``tick_late``
+path (36 endpoints, TNS -0.350 ns), and hold passes in both modes at every corner
+(+3.1 ps at FF, +10.7 ps at TT, +17.0 ps at SS, the same endpoints in both modes).
+The shift-mode row of signoff/pending is therefore removed. Every other check
+passed, among them equivalence, gate-level simulation, LVS, DRC, routing, the
+clocks (clock slew 59.2 ps at TT against 60, at ``u_tags.successor_valid[58]``;
+port skew 35.3 ps at SS against 55.6), the electrical limits (slew 296 ps at SS
+against 320, capacitance 19.6 fF against 23.0), static IR drop (VDD 2.28 %, VSS
+2.63 %, both at ``u_reorder.u_sram_slot_4``) and the mutant bars. Power read
+92.8 mW at TT.
+
+On the same database ``make views views-check`` passed (each corner's model within
+50 ps of flat timing at 23 ports, and ``ring_out_valid`` within 250 ps), and ``make
+netlist-bench`` passed on the final netlist (read request 5 cycles against 6, read
+response 6 against 7).
+
+Not run or not checked: the trial of
 ``bbdd933`` on the ninth run's database beyond its global route; the cause of the
 70.3 ps that setup still loses between global route and extraction; any fix of the
 ``tick_late`` fan-out.
