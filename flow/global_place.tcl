@@ -47,6 +47,7 @@ set fences {
   target_output      {u_target.u_response.u_output.*}            {290.0 330.0 58.0 76.5}
   request_queue      {u_target.u_request_queue.*}                {255.0 320.0 84.0 123.12}
   request_in_station {u_request_in_station.*}                    {360.0 398.0 67.5 84.0}
+  store_entries      {u_store_buffer.g_entry*}                   {141.5 206.0 94.0 123.12}
   store_assembly     {u_store_buffer.g_lane* u_store_buffer.assembly_strobe*} {385.0 417.0 49.5 67.5}
   store_flit         {u_store_buffer.flit_slot_*}                {417.0 449.0 49.5 64.5}
   request_in         {u_rqi.*}                                   {450.0 498.96 2.16 64.5}
