@@ -10,7 +10,10 @@ source [file join [file dirname [info script]] names.tcl]
 # run). Which of the two rewrote the wires was not isolated, so this session writes the
 # SPEF and no database, and flow/eco_route.tcl connects no supply pins.
 
-read_db $build/5_2_route.odb
+# The ECO route stage runs twice (flow/eco_route.tcl): the first pass extracts the
+# detailed route, the second the first pass's route.
+set pass [expr {[info exists ::env(GAB_ECO_PASS)] ? $::env(GAB_ECO_PASS) : 1}]
+read_db $build/[dict get {1 5_2_route.odb 2 5_3_route_1.odb} $pass]
 set block [ord::get_db_block]
 rename_shared_nets $block "eco extract"
 read_corner_libs

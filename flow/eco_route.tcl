@@ -20,11 +20,48 @@ proc elapsed {what} {
   puts [format "eco route: %s after %d s" $what [expr {[clock seconds] - $::start}]]
 }
 
-read_db $build/5_2_route.odb
+# Two passes
+# The first pass starts from the detailed route. The clock cells that flow/eco_clock.tcl
+# resized have their nets routed anew, and on the tenth routed run's database the new
+# routes moved the clock arrivals by 2 to 12 ps after this stage's hold repair had been
+# timed against the old ones: its route and extraction read hold at -1.5 ps at FF in the
+# functional mode and -6.8 ps in the shift mode, which the ECO stage's threshold swaps
+# could not mend. The second pass repeats the electrical and hold repair on the
+# extraction of the first pass's route (5_3_route_1.odb), with the clock as routed, and
+# resizes no clock cell.
+set pass [expr {[info exists ::env(GAB_ECO_PASS)] ? $::env(GAB_ECO_PASS) : 1}]
+if {$pass ni {1 2}} {
+  fail "eco route: pass $pass is neither 1 nor 2"
+}
+read_db $build/[dict get {1 5_2_route.odb 2 5_3_route_1.odb} $pass]
 set block [ord::get_db_block]
 rename_shared_nets $block "eco route"
 set reports $build/reports
 file mkdir $reports
+
+# clock cells resized by flow/eco_clock.tcl, which count below as resized cells of this
+# stage: they are legalized, and the nets at their pins are routed again
+set clock_sizes [dict create]
+set lines {}
+if {$pass == 1} {
+  set file [open $build/5_3_clock_sizes.txt]
+  set lines [split [string trim [read $file]] "\n"]
+  close $file
+}
+foreach line $lines {
+  if {$line eq ""} continue
+  if {[llength $line] != 3} {
+    fail "eco route: unparsed line '$line' of 5_3_clock_sizes.txt"
+  }
+  lassign $line name old new
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
+    fail "eco route: $name is not a $old as 5_3_clock_sizes.txt says"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $new]
+  dict set clock_sizes $name $old
+}
+puts "eco route: pass $pass, [dict size $clock_sizes] clock cells resized by the clock balance"
 
 # parasitics from flow/eco_extract.tcl, before and after the constraints, as in
 # flow/eco.tcl
@@ -63,6 +100,9 @@ set old_location [dict create]
 foreach inst [$block getInsts] {
   dict set old_master [$inst getName] [[$inst getMaster] getName]
   dict set old_location [$inst getName] [$inst getLocation]
+}
+dict for {name old} $clock_sizes {
+  dict set old_master $name $old
 }
 set old_pins [dict create]
 foreach net [$block getNets] {

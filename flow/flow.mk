@@ -148,7 +148,7 @@ clock-report: $(GAB)/5_cts.odb
 # routing
 GRT_INPUTS = $(STAMPS)/cts.hash flow/common.tcl flow/modes.tcl flow/global_route.tcl constraints/func.sdc constraints/shift.sdc
 DRT_INPUTS = $(STAMPS)/grt.hash flow/common.tcl flow/detail_route.tcl
-ECO_ROUTE_INPUTS = $(STAMPS)/drt.hash flow/common.tcl flow/modes.tcl flow/names.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_route_drt.tcl constraints/func.sdc constraints/shift.sdc
+ECO_ROUTE_INPUTS = $(STAMPS)/drt.hash flow/common.tcl flow/modes.tcl flow/names.tcl flow/eco_extract.tcl flow/clock_balance.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/eco_route_drt.tcl constraints/func.sdc constraints/shift.sdc
 ECO_INPUTS = $(STAMPS)/eco_route.hash flow/common.tcl flow/names.tcl flow/eco.tcl flow/hold_swaps.tcl flow/eco_hold.tcl flow/eco_apply.tcl scripts/check_wires.tcl constraints/func.sdc constraints/shift.sdc
 FINAL_INPUTS = $(STAMPS)/eco.hash flow/common.tcl flow/names.tcl flow/final.tcl constraints/func.sdc
 
@@ -175,18 +175,29 @@ $(GAB)/5_2_route.odb: $(STAMPS)/drt.hash $(GAB)/5_1_grt.odb
 # from the routed ECO database and not from the router
 # The detailed router runs again, at most six times, while it stops with DRT-1231 at a pin
 # not yet listed: that net then loses its wires too (flow/eco_route_drt.tcl).
-$(GAB)/5_3_route.odb: $(STAMPS)/eco_route.hash $(GAB)/5_2_route.odb
-	$(OPENROAD_RUN) flow/eco_extract.tcl 2>&1 | tee $(GAB)/logs/5_3_eco_extract.log
-	$(OPENROAD_RUN) flow/eco_route.tcl 2>&1 | tee $(GAB)/logs/5_3_eco_route.log
+# one pass of the ECO route stage (flow/eco_route.tcl) after its extraction: repair and the
+# detailed route of the changed nets into 5_3_route.odb; the logs take the pass number
+define eco_route_pass
+	GAB_ECO_PASS=$(1) $(OPENROAD_RUN) flow/eco_route.tcl 2>&1 | tee $(GAB)/logs/5_3_eco_route_$(1).log
 	rm -f $(GAB)/5_3_route_pins.txt $(GAB)/5_3_route.odb
 	for try in 1 2 3 4 5 6; do \
-	  if $(OPENROAD_RUN) flow/eco_route_drt.tcl > $(GAB)/logs/5_3_eco_route_drt_$$try.log 2>&1; then break; fi; \
-	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(GAB)/logs/5_3_eco_route_drt_$$try.log); \
+	  if $(OPENROAD_RUN) flow/eco_route_drt.tcl > $(GAB)/logs/5_3_eco_route_drt_$(1)_$$try.log 2>&1; then break; fi; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(GAB)/logs/5_3_eco_route_drt_$(1)_$$try.log); \
 	  if [ -z "$$pin" ] || grep -qxF "$$pin" $(GAB)/5_3_route_pins.txt 2>/dev/null; then \
-	    echo "eco route drt: try $$try failed, see $(GAB)/logs/5_3_eco_route_drt_$$try.log"; exit 1; fi; \
-	  echo "eco route drt: try $$try stopped at $$pin"; echo "$$pin" >> $(GAB)/5_3_route_pins.txt; \
+	    echo "eco route drt: pass $(1) try $$try failed, see $(GAB)/logs/5_3_eco_route_drt_$(1)_$$try.log"; exit 1; fi; \
+	  echo "eco route drt: pass $(1) try $$try stopped at $$pin"; echo "$$pin" >> $(GAB)/5_3_route_pins.txt; \
 	done
-	test -f $@
+	test -f $(GAB)/5_3_route.odb
+endef
+
+$(GAB)/5_3_route.odb: $(STAMPS)/eco_route.hash $(GAB)/5_2_route.odb
+	rm -f $(GAB)/5_3_clock_sizes.txt $(GAB)/5_3_route_1.odb
+	GAB_ECO_PASS=1 $(OPENROAD_RUN) flow/eco_extract.tcl 2>&1 | tee $(GAB)/logs/5_3_eco_extract_1.log
+	$(OPENROAD_RUN) flow/eco_clock.tcl 2>&1 | tee $(GAB)/logs/5_3_eco_clock.log
+	$(call eco_route_pass,1)
+	mv $(GAB)/5_3_route.odb $(GAB)/5_3_route_1.odb
+	GAB_ECO_PASS=2 $(OPENROAD_RUN) flow/eco_extract.tcl 2>&1 | tee $(GAB)/logs/5_3_eco_extract_2.log
+	$(call eco_route_pass,2)
 
 $(GAB)/5_3_eco.odb: $(STAMPS)/eco.hash $(GAB)/5_3_route.odb
 	$(OPENROAD_RUN) flow/eco.tcl 2>&1 | tee $(GAB)/logs/5_3_eco.log
