@@ -17,7 +17,9 @@ run's routed database outside the flow, with the flow's extracted figures after 
 swaps; its hold is the shift mode's at FF (the functional mode's +3.0 ps). From row
 grt-20 on, the hold of a global route row is the worse of the two modes at FF, and
 row final-10 gives the flow's extracted figures of the final stage, not sign-off's;
-row sign-10 gives sign-off's on the same database.
+row sign-10 gives sign-off's on the same database. Row eco-3 is the ECO route stage's
+clock balance and second pass on the tenth run's routed database outside the flow, with
+the flow's extracted figures after the swaps; its hold is the worse mode's at FF.
 
 ========= ======= ============ ==== ====== ====== ====== ======== ===== ======== ==================
 run       commit  stage        TAGS WNS ps TNS ns hold   overflow DRC   area um2 record
@@ -90,4 +92,8 @@ grt-20    77277f4 global route 128  19.4   0.0    5.0    0        .     34,925  
 drt-10    77277f4 detail route 128  .      .      .      .        0     .        Tenth routed run
 final-10  bbdd933 final        128  -19.3  -0.350 3.1    .        0     34,953   Tenth routed run
 sign-10   bbdd933 sign-off     128  -19.3  -0.350 3.1    .        0     34,953   Tenth routed run
+place-15  e2a1ef0 placement    128  -223.6 -51.3  .      .        .     33,139   Eleventh routed run
+place-16  24772f7 placement    128  -95.1  -4.09  .      .        .     33,109   Eleventh routed run
+cts-9     24772f7 clock tree   128  -92.1  -4.26  4.0    .        .     34,154   Eleventh routed run
+eco-3     cd32067 ECO          128  -21.0  -0.438 3.0    .        0     .        Eleventh routed run
 ========= ======= ============ ==== ====== ====== ====== ======== ===== ======== ==================
