@@ -50,6 +50,47 @@ with the loop's ``entry_available`` worst, as close to the tenth run's worst
 (-84.7 ps, at the tags) as a freely placed table came, and with a total negative
 slack a sixth of that run's. ``make flow-check early`` passed on this placement.
 
+Clock tree and global route
+---------------------------
+
+From that placement the clock tree stage read::
+
+  clk_core leaves: 1825 drivers sized to 276.8 ps at ss, registers from 249.4 to 311.9 ps
+  tree: setup wns -194.1 ps, tns -24838.7 ps at ss; hold wns -50.0 ps, tns -110913.2 ps at ff; hold wns -50.7 ps at ss
+  cts: setup wns -92.1 ps, tns -4262.0 ps at ss; hold wns 4.0 ps, tns 0.0 ps at ff; hold wns 14.5 ps at ss
+  shift mode repaired: setup wns 4313.0 ps, tns 0.0 ps at ss; hold wns 8.4 ps, tns 0.0 ps at ff; hold wns 21.5 ps at ss
+
+where the tenth run's tree had ended at +0.1 ps. The worst path was the store
+buffer's send loop into ``entry_available``, whose register the placer put at x 87 um,
+toward the CPU port, about 310 um from the loop's cells beside the store macros, with
+the launching clock 29 ps after the capturing one. The global route stage then took
+it to its limits in three rounds, without overflow::
+
+  global route: setup wns -209.2 ps, tns -34034.6 ps at ss; hold wns -42.8 ps, tns -27929.6 ps at ff; hold wns -15.5 ps at ss
+  global route repaired: setup wns -38.6 ps, tns -1465.1 ps at ss; hold wns -3.1 ps, tns -12.9 ps at ff; hold wns 22.4 ps at ss
+  global route repaired in the second round: setup wns -16.4 ps, tns -33.8 ps at ss; hold wns -10.2 ps, tns -17.1 ps at ff; hold wns 11.6 ps at ss
+  global route repaired in the third round: setup wns 7.3 ps, tns 0.0 ps at ss; hold wns -2.2 ps, tns -2.2 ps at ff; hold wns 22.4 ps at ss
+  global route final: shift mode hold wns -2.2 ps, tns -2.2 ps at ff; hold wns 22.4 ps at ss
+
+The one hold miss left (-2.2 ps at FF in both modes) is a scan connection inside the
+store entry fence, ``u_store_buffer.g_entry[28].ticks[0]`` to
+``g_entry[30].delivered_q``, which the repair could not mend within its setup margin;
+the ECO route stage repairs hold again in both of its passes. The cells took
+35,094 um2 (58 % utilization), 169 um2 more than the tenth run's. The first hold
+repair met 1,759 endpoints at FF (-28.7 ns in all, against -1.25 ns on the tenth
+run) and left -3.0 ps after inserting 15 buffers, against 521 on the tenth run;
+why so few buffers took so much of the total was not looked into. The stage took about 130 minutes at 8
+threads.
+
+Not yet run
+-----------
+
+The detailed route started at 14:38 from this global route and is cut short by the
+end of the session, so the run continues from ``5_1_grt.odb``: detailed route, the
+ECO stage with the clock balance and both ECO route passes, the final database,
+sign-off and the own scripts. None of this run's figures is therefore routed,
+extracted or signed off.
+
 Clock skew
 ----------
 

@@ -95,5 +95,6 @@ sign-10   bbdd933 sign-off     128  -19.3  -0.350 3.1    .        0     34,953  
 place-15  e2a1ef0 placement    128  -223.6 -51.3  .      .        .     33,139   Eleventh routed run
 place-16  24772f7 placement    128  -95.1  -4.09  .      .        .     33,109   Eleventh routed run
 cts-9     24772f7 clock tree   128  -92.1  -4.26  4.0    .        .     34,154   Eleventh routed run
+grt-21    24772f7 global route 128  7.3    0.0    -2.2   0        .     35,094   Eleventh routed run
 eco-3     cd32067 ECO          128  -21.0  -0.438 3.0    .        0     .        Eleventh routed run
 ========= ======= ============ ==== ====== ====== ====== ======== ===== ======== ==================
