@@ -85,8 +85,9 @@ threads.
 Not yet run
 -----------
 
-The detailed route started at 14:38 from this global route and is cut short by the
-end of the session, so the run continues from ``5_1_grt.odb``: detailed route, the
+The detailed route of this global route was stopped in its third iteration, after
+40,108 and 6,599 violations in the first two (the tenth run's: 39,520 and 5,908),
+so the run continues from ``5_1_grt.odb``: detailed route, the
 ECO stage with the clock balance and both ECO route passes, the final database,
 sign-off and the own scripts. None of this run's figures is therefore routed,
 extracted or signed off.
