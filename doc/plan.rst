@@ -242,9 +242,10 @@ Configuration and segment writes are idempotent, so a repeat is harmless.
 Size
 ----
 
-The planned size is about 110,000 standard cells at ``TAGS`` = 128. It comes from
-the first synthesis, which counted 108,490 cells and 26,977 flops (run record First
-synthesis). The specification's cell limit is 220,000, twice the planned size.
+The specification estimates about 50,000 standard cells. The first synthesis
+counted 108,490 cells and 26,977 flops at ``TAGS`` = 128 (run record First
+synthesis), more than twice the estimate, and the block has stayed near that size.
+The target, the tag unit and the store buffer hold 72 % of the cells (below).
 Cell counts include the 17 macros and the clock gates.
 
 The split by unit below is taken from a synthesis of commit ``443e003`` that keeps

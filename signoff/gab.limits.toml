@@ -4,7 +4,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 220000                 # ceiling: twice the planned 110,000 standard cells at 128 tags
+cells = 50000                  # the specification's estimate: about 50,000 standard cells
 
 [limits]
 ir_drop_pct = 3                # static drop on each supply net
@@ -89,6 +89,14 @@ min = 8000
 
 [[goal]]
 figure = "bench_requests_per_kcycle"        # requests accepted at the CPU port in a 192-request burst
+min = 1000
+
+[[goal]]
+figure = "bench_write_requests_per_kcycle"  # single-beat writes alone, offered in every cycle: a burst of 64
+min = 1000
+
+[[goal]]
+figure = "bench_read_requests_per_kcycle"   # single-beat reads alone, offered in every cycle: a burst of 128
 min = 1000
 
 [[goal]]
