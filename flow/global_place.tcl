@@ -30,7 +30,10 @@ if {[file size $reports/check_setup.rpt] > 0} {
 # a read multiplexer outside, and global routing overflowed 13,100 times at the fence
 # edges. The rest of the logic is placed freely outside the fences, and each fence holds
 # its cells at about half density, because the placer fills every region to the same
-# target density as the core.
+# target density as the core. The store buffer's entry table is held where an earlier
+# placement met its send loop (send pointer, the flit merge's ready and the entries'
+# queued flags in one cycle); placed freely, the table spread over the middle of the
+# band and that loop missed by about 200 ps.
 set fences {
   cpu_port           {u_cpu_port.r_slot_* u_cpu_port.w_slot_* u_cpu_port.ar_slot_* u_cpu_port.aw_slot_* u_cpu_port.cpu_b*}
                      {2.2 9.0 2.16 123.12}
