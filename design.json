@@ -73,16 +73,12 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=ordering +seed=2",
+      "+test=ordering,backpressure +seed=2",
       "+test=atomics +seed=3",
-      "+test=errors +seed=4",
-      "+test=backpressure +seed=5",
-      "+test=config +seed=6",
-      "+test=reset_core +seed=7",
-      "+test=reset_ring +seed=8",
-      "+test=reset_both +seed=9",
+      "+test=errors,config +seed=4",
+      "+test=reset_core,credits +seed=7",
+      "+test=reset_ring,reset_both +seed=8",
       "+test=reset_phase +seed=10",
-      "+test=credits +seed=11",
       "+test=timeouts +seed=12"
     ]
   },

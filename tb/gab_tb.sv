@@ -205,6 +205,8 @@ module gab_tb;
   );
 
   string test_name;
+  string test_parts[$];
+  int part;
   int unsigned seed;
   real core_period;
   longint watchdog_cycles;
@@ -547,6 +549,7 @@ module gab_tb;
   task automatic power_up();
     rst_core_n = 0;
     rst_ring_n = 0;
+    if (epoch_known) epoch_now = epoch_now + 3'd1;
     reset_ring_model();
     repeat (3) @(posedge clk_core);
     fork
@@ -578,7 +581,7 @@ module gab_tb;
   int stream_count;
   read_record stream_log[$];
 
-  initial begin
+  function automatic void default_traffic();
     cpu_traffic = 0;
     cpu_traffic_percent = 50;
     cpu_traffic_errors = 0;
@@ -590,7 +593,9 @@ module gab_tb;
     stream_reads = 0;
     stream_count = 0;
     stream_log.delete();
-  end
+  endfunction
+
+  initial default_traffic();
 
   always @(posedge clk_core) begin
     if (cpu_traffic && rst_core_n && cpu_read_queue.size() + cpu_write_queue.size() < 4 && chance(cpu_traffic_percent))
@@ -897,6 +902,10 @@ module gab_tb;
       $display("FIGURE read_response_cycles %0d", worst_response);
     end
     @(negedge clk_core);
+    if (part + 1 < test_parts.size()) begin
+      $display("%s: passed", test_parts[part]);
+      return;
+    end
     $display("BENCH PASS");
     $finish;
   endtask
@@ -2948,6 +2957,17 @@ module gab_tb;
     finish_run();
   endtask
 
+  // a run may chain tests, named with commas between them, each from its own power-up
+  function automatic void split_test_name();
+    int start;
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        test_parts.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
   initial begin
     clear_bench_state();
     reset_ring_model();
@@ -2957,21 +2977,29 @@ module gab_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     if (!$value$plusargs("watchdog=%d", watchdog_cycles)) watchdog_cycles = 200000;
-    case (test_name)
-      "workload": run_workload();
-      "ordering": run_ordering();
-      "atomics": run_atomics();
-      "errors": run_errors();
-      "backpressure": run_backpressure();
-      "config": run_config();
-      "reset_core": run_reset_core();
-      "reset_ring": run_reset_ring();
-      "reset_both": run_reset_both();
-      "reset_phase": run_reset_phase();
-      "credits": run_credits();
-      "timeouts": run_timeouts();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    split_test_name();
+    foreach (test_parts[i]) begin
+      part = i;
+      if (part > 0) begin
+        default_settings();
+        default_traffic();
+      end
+      case (test_parts[i])
+        "workload": run_workload();
+        "ordering": run_ordering();
+        "atomics": run_atomics();
+        "errors": run_errors();
+        "backpressure": run_backpressure();
+        "config": run_config();
+        "reset_core": run_reset_core();
+        "reset_ring": run_reset_ring();
+        "reset_both": run_reset_both();
+        "reset_phase": run_reset_phase();
+        "credits": run_credits();
+        "timeouts": run_timeouts();
+        default: fail($sformatf("unknown test %s", test_parts[i]));
+      endcase
+    end
   end
 
 endmodule
