@@ -79,7 +79,8 @@
       "+test=reset_core,credits +seed=7",
       "+test=reset_ring,reset_both +seed=8",
       "+test=reset_phase +seed=10",
-      "+test=timeouts +seed=12"
+      "+test=timeouts +seed=12",
+      "+test=timeout_credit_wait +seed=13"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2957,6 +2957,87 @@ module gab_tb;
     finish_run();
   endtask
 
+  // The router serves each noc_rqo flit as it arrives but returns no credit for 2,000 cycles from the acceptance of a
+  // request that waits behind the flits that used the credits: a 64-byte read, a single-beat write, or a STORE64 that
+  // has sent two of its flits. The request times out while its flit waits, and the flit may leave once the credits
+  // come back, with its response 250 cycles later. The requests that follow then take every tag or store entry, and
+  // none may take the one that the late flit carries while that response can still arrive. Those writes go to a node
+  // that answers STORE_ERROR, so that an OKAY could only come from the late STORE_ACK.
+  task automatic flit_after_timeout(int kind, logic [31:0] base);
+    read_record victim_read;
+    write_record victim_write;
+    longint accepted;
+    bit sent;
+    longint sent_at;
+    bit error_seen;
+    string name;
+    int ahead;
+    int waited;
+    wait_holds_over();
+    network_delay_min = 5;
+    network_delay_max = 40;
+    network_credit_hold = 1;
+    ahead = (kind == 2) ? CHANNEL_CREDITS - 2 : CHANNEL_CREDITS;
+    for (int i = 0; i < ahead; i++)
+      void'(cpu_read(8'h20 + 8'(i), {SEG_A, base + 32'(i) * 64}, 8'd0, 3'd4, 2'd1));
+    waited = 0;
+    while (network_rqo_credits > CHANNEL_CREDITS - ahead) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 300) fail("bench: the reads ahead did not use the noc_rqo credits");
+    end
+
+    if (kind == 0) begin
+      victim_read = cpu_read(8'h14, {SEG_A, base + 32'h800}, 8'd3, 3'd4, 2'd1);
+      while (victim_read.accepted < 0) @(posedge clk_core);
+      accepted = victim_read.accepted;
+    end else begin
+      victim_write = cpu_write(8'h15, {SEG_A, 32'h8000_0800 + base}, (kind == 2) ? 8'd3 : 8'd0, 3'd4, 2'd1);
+      while (victim_write.accepted < 0) @(posedge clk_core);
+      accepted = victim_write.accepted;
+    end
+    while (cycle < accepted + 2000) @(posedge clk_core);
+
+    network_delay_min = 250;
+    network_delay_max = 250;
+    network_credit_hold = 0;
+    if (kind == 0)
+      for (int i = 0; i < BRIDGE_TAGS; i++)
+        void'(cpu_read(8'h20 + 8'(i % 8), {SEG_A, base + 32'h1000 + 32'(i) * 64}, 8'd0, 3'd4, 2'd1));
+    else
+      for (int i = 0; i < STORE_ENTRIES; i++)
+        void'(cpu_write(8'h30, {SEG_ERROR, 32'h8000_1000 + base + 32'(i) * 64}, 8'd0, 3'd4, 2'd1));
+    wait_cpu_idle(8 * 256);
+
+    sent = (kind == 0) ? victim_read.sent : victim_write.sent;
+    sent_at = (kind == 0) ? victim_read.sent_at : victim_write.sent_at;
+    error_seen = (kind == 0) ? victim_read.error_seen : victim_write.error_seen;
+    if (!error_seen)
+      fail("a request that waited for a noc_rqo credit past its third tick got OKAY (Interface, Timeouts)");
+    name = "STORE64";
+    if (kind == 0) name = "read";
+    if (kind == 1) name = "STORE";
+    if (sent)
+      $display("timeout_credit_wait: %s accepted at cycle %0d, its last flit sent %0d cycles later", name, accepted,
+               sent_at - accepted);
+    else
+      $display("timeout_credit_wait: %s accepted at cycle %0d, not sent", name, accepted);
+    network_delay_min = 5;
+    network_delay_max = 40;
+  endtask
+
+  task automatic run_timeout_credit_wait();
+    power_up();
+    latency_probes(2);
+    set_timeout(16'd1);
+    flit_after_timeout(0, 32'h000B_0000);
+    flit_after_timeout(1, 32'h000C_0000);
+    flit_after_timeout(2, 32'h000D_0000);
+    wait_holds_over();
+    set_timeout(TIMEOUT_RESET);
+    finish_run();
+  endtask
+
   // a run may chain tests, named with commas between them, each from its own power-up
   function automatic void split_test_name();
     int start;
@@ -2997,6 +3078,7 @@ module gab_tb;
         "reset_phase": run_reset_phase();
         "credits": run_credits();
         "timeouts": run_timeouts();
+        "timeout_credit_wait": run_timeout_credit_wait();
         default: fail($sformatf("unknown test %s", test_parts[i]));
       endcase
     end

@@ -94,6 +94,14 @@ module gab_tb_network
     return head;
   endfunction
 
+  // The round trip and the target's service stay within one tick (Interface, Integration rules), so a response can
+  // come back up to one tick after the flit that asked for it, whether or not its request has timed out.
+  function automatic bit within_reply_window(longint sent_at, longint accepted_floor);
+    longint floor;
+    floor = (accepted_floor < timeout_floor) ? accepted_floor : timeout_floor;
+    return cycle <= sent_at + floor / 2;
+  endfunction
+
   // A READ flit seen at edge n had its tag taken at edge n - 5 at the latest. The previous owner may then still
   // have two beats in the R output buffer, and no more.
   function automatic void check_tag_free(logic [TAG_W-1:0] tag);
@@ -113,6 +121,9 @@ module gab_tb_network
     if (owner.timed_out && cycle <= owner.timeout_earliest + owner.accepted_floor)
       fail($sformatf("tag %0d reused within the hold after its timeout, which came at cycle %0d or later (Interface, Timeouts)",
                      tag, owner.timeout_earliest));
+    if (owner.timed_out && owner.sent && within_reply_window(owner.sent_at, owner.accepted_floor))
+      fail($sformatf("tag %0d taken again %0d cycles after the READ flit of its timed-out read (ID %02h) left, while a response to that flit can still arrive (Interface, Timeouts)",
+                     tag, cycle - owner.sent_at, owner.id));
   endfunction
 
   // A timeout comes at the third tick after acceptance at the earliest, and not before the request has left the
@@ -136,6 +147,9 @@ module gab_tb_network
     if (owner.timed_out && cycle <= owner.timeout_earliest + owner.accepted_floor)
       fail($sformatf("store entry %0d reused within the hold after its timeout, which came at cycle %0d or later (Interface, Timeouts)",
                      entry, owner.timeout_earliest));
+    if (owner.timed_out && owner.sent && within_reply_window(owner.sent_at, owner.accepted_floor))
+      fail($sformatf("store entry %0d taken again %0d cycles after the last flit of its timed-out write (ID %02h) left, while a response to that flit can still arrive (Interface, Timeouts)",
+                     entry, cycle - owner.sent_at, owner.id));
   endfunction
 
   // oldest accepted read that this flit can belong to
@@ -570,7 +584,7 @@ module gab_tb_network
         grants_owed++;
       end
       credit_in_flight = 0;
-      if (grants_owed > 0 && cycle >= released_at - 1 + router_grant_delay) begin
+      if (grants_owed > 0 && !network_credit_hold && cycle >= released_at - 1 + router_grant_delay) begin
         if (cycle < released_at - 1 + ROUTER_CREDIT_DELAY)
           fail("router granted a noc_rqo credit sooner than 20 cycles after its release (Interface, Integration rules)");
         if (initial_grants == CHANNEL_CREDITS) router_rqo_grant_at = cycle - released_at + 1;
