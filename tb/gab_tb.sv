@@ -3038,6 +3038,89 @@ module gab_tb;
     finish_run();
   endtask
 
+  // While set, an AW offered must be taken within AW_WAIT_LIMIT cycles whenever AW_OPEN_LIMIT writes or fewer are
+  // outstanding, which leaves store entries free even with one of them in its timeout hold.
+  localparam int AW_WAIT_LIMIT = 64;
+  localparam int AW_OPEN_LIMIT = STORE_ENTRIES - 4;
+  bit aw_watch;
+  int aw_refused;
+
+  initial begin
+    aw_watch = 0;
+    aw_refused = 0;
+  end
+
+  always @(posedge clk_core) begin
+    if (aw_watch && rst_core_n && cpu_awvalid && !cpu_awready && cpu_writes_open <= AW_OPEN_LIMIT)
+      aw_refused++;
+    else
+      aw_refused = 0;
+    if (aw_refused >= AW_WAIT_LIMIT)
+      fail($sformatf("cpu_awready held at 0 for %0d cycles with an AW offered and %0d writes outstanding, one store entry in its timeout hold (Interface, Writes)",
+                     aw_refused, cpu_writes_open));
+  end
+
+  // A write to a node that never answers times out and keeps its store entry for the hold, or for good while
+  // TIMEOUT is 0. Then 70 writes of 64 bytes, with AW and W offered in every cycle, must take the other entries and
+  // get their B in AW order.
+  task automatic writes_past_held_entry(bit stop_tick, logic [31:0] base);
+    write_record held;
+    write_record writes[$];
+    longint first;
+    int done;
+    int waited;
+    wait_holds_over();
+    held = cpu_write(8'h45, {SEG_SILENT, base}, 8'd0, 3'd4, 2'd1);
+    waited = 0;
+    while (!held.done) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 8 * 256) fail("a write to a node that never answers did not time out");
+    end
+    if (!held.error_seen) fail("a write to a node that never answers got OKAY");
+
+    // the hold lasts at least two ticks from the timeout, so TIMEOUT 0 lands inside it
+    if (stop_tick) begin
+      set_timeout(16'd0);
+      if (cycle - held.done_at > 400) fail("bench: TIMEOUT 0 reached the core after the hold may have ended");
+    end
+
+    aw_watch = 1;
+    first = cycle;
+    for (int i = 0; i < 70; i++)
+      writes.push_back(cpu_write(8'(i), {SEG_A, base + 32'h1000 + 32'(i) * 64}, 8'd3, 3'd4, 2'd1));
+    done = 0;
+    while (done < writes.size()) begin
+      @(posedge clk_core);
+      done = 0;
+      foreach (writes[i])
+        if (writes[i].done) done++;
+      if (cycle > first + 3000)
+        fail($sformatf("%0d of %0d writes done in 3000 cycles, one store entry in its timeout hold (Interface, Writes)",
+                       done, writes.size()));
+    end
+    aw_watch = 0;
+    foreach (writes[i])
+      if (writes[i].error_seen) fail($sformatf("write ID %02h past the held store entry got SLVERR", writes[i].id));
+    $display("store_entry_hold: %0d writes with TIMEOUT %0d done in %0d cycles", writes.size(), stop_tick ? 0 : 1,
+             cycle - first);
+  endtask
+
+  task automatic run_store_entry_hold();
+    power_up();
+    latency_probes(2);
+    set_timeout(16'd1);
+    network_delay_min = 50;
+    network_delay_max = 150;
+    cpu_early_data = 1;
+    writes_past_held_entry(1, 32'h8006_0000);
+    set_timeout(16'd1);
+    writes_past_held_entry(0, 32'h8007_0000);
+    wait_holds_over();
+    set_timeout(TIMEOUT_RESET);
+    finish_run();
+  endtask
+
   // a run may chain tests, named with commas between them, each from its own power-up
   function automatic void split_test_name();
     int start;
@@ -3079,6 +3162,7 @@ module gab_tb;
         "credits": run_credits();
         "timeouts": run_timeouts();
         "timeout_credit_wait": run_timeout_credit_wait();
+        "store_entry_hold": run_store_entry_hold();
         default: fail($sformatf("unknown test %s", test_parts[i]));
       endcase
     end
