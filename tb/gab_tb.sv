@@ -3121,6 +3121,91 @@ module gab_tb;
     finish_run();
   endtask
 
+  // first cycle after a core release in which the bridge takes a transfer or grants a credit
+  longint opened_at;
+
+  initial opened_at = -1;
+
+  always @(posedge clk_core)
+    if (!rst_core_n)
+      opened_at = -1;
+    else if (opened_at < 0 && (cpu_awready || cpu_wready || cpu_arready || noc_rsi_credit || noc_rqi_credit))
+      opened_at = cycle;
+
+  // Both resets at their minimum length, the ring's asserted lead clk_core cycles before the core's release and held
+  // ring_length clk_ring cycles, from NODE BRIDGE_NODE and TIMEOUT 1. The bridge must open with the configuration that
+  // the ring sends after its release, NODE 0 and TIMEOUT 0x100.
+  task automatic ring_reset_at_core_release(int lead, int ring_length);
+    read_record probe;
+    read_record silent;
+    head_t head;
+    logic [31:0] value;
+    longint waited;
+    set_node(BRIDGE_NODE);
+    set_timeout(16'd1);
+    wait_cpu_idle(20000);
+    wait_network_idle(3000);
+    fork
+      core_reset(16);
+      begin
+        @(negedge rst_core_n);
+        repeat (16 - lead) @(posedge clk_core);
+        #0.1;
+        assert_ring_reset_now(ring_length);
+        if (opened_at >= 0)
+          fail($sformatf("the bridge opened %0d cycles after the core release while rst_ring_n was still low, so not with a configuration sent after the ring's release (Interface, Reset and start-up)",
+                         opened_at - core_released_edge));
+      end
+    join
+    bridge_node = '0;
+    timeout_floor = 2 * 256 * longint'(TIMEOUT_RESET);
+    wait_open(600);
+    $display("reset_config_phase: ring reset %0d cycles before the core release for %0d ring cycles, open %0d cycles after the release",
+             lead, ring_length, opened_at - core_released_edge);
+    read_register(REG_NODE, value);
+    read_register(REG_TIMEOUT, value);
+
+    // the node identifier, seen as the src of a request flit before the network model takes it
+    probe = cpu_read(8'h3D, {SEG_A, 32'h000E_0000 + 32'(lead * 64 + ring_length) * 64}, 8'd3, 3'd4, 2'd1);
+    waited = 0;
+    while (!noc_rqo_valid) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > 200) fail("the read after both resets sent no READ flit");
+    end
+    head = head_t'(noc_rqo_head);
+    if (head.src != '0)
+      fail($sformatf("the first request after both resets left with src %03h, expected 000: the bridge opened with the NODE from before the ring reset, not the one sent after the ring's release (Interface, Reset and start-up)",
+                     head.src));
+    wait_read(probe, 2000);
+
+    // the tick, from a read to a node that never answers, which must not time out within four ticks of TIMEOUT 1
+    silent = cpu_read(8'h3E, {SEG_SILENT, 32'h000E_0000 + 32'(lead * 64 + ring_length) * 64}, 8'd0, 3'd4, 2'd1);
+    while (silent.accepted < 0) @(posedge clk_core);
+    while (cycle < silent.accepted + 4 * 256 + 100) begin
+      @(negedge clk_core);
+      if (cpu_rvalid)
+        fail($sformatf("a read to a node that never answers ended %0d cycles after acceptance: the bridge runs with the TIMEOUT from before the ring reset, not 0x100 sent after the ring's release (Interface, Reset and start-up)",
+                       cycle - silent.accepted));
+    end
+    set_node(BRIDGE_NODE);
+    set_timeout(16'd1);
+    wait_read(silent, 4 * 256 + 200);
+    if (!silent.error_seen) fail("a read to a node that never answers got OKAY");
+  endtask
+
+  task automatic run_reset_config_phase();
+    power_up();
+    latency_probes(2);
+    ring_reset_at_core_release(1, 4);
+    ring_reset_at_core_release(0, 4);
+    ring_reset_at_core_release(1, 20);
+    ring_reset_at_core_release(0, 20);
+    wait_holds_over();
+    set_timeout(TIMEOUT_RESET);
+    finish_run();
+  endtask
+
   // a run may chain tests, named with commas between them, each from its own power-up
   function automatic void split_test_name();
     int start;
@@ -3163,6 +3248,7 @@ module gab_tb;
         "timeouts": run_timeouts();
         "timeout_credit_wait": run_timeout_credit_wait();
         "store_entry_hold": run_store_entry_hold();
+        "reset_config_phase": run_reset_config_phase();
         default: fail($sformatf("unknown test %s", test_parts[i]));
       endcase
     end
