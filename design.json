@@ -82,7 +82,8 @@
       "+test=timeouts +seed=12",
       "+test=timeout_credit_wait +seed=13",
       "+test=store_entry_hold +seed=14",
-      "+test=reset_config_phase +seed=15"
+      "+test=reset_config_phase +seed=15",
+      "+test=write_rate +seed=16"
     ]
   },
   "spec": "doc/plan.rst",

@@ -580,6 +580,9 @@ module gab_tb;
   bit stream_reads;
   int stream_count;
   read_record stream_log[$];
+  bit stream_failing_reads;
+  bit stream_single_writes;
+  int single_count;
 
   function automatic void default_traffic();
     cpu_traffic = 0;
@@ -593,6 +596,9 @@ module gab_tb;
     stream_reads = 0;
     stream_count = 0;
     stream_log.delete();
+    stream_failing_reads = 0;
+    stream_single_writes = 0;
+    single_count = 0;
   endfunction
 
   initial default_traffic();
@@ -606,6 +612,16 @@ module gab_tb;
       stream_log.push_back(make_read(8'(stream_count % 64), {SEG_A, 32'(stream_count) * 64}, 8'd3, 3'd4, 2'd1));
       cpu_read_queue.push_back(stream_log[$]);
       stream_count++;
+    end
+
+    // 16-byte requests to lane 0 of consecutive blocks, the reads to a segment that is not valid
+    if (stream_failing_reads && cpu_read_queue.size() < 8) begin
+      void'(cpu_read(8'(single_count % 32), {SEG_INVALID, 32'h0400_0000 + 32'(single_count) * 64}, 8'd0, 3'd4, 2'd1));
+      single_count++;
+    end
+    if (stream_single_writes && cpu_write_queue.size() < 8) begin
+      void'(cpu_write(8'(single_count % 64), {SEG_A, 32'h8400_0000 + 32'(single_count) * 64}, 8'd0, 3'd4, 2'd1));
+      single_count++;
     end
   end
 
@@ -965,6 +981,29 @@ module gab_tb;
              real'(network + response + beats + reuse) / loops, real'(round_trip) / loops, real'(network) / loops,
              real'(network + response) / loops, real'(network + response + beats) / loops,
              real'(network + response + beats + reuse) / loops);
+  endtask
+
+  // A burst of single-beat requests of one kind, offered in every cycle, and the cycles from its first acceptance to
+  // its last. Writes offer their data early only where cpu_early_data is set.
+  task automatic single_beat_burst(bit write, int count, logic [31:0] base, bit random_lanes, output longint cycles);
+    logic [31:0] offset;
+    cpu_first_accept = -1;
+    cpu_accepts = 0;
+    for (int i = 0; i < count; i++) begin
+      offset = base + 32'(i) * 64 + (random_lanes ? 32'(random_below(4)) * 16 : 32'd0);
+      if (write)
+        void'(cpu_write(writer_id(SEG_A, offset), {SEG_A, offset}, 8'd0, 3'd4, 2'd1));
+      else
+        void'(cpu_read(8'(i % 32), {SEG_A, offset}, 8'd0, 3'd4, 2'd1));
+    end
+    while (cpu_accepts < count) begin
+      @(posedge clk_core);
+      if (cpu_first_accept >= 0 && cycle - cpu_first_accept > 5000)
+        fail($sformatf("only %0d of a burst of %0d single-beat %s taken", cpu_accepts, count,
+                       write ? string'("writes") : string'("reads")));
+    end
+    cycles = cpu_last_accept - cpu_first_accept + 1;
+    wait_cpu_idle(20000);
   endtask
 
   // runs
@@ -3206,6 +3245,106 @@ module gab_tb;
     finish_run();
   endtask
 
+  // requests taken at the port in a window of cycles
+  bit accept_watch;
+  int window_reads;
+  int window_writes;
+
+  initial begin
+    accept_watch = 0;
+    window_reads = 0;
+    window_writes = 0;
+  end
+
+  always @(posedge clk_core)
+    if (accept_watch && rst_core_n) begin
+      if (cpu_arvalid && cpu_arready) window_reads++;
+      if (cpu_awvalid && cpu_awready) window_writes++;
+    end
+
+  task automatic count_accepts(int warm_up, int window);
+    wait_cycles(warm_up);
+    @(negedge clk_core);
+    window_reads = 0;
+    window_writes = 0;
+    accept_watch = 1;
+    repeat (window) @(negedge clk_core);
+    accept_watch = 0;
+  endtask
+
+  task automatic run_write_rate();
+    longint cycles;
+    int waited;
+    power_up();
+    latency_probes(2);
+
+    // 64 single-beat writes within the store entries, to lane 0 of consecutive blocks and then to random lanes
+    network_round_trip_fixed = 1;
+    cpu_early_data = 1;
+    for (int lanes = 0; lanes < 2; lanes++) begin
+      single_beat_burst(1, STORE_ENTRIES, 32'h8300_0000 + 32'(lanes) * 32'h1_0000, lanes == 1, cycles);
+      $display("write_rate: %0d single-beat writes to lane %s taken in %0d cycles", STORE_ENTRIES,
+               (lanes == 1) ? string'("at random") : string'("0"), cycles);
+      if (cycles != STORE_ENTRIES)
+        fail($sformatf("%0d single-beat writes offered in every cycle were taken in %0d cycles, expected %0d (Interface, CPU port)",
+                       STORE_ENTRIES, cycles, STORE_ENTRIES));
+    end
+
+    // Single-beat writes without end, with a round trip of 10 cycles. The skid register lets acceptance at the port
+    // run up to two requests away from translation over a window.
+    network_round_trip_fixed = 0;
+    network_delay_min = 10;
+    network_delay_max = 10;
+    stream_single_writes = 1;
+    count_accepts(300, 1000);
+    $display("write_rate: %0d single-beat writes taken in 1000 cycles", window_writes);
+    if (window_writes < 1000 - SKID_ENTRIES)
+      fail($sformatf("%0d single-beat writes offered in every cycle taken in 1000 cycles, expected one a cycle (Interface, CPU port)",
+                     window_writes));
+
+    // Reads that fail their checks join them, offered in every cycle. They send nothing to the network, so the writes
+    // never wait for a store entry or for the response channel, and both kinds always wait at translation. It must
+    // then take one request a cycle, in turn, and the two skid registers can hold four between port and translation.
+    stream_failing_reads = 1;
+    count_accepts(500, 2000);
+    $display("write_rate: %0d failing reads and %0d writes taken in 2000 cycles", window_reads, window_writes);
+    if (window_reads + window_writes < 2000 - 2 * SKID_ENTRIES)
+      fail($sformatf("%0d reads and %0d writes offered in every cycle taken in 2000 cycles, expected one request a cycle (Interface, CPU port)",
+                     window_reads, window_writes));
+    if (window_writes < window_reads - 2 * SKID_ENTRIES)
+      fail($sformatf("%0d writes and %0d reads taken in 2000 cycles with both offered in every cycle: writes must take their turns (Interface, CPU port)",
+                     window_writes, window_reads));
+    stream_failing_reads = 0;
+
+    // Reads to a node that never answers take every tag, two more wait in the skid register and another is offered
+    // behind them. A read that waits for a tag must leave every turn to the writes. A tick of 768 cycles keeps their
+    // timeouts out of the window and the run short.
+    stream_single_writes = 0;
+    wait_cpu_idle(20000);
+    set_timeout(16'd3);
+    stream_single_writes = 1;
+    for (int i = 0; i < BRIDGE_TAGS + SKID_ENTRIES + 1; i++)
+      void'(cpu_read(8'h50 + 8'(i % 16), {SEG_SILENT, 32'h0005_0000 + 32'(i) * 64}, 8'd0, 3'd4, 2'd1));
+    waited = 0;
+    while (cpu_reads_open < BRIDGE_TAGS + SKID_ENTRIES) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 2000) fail($sformatf("only %0d reads taken with every tag free", cpu_reads_open));
+    end
+    count_accepts(0, 1000);
+    $display("write_rate: %0d writes taken in 1000 cycles with every tag in use and reads waiting", window_writes);
+    if (window_writes < 1000 - SKID_ENTRIES)
+      fail($sformatf("%0d single-beat writes offered in every cycle taken in 1000 cycles while reads wait for a tag, expected one a cycle (Interface, CPU port)",
+                     window_writes));
+    stream_single_writes = 0;
+    wait_cpu_idle(30000);
+    wait_holds_over();
+    set_timeout(TIMEOUT_RESET);
+    network_delay_min = 5;
+    network_delay_max = 40;
+    finish_run();
+  endtask
+
   // a run may chain tests, named with commas between them, each from its own power-up
   function automatic void split_test_name();
     int start;
@@ -3249,6 +3388,7 @@ module gab_tb;
         "timeout_credit_wait": run_timeout_credit_wait();
         "store_entry_hold": run_store_entry_hold();
         "reset_config_phase": run_reset_config_phase();
+        "write_rate": run_write_rate();
         default: fail($sformatf("unknown test %s", test_parts[i]));
       endcase
     end
