@@ -1010,6 +1010,8 @@ module gab_tb;
   task automatic run_workload();
     longint bytes_per_kcycle;
     longint requests_per_kcycle;
+    longint write_cycles;
+    longint read_cycles;
     logic [31:0] offset;
     power_up();
     network_round_trip_fixed = 1;
@@ -1043,8 +1045,16 @@ module gab_tb;
     stream_reads = 0;
     wait_cpu_idle(20000);
 
+    // single-beat writes alone, then single-beat reads alone, each burst within the store entries or the tags
+    cpu_early_data = 1;
+    single_beat_burst(1, STORE_ENTRIES, 32'h8200_0000, 0, write_cycles);
+    cpu_early_data = 0;
+    single_beat_burst(0, BRIDGE_TAGS, 32'h0210_0000, 0, read_cycles);
+
     $display("FIGURE load_bytes_per_kcycle %0d", bytes_per_kcycle);
     $display("FIGURE requests_per_kcycle %0d", requests_per_kcycle);
+    $display("FIGURE write_requests_per_kcycle %0d", 1000 * STORE_ENTRIES / write_cycles);
+    $display("FIGURE read_requests_per_kcycle %0d", 1000 * BRIDGE_TAGS / read_cycles);
     finish_run();
   endtask
 
