@@ -507,6 +507,8 @@ module gab
     .ort_write_valid(ort_write_valid),
     .ort_write_tag(ort_write_tag),
     .ort_write_data(ort_write_data),
+    .sent_valid(noc_rqo_valid),
+    .sent_head(noc_rqo_head),
     .response_valid(response_valid),
     .response_tag(response_tag),
     .response_high(response_high),

@@ -20,6 +20,10 @@ module gab_tags
   input  logic [7:0] ort_write_tag,
   input  logic [63:0] ort_write_data,
 
+  // flits as they leave on noc_rqo
+  input  logic sent_valid,
+  input  logic [40:0] sent_head,
+
   // ports shared with gab_reorder follow, named alike on both modules
   input  logic response_valid,
   input  logic [7:0] response_tag,
@@ -367,6 +371,46 @@ module gab_tags
   assign ort_write_onehot = decode(ort_write_tag[TAG_BITS-1:0]) & {TAGS{ort_write_valid}};
   assign release_onehot = decode(release_tag[TAG_BITS-1:0]) & {TAGS{release_valid}};
 
+  // READ flits that have left, registered on their way from the east edge
+  // verilator lint_off UNUSEDSIGNAL
+  head_t sent;
+  // verilator lint_on UNUSEDSIGNAL
+  logic departure_valid;
+  tag_t departure_tag;
+  logic [TAGS-1:0] departure_onehot;
+
+  assign sent = sent_head;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      departure_valid <= 1'b0;
+    else
+      departure_valid <= sent_valid && sent.opcode == OP_READ;
+  end
+
+  always_ff @(posedge clk) begin
+    departure_tag <= sent.tag[TAG_BITS-1:0];
+  end
+
+  assign departure_onehot = decode(departure_tag) & {TAGS{departure_valid}};
+
+  // A READ flit can wait in the request station for a noc_rqo credit long after its read
+  // has timed out. Each tag therefore keeps a bit from the ORT write that sends a flit until
+  // the flit has left, and the hold of a timed-out tag does not count ticks while it is set.
+  logic [TAGS-1:0] unsent;
+  logic [TAGS-1:0] hold_stopped;
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TAGS; t++) begin
+      if (!rst_n)
+        unsent[t] <= 1'b0;
+      else if (ort_write_onehot[t] && !ort_error)
+        unsent[t] <= 1'b1;
+      else if (departure_onehot[t])
+        unsent[t] <= 1'b0;
+    end
+  end
+
   // a flit that completes a tag at the edge of its third tick wins over the timeout. A read
   // whose third tick came before its ORT write times out at that write, because it may have
   // waited for a tag or a credit at the CPU port.
@@ -375,6 +419,7 @@ module gab_tags
       overdue[t] = age[t] == 2'd3 || (tick_late[t / TICK_TAGS] && age[t] == 2'd2);
       timeout[t] = (tick_late[t / TICK_TAGS] && waiting[t] && age[t][1]) || (ort_write_onehot[t] && !ort_error && overdue[t]);
       event_hit[t] = event_onehot[t] && (event_state[3] || (waiting[t] && !timeout[t]));
+      hold_stopped[t] = unsent[t] && !waiting[t];
     end
   end
 
@@ -399,7 +444,8 @@ module gab_tags
     end
   end
 
-  // ages count ticks from the acceptance at the CPU port, and again from a timeout for the hold
+  // ages count ticks from the acceptance at the CPU port, and again from a timeout for the hold,
+  // or from the departure of the tag's flit if that comes later
   logic [1:0] take_age;
 
   assign take_age = tick_late[0] && link_ticks != 2'd3 ? link_ticks + 2'd1 : link_ticks;
@@ -410,7 +456,7 @@ module gab_tags
         age[t] <= take_age;
       else if (timeout[t])
         age[t] <= '0;
-      else if (tick_late[t / TICK_TAGS] && age[t] != 2'd3)
+      else if (tick_late[t / TICK_TAGS] && age[t] != 2'd3 && !hold_stopped[t])
         age[t] <= age[t] + 2'd1;
     end
   end
@@ -448,6 +494,8 @@ module gab_tags
       assert (!(ort_write_valid && int'(ort_write_tag) >= TAGS));
       assert (!(ort_write_valid && link_pending && link_tag == ort_write_tag[TAG_BITS-1:0]));
       assert (!(ort_write_valid && order_pending && order_tag == ort_write_tag[TAG_BITS-1:0]));
+      assert ((take_onehot & unsent) == '0);
+      assert (!(departure_valid && !unsent[departure_tag]));
     end
   end
 
