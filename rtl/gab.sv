@@ -606,7 +606,9 @@ module gab
     .flit_data(flit_data),
     .ack_valid(ack_valid),
     .ack_ready(ack_ready),
-    .ack_head(ack_head)
+    .ack_head(ack_head),
+    .sent_valid(noc_rqo_valid),
+    .sent_head(noc_rqo_head)
   );
 
   // request out

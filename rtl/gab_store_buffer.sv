@@ -47,7 +47,11 @@ module gab_store_buffer
   // acknowledgements from response in
   input  logic ack_valid,
   output logic ack_ready,
-  input  logic [40:0] ack_head
+  input  logic [40:0] ack_head,
+
+  // flits leaving on noc_rqo
+  input  logic sent_valid,
+  input  logic [40:0] sent_head
 );
 
   localparam int QUEUE_DEPTH = 16;
@@ -588,6 +592,38 @@ module gab_store_buffer
     end
   end
 
+  // departures
+  // A timed-out entry's hold starts only once no flit of its write is left on
+  // chip: at its last flit on noc_rqo, or when the sender drops the write.
+  head_t sent;
+  logic sent_usable;
+  logic departure_sent;
+  logic departure_skip;
+  logic [5:0] departure_sent_entry;
+  logic [5:0] departure_skip_entry;
+
+  assign sent = sent_head;
+  assign sent_usable = sent_valid && sent.last && sent.opcode[3:1] == OP_STORE[3:1] && sent.tag[7:6] == 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      departure_sent <= 1'b0;
+      departure_skip <= 1'b0;
+    end else begin
+      departure_sent <= sent_usable;
+      departure_skip <= send_have & send_skip;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sent_usable) begin
+      departure_sent_entry <= sent.tag[5:0];
+    end
+    if (send_have & send_skip) begin
+      departure_skip_entry <= send_header.entry;
+    end
+  end
+
   // write responses in allocation order
   logic [5:0] b_pointer;
   logic b_candidate;
@@ -641,7 +677,8 @@ module gab_store_buffer
 
   // entry table
   // After its B a timed-out entry stays in use until the third tick after
-  // the timeout, so that a late acknowledgement cannot reach the next write.
+  // the timeout or after its departure, whichever is later, so that a late
+  // acknowledgement cannot reach the next write.
   // Ticks count from the acceptance at the CPU port, so an entry can be taken
   // with its third tick already past and then times out at the next edge.
   logic [1:0] take_ticks;
@@ -656,6 +693,7 @@ module gab_store_buffer
     logic queued_q;
     logic answered_q;
     logic delivered_q;
+    logic departed_q;
     logic [1:0] ticks;
     logic [7:0] id_q;
 
@@ -665,6 +703,7 @@ module gab_store_buffer
     logic ack_hit;
     logic b_hit;
     logic timeout_hit;
+    logic departure_hit;
     logic answered_next;
     logic delivered_next;
     logic [1:0] ticks_next;
@@ -675,12 +714,13 @@ module gab_store_buffer
     assign ack_hit = ack_pending && ack_entry == 6'(i) && in_use_q && !done_q && !queued_q;
     assign b_hit = b_load && b_pointer == 6'(i);
     assign timeout_hit = in_use_q && !done_q && !failed_q && (ticks == 2'd3 || (tick && ticks == 2'd2));
+    assign departure_hit = (departure_sent && departure_sent_entry == 6'(i)) || (departure_skip && departure_skip_entry == 6'(i));
     assign answered_next = answered_q | b_hit;
     assign delivered_next = delivered_q | (delivered && delivered_pointer == 6'(i));
 
     always_comb begin
       ticks_next = ticks;
-      if (timeout_hit) begin
+      if (timeout_hit || (timed_out_q && !departed_q)) begin
         ticks_next = 2'd0;
       end else if (tick && ticks != 2'd3) begin
         ticks_next = ticks + 2'd1;
@@ -696,6 +736,7 @@ module gab_store_buffer
         queued_q <= 1'b0;
         answered_q <= 1'b0;
         delivered_q <= 1'b0;
+        departed_q <= 1'b0;
         ticks <= 2'd0;
       end else if (take_hit) begin
         in_use_q <= 1'b1;
@@ -705,6 +746,7 @@ module gab_store_buffer
         queued_q <= 1'b1;
         answered_q <= 1'b0;
         delivered_q <= 1'b0;
+        departed_q <= 1'b0;
         ticks <= take_ticks;
       end else if (in_use_q) begin
         in_use_q <= !(delivered_next && (!timed_out_q || ticks_next == 2'd3));
@@ -714,6 +756,7 @@ module gab_store_buffer
         queued_q <= queued_q & !pop_hit;
         answered_q <= answered_next;
         delivered_q <= delivered_next;
+        departed_q <= departed_q | departure_hit;
         ticks <= ticks_next;
       end
     end
@@ -736,6 +779,6 @@ module gab_store_buffer
   logic unused_bits;
 
   assign unused_bits = ^{w_last, store_addr[3:0], ack.dest, ack.src, ack.first, ack.last, send_header.size,
-    queued_header.dest, queued_header.address};
+    queued_header.dest, queued_header.address, sent.dest, sent.src, sent.opcode[0], sent.first, sent.epoch};
 
 endmodule
