@@ -78,7 +78,6 @@ module gab_store_buffer
   logic [STORE_ENTRIES-1:0] failed;
   logic [STORE_ENTRIES-1:0] timed_out;
   logic [STORE_ENTRIES-1:0] queued;
-  logic [STORE_ENTRIES-1:0] answered;
   logic [7:0] entry_id [STORE_ENTRIES];
 
   header_t header_slot [QUEUE_DEPTH];
@@ -101,28 +100,52 @@ module gab_store_buffer
   end
 
   // entry allocation
-  logic [5:0] allocation_pointer;
-  logic [5:0] allocation_candidate;
+  // The lowest free entry is found a cycle ahead, once with and once without
+  // the entry taken in this cycle, so that entry_take only selects between
+  // the two results.
+  function automatic logic [6:0] lowest_free(logic [STORE_ENTRIES-1:0] free);
+    logic [7:0] group_free;
+    logic [2:0] group_first [8];
+    logic [2:0] group;
+    group = 3'd0;
+    for (int g = 7; g >= 0; g--) begin
+      group_first[g] = 3'd0;
+      for (int b = 7; b >= 0; b--) begin
+        if (free[8*g + b]) begin
+          group_first[g] = 3'(b);
+        end
+      end
+      group_free[g] = |free[8*g +: 8];
+      if (group_free[g]) begin
+        group = 3'(g);
+      end
+    end
+    return {|group_free, group, group_first[group]};
+  endfunction
+
   logic [4:0] queue_count;
   logic [4:0] queue_count_next;
   logic send_pop;
+  logic [6:0] search_kept;
+  logic [6:0] search_taken;
+  logic [6:0] search;
 
-  assign allocation_candidate = allocation_pointer + {5'd0, entry_take};
+  assign search_kept = lowest_free(~in_use);
+  assign search_taken = lowest_free(~in_use & ~(STORE_ENTRIES'(1) << entry_next));
+  assign search = entry_take ? search_taken : search_kept;
   assign queue_count_next = queue_count + {4'd0, entry_take} - {4'd0, send_pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      allocation_pointer <= 6'd0;
+      entry_next <= 6'd0;
       queue_count <= 5'd0;
       entry_available <= 1'b0;
     end else begin
-      allocation_pointer <= allocation_candidate;
+      entry_next <= search[5:0];
       queue_count <= queue_count_next;
-      entry_available <= !in_use[allocation_candidate] && queue_count_next != 5'(QUEUE_DEPTH);
+      entry_available <= search[6] && queue_count_next != 5'(QUEUE_DEPTH);
     end
   end
-
-  assign entry_next = allocation_pointer;
 
   // header queue
   always_ff @(posedge clk) begin
@@ -624,25 +647,65 @@ module gab_store_buffer
     end
   end
 
-  // write responses in allocation order
+  // write responses in AW order
+  // Entries are queued in the order of their takes, and b_pointer holds the
+  // oldest one that has not yet given its B.
+  logic [5:0] order_slot [STORE_ENTRIES];
+  logic order_push;
+  logic [5:0] order_entry;
+  logic [5:0] order_write;
+  logic [5:0] order_read;
+  logic [6:0] order_count;
+  logic [5:0] order_following;
   logic [5:0] b_pointer;
+  logic [5:0] b_entry;
   logic b_candidate;
   logic b_load;
 
-  assign b_candidate = in_use[b_pointer] & done[b_pointer] & !queued[b_pointer] & !answered[b_pointer];
+  // A take is queued one edge later, which leaves entry_take a short fan-out.
+  // Its B cannot be due before then.
+  always_ff @(posedge clk) begin
+    if (entry_take) begin
+      order_entry <= entry_next;
+    end
+  end
+
+  for (genvar i = 0; i < STORE_ENTRIES; i++) begin : g_order
+    always_ff @(posedge clk) begin
+      if (order_push && order_write == 6'(i)) begin
+        order_slot[i] <= order_entry;
+      end
+    end
+  end
+
+  assign order_following = order_slot[order_read + 6'd1];
+  assign b_candidate = order_count != 7'd0 & done[b_pointer] & !queued[b_pointer];
   assign b_load = b_candidate & (!b_valid | b_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      order_push <= 1'b0;
+      order_write <= 6'd0;
+      order_read <= 6'd0;
+      order_count <= 7'd0;
       b_valid <= 1'b0;
-      b_pointer <= 6'd0;
     end else begin
+      order_push <= entry_take;
+      order_write <= order_write + {5'd0, order_push};
+      order_read <= order_read + {5'd0, b_load};
+      order_count <= order_count + {6'd0, order_push} - {6'd0, b_load};
       if (!b_valid | b_ready) begin
         b_valid <= b_candidate;
       end
-      if (b_load) begin
-        b_pointer <= b_pointer + 6'd1;
-      end
+    end
+  end
+
+  // an empty queue takes its head straight from the push
+  always_ff @(posedge clk) begin
+    if (order_count == 7'd0 || (b_load && order_count == 7'd1)) begin
+      b_pointer <= order_entry;
+    end else if (b_load) begin
+      b_pointer <= order_following;
     end
   end
 
@@ -650,6 +713,7 @@ module gab_store_buffer
     if (b_load) begin
       b_id <= entry_id[b_pointer];
       b_resp <= failed[b_pointer] ? 2'b10 : 2'b00;
+      b_entry <= b_pointer;
     end
   end
 
@@ -659,19 +723,21 @@ module gab_store_buffer
   // port counts against the 64 open writes.
   logic port_holding;
   logic delivered;
-  logic [5:0] delivered_pointer;
+  logic [5:0] port_entry;
 
   assign delivered = port_holding & b_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_holding <= 1'b0;
-      delivered_pointer <= 6'd0;
     end else begin
       port_holding <= (b_valid & b_ready) | (port_holding & !b_ready);
-      if (delivered) begin
-        delivered_pointer <= delivered_pointer + 6'd1;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_valid & b_ready) begin
+      port_entry <= b_entry;
     end
   end
 
@@ -691,7 +757,6 @@ module gab_store_buffer
     logic failed_q;
     logic timed_out_q;
     logic queued_q;
-    logic answered_q;
     logic delivered_q;
     logic departed_q;
     logic [1:0] ticks;
@@ -701,22 +766,18 @@ module gab_store_buffer
     logic store_hit;
     logic pop_hit;
     logic ack_hit;
-    logic b_hit;
     logic timeout_hit;
     logic departure_hit;
-    logic answered_next;
     logic delivered_next;
     logic [1:0] ticks_next;
 
-    assign take_hit = entry_take && allocation_pointer == 6'(i);
+    assign take_hit = entry_take && entry_next == 6'(i);
     assign store_hit = store_valid && store_entry == 6'(i);
     assign pop_hit = send_pop && send_header.entry == 6'(i);
     assign ack_hit = ack_pending && ack_entry == 6'(i) && in_use_q && !done_q && !queued_q;
-    assign b_hit = b_load && b_pointer == 6'(i);
     assign timeout_hit = in_use_q && !done_q && !failed_q && (ticks == 2'd3 || (tick && ticks == 2'd2));
     assign departure_hit = (departure_sent && departure_sent_entry == 6'(i)) || (departure_skip && departure_skip_entry == 6'(i));
-    assign answered_next = answered_q | b_hit;
-    assign delivered_next = delivered_q | (delivered && delivered_pointer == 6'(i));
+    assign delivered_next = delivered_q | (delivered && port_entry == 6'(i));
 
     always_comb begin
       ticks_next = ticks;
@@ -734,7 +795,6 @@ module gab_store_buffer
         failed_q <= 1'b0;
         timed_out_q <= 1'b0;
         queued_q <= 1'b0;
-        answered_q <= 1'b0;
         delivered_q <= 1'b0;
         departed_q <= 1'b0;
         ticks <= 2'd0;
@@ -744,7 +804,6 @@ module gab_store_buffer
         failed_q <= 1'b0;
         timed_out_q <= 1'b0;
         queued_q <= 1'b1;
-        answered_q <= 1'b0;
         delivered_q <= 1'b0;
         departed_q <= 1'b0;
         ticks <= take_ticks;
@@ -754,7 +813,6 @@ module gab_store_buffer
         failed_q <= failed_q | timeout_hit | (ack_hit & ack_error) | (store_hit & store_error);
         timed_out_q <= timed_out_q | timeout_hit;
         queued_q <= queued_q & !pop_hit;
-        answered_q <= answered_next;
         delivered_q <= delivered_next;
         departed_q <= departed_q | departure_hit;
         ticks <= ticks_next;
@@ -772,7 +830,6 @@ module gab_store_buffer
     assign failed[i] = failed_q;
     assign timed_out[i] = timed_out_q;
     assign queued[i] = queued_q;
-    assign answered[i] = answered_q;
     assign entry_id[i] = id_q;
   end
 
