@@ -324,41 +324,24 @@ module gab_store_buffer
   // store of a completed write
   // The macros take the assembly register in the cycle after the last beat,
   // so the next write's first beat can load it at the same edge.
-  // A single beat is written only to the macro that holds its lane, which
-  // leaves the other macro free for the sender in that cycle.
   logic pending_valid;
   logic pending_error;
-  logic pending_low;
-  logic pending_high;
+  logic pending_single;
+  logic pending_upper;
   logic [5:0] pending_entry;
   logic [3:0] pending_slot;
-  logic write_low;
-  logic write_high;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pending_valid <= 1'b0;
-      data_pointer <= 5'd0;
-    end else begin
-      pending_valid <= last_taken;
-      if (pending_valid) begin
-        data_pointer <= data_pointer + 5'd1;
-      end
-    end
-  end
+  logic [4:0] written_pointer;
 
   always_ff @(posedge clk) begin
     if (last_taken) begin
       pending_error <= w_error;
-      pending_low <= !w_first | !beat_lane[1];
-      pending_high <= !w_first | beat_lane[1];
+      pending_single <= w_first;
+      pending_upper <= beat_lane[1];
       pending_entry <= w_entry;
       pending_slot <= w_pointer[3:0];
     end
   end
 
-  assign write_low = pending_valid & !pending_error & pending_low;
-  assign write_high = pending_valid & !pending_error & pending_high;
   assign strobe_write = pending_valid & !pending_error;
   assign strobe_write_slot = pending_slot;
 
@@ -373,6 +356,7 @@ module gab_store_buffer
   logic send_have;
   logic send_multi;
   logic send_skip;
+  logic send_high;
   logic want_low;
   logic want_high;
   logic send_go;
@@ -385,19 +369,22 @@ module gab_store_buffer
   logic flit_taken;
   logic [1:0] flit_count;
   logic stage_valid;
+  logic write_priority;
+  logic [QUEUE_DEPTH-1:0] slot_high;
 
-  assign send_have = send_pointer != data_pointer;
+  assign send_have = send_pointer != written_pointer;
   assign send_slot = send_pointer[3:0];
   assign send_header = header_slot[send_slot];
   assign send_strobes = strobe_slot[send_slot];
   assign send_multi = send_header.len != 8'd0;
   assign send_lane = send_header.offset[5:4];
+  assign send_high = slot_high[send_slot];
   assign send_skip = send_header.error | (send_phase == 2'd0 & timed_out[send_header.entry]);
   assign flit_taken = flit_valid & flit_ready;
   assign flit_room = 3'(flit_count) + 3'(stage_valid) - 3'(flit_taken) <= 3'd1;
-  assign want_low = send_multi ? send_phase == 2'd1 : !send_lane[1];
-  assign want_high = send_multi ? send_phase == 2'd2 : send_lane[1];
-  assign send_go = send_have & (send_skip | (flit_room & !(want_low & write_low) & !(want_high & write_high)));
+  assign want_low = send_multi ? send_phase == 2'd1 : !send_high;
+  assign want_high = send_multi ? send_phase == 2'd2 : send_high;
+  assign send_go = send_have & (send_skip | (flit_room & !write_priority));
   assign send_flit = send_go & !send_skip;
   assign send_last = send_skip | !send_multi | send_phase == 2'd2;
   assign send_pop = send_go & send_last;
@@ -414,7 +401,106 @@ module gab_store_buffer
     end
   end
 
+  // macro arbitration
+  // A read wins its macro, and a completed write that meets it waits in the
+  // hold register until its macro is free. Single-beat stores go to the two
+  // macros in turn, or to the one that the hold does not wait for, so a stream
+  // of them needs one read and one write per cycle across the pair. The sender
+  // waits only when a multi-beat store completes while the hold is full.
+  logic reading_low;
+  logic reading_high;
+  logic store_single;
+  logic store_multi;
+  logic single_high;
+  logic alternate_high;
+  logic swap;
+  logic direct_low;
+  logic direct_high;
+  logic hold_valid;
+  logic hold_valid_next;
+  logic hold_high;
+  logic hold_drain;
+  logic hold_load;
+  logic hold_load_high;
+  logic [5:0] hold_entry;
+  logic [4:0] hold_pointer;
+  logic [4:0] hold_pointer_next;
+  logic [4:0] data_pointer_next;
+  logic [255:0] hold_data;
+  logic [255:0] pair_low;
+  logic [255:0] pair_high;
+  logic write_low;
+  logic write_high;
+
+  assign reading_low = send_have & want_low & !write_priority;
+  assign reading_high = send_have & want_high & !write_priority;
+  assign store_single = pending_valid & !pending_error & pending_single;
+  assign store_multi = pending_valid & !pending_error & !pending_single;
+  assign single_high = hold_valid ? !hold_high : alternate_high;
+  assign swap = store_single & (single_high != pending_upper);
+
+  assign hold_drain = hold_valid & !(hold_high ? reading_high : reading_low);
+  assign direct_low = store_single ? !single_high & !reading_low : store_multi & !reading_low & !(hold_valid & !hold_high);
+  assign direct_high = store_single ? single_high & !reading_high : store_multi & !reading_high & !(hold_valid & hold_high);
+  assign hold_load = store_single ? (single_high ? reading_high : reading_low)
+                                  : store_multi & (reading_low | reading_high | hold_valid);
+  assign hold_load_high = store_single ? single_high : (hold_valid ? hold_high : reading_high);
+  assign hold_valid_next = hold_load | (hold_valid & !hold_drain);
+  assign hold_pointer_next = hold_load ? data_pointer : hold_pointer;
+  assign data_pointer_next = data_pointer + {4'd0, pending_valid};
+
+  assign write_low = direct_low | (hold_drain & !hold_high);
+  assign write_high = direct_high | (hold_drain & hold_high);
+
+  // The sender sees a store once all of its data is in the macros.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+      data_pointer <= 5'd0;
+      written_pointer <= 5'd0;
+      hold_valid <= 1'b0;
+      alternate_high <= 1'b0;
+      write_priority <= 1'b0;
+    end else begin
+      pending_valid <= last_taken;
+      data_pointer <= data_pointer_next;
+      written_pointer <= hold_valid_next ? hold_pointer_next : data_pointer_next;
+      hold_valid <= hold_valid_next;
+      if (store_single) begin
+        alternate_high <= !single_high;
+      end
+      write_priority <= last_taken & !w_first & !w_error & hold_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pending_valid) begin
+      slot_high[pending_slot] <= single_high;
+    end
+  end
+
+  assign pair_low = {assembly_lane[1], assembly_lane[0]};
+  assign pair_high = {assembly_lane[3], assembly_lane[2]};
+
+  logic hold_clk;
+
+  gab_clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(hold_load),
+    .test_enable(scan_en),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_high <= hold_load_high;
+    hold_entry <= pending_entry;
+    hold_pointer <= data_pointer;
+    hold_data <= (store_single ? pending_upper : hold_load_high) ? pair_high : pair_low;
+  end
+
   // store data macros, bytes 0 to 31 and 32 to 63
+  // A single-beat store keeps its lane in the half of the word that the lane
+  // has in its own pair, in whichever macro it was written to.
   logic [255:0] read_low_data;
   logic [255:0] read_high_data;
 
@@ -422,8 +508,8 @@ module gab_store_buffer
     .clk(clk),
     .enable(write_low | read_low),
     .write(write_low),
-    .address(write_low ? pending_entry : send_header.entry),
-    .write_data({assembly_lane[1], assembly_lane[0]}),
+    .address(!write_low ? send_header.entry : direct_low ? pending_entry : hold_entry),
+    .write_data(hold_valid & !hold_high ? hold_data : swap ? pair_high : pair_low),
     .read_data(read_low_data)
   );
 
@@ -431,8 +517,8 @@ module gab_store_buffer
     .clk(clk),
     .enable(write_high | read_high),
     .write(write_high),
-    .address(write_high ? pending_entry : send_header.entry),
-    .write_data({assembly_lane[3], assembly_lane[2]}),
+    .address(!write_high ? send_header.entry : direct_high ? pending_entry : hold_entry),
+    .write_data(hold_valid & hold_high ? hold_data : swap ? pair_low : pair_high),
     .read_data(read_high_data)
   );
 
@@ -497,7 +583,7 @@ module gab_store_buffer
     send_upper = '0;
     send_lower = '0;
     case (send_kind)
-      FLIT_STORE: send_upper[send_lane] = 1'b1;
+      FLIT_STORE: send_upper[{send_high, send_lane[0]}] = 1'b1;
       FLIT_HEADER: send_upper = '0;
       FLIT_LOW: begin
         send_upper[1] = 1'b1;
