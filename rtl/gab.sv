@@ -245,6 +245,7 @@ module gab
   logic open;
   logic config_request;
   logic transfer_valid;
+  logic transfer_stale;
   logic [TRANSFER_W-1:0] transfer_data;
   logic seg_write_valid;
   logic [7:0] seg_write_index;
@@ -256,6 +257,7 @@ module gab
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .transfer_valid(transfer_valid),
+    .transfer_stale(transfer_stale),
     .transfer_data(transfer_data),
     .config_request(config_request),
     .node_id(node_id),
@@ -315,6 +317,7 @@ module gab
     .dst_clk(clk_core),
     .dst_rst_n(core_rst_n),
     .dst_valid(transfer_valid),
+    .dst_stale(transfer_stale),
     .dst_data(transfer_data)
   );
 

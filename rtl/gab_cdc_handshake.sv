@@ -11,6 +11,7 @@ module gab_cdc_handshake #(
   input  logic dst_clk,
   input  logic dst_rst_n,
   output logic dst_valid,
+  output logic dst_stale,
   output logic [WIDTH-1:0] dst_data
 );
 
@@ -18,6 +19,7 @@ module gab_cdc_handshake #(
   logic request_seen;
   logic acknowledge;
   logic acknowledge_seen;
+  logic idle_seen;
   logic take;
 
   // source side
@@ -71,11 +73,19 @@ module gab_cdc_handshake #(
     if (!dst_rst_n) begin
       acknowledge <= 1'b0;
       dst_valid <= 1'b0;
+      idle_seen <= 1'b0;
     end else begin
       acknowledge <= request_seen & (acknowledge | dst_valid);
       dst_valid <= request_seen & !acknowledge & !dst_valid;
+      if (!request_seen) begin
+        idle_seen <= 1'b1;
+      end
     end
   end
+
+  // A request already up at the release of the destination reset was started before it, and a
+  // source reset in the last cycles may have withdrawn it unseen, so its word is marked stale.
+  assign dst_stale = !idle_seen;
 
   // the destination reads the source register directly because it holds still from before the
   // request until the acknowledge has returned

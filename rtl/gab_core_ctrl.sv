@@ -7,6 +7,7 @@ module gab_core_ctrl
 
   // transfers from the ring domain, one cycle each
   input  logic transfer_valid,
+  input  logic transfer_stale,
   input  logic [137:0] transfer_data,
   output logic config_request,
 
@@ -24,8 +25,10 @@ module gab_core_ctrl
   logic [1:0] transfer_kind;
   logic config_load;
 
+  // A configuration transfer started before the release is dropped, so the bridge opens only with
+  // one that the ring node sent after it.
   assign transfer_kind = transfer_data[137:136];
-  assign config_load = transfer_valid && transfer_kind == TRANSFER_CONFIG;
+  assign config_load = transfer_valid && !transfer_stale && transfer_kind == TRANSFER_CONFIG;
 
   // segment writes
   // the transfer data is the ring-side register, so it is captured here before any core logic uses it
@@ -66,7 +69,14 @@ module gab_core_ctrl
     end
   end
 
-  assign config_request = !configured;
+  // the request rises only after the release, so the ring node cannot answer it during the reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      config_request <= 1'b0;
+    end else begin
+      config_request <= !configured;
+    end
+  end
 
   gab_clock_gate u_config_gate (
     .clk(clk),
