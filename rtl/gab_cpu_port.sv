@@ -239,11 +239,12 @@ module gab_cpu_port
   // The turn flips after every offered cycle, taken or not, so a write held
   // back for want of a store entry cannot block reads behind it.
   logic write_turn;
+  logic write_room;
   logic aw_waiting;
   logic ar_waiting;
   logic [60:0] request;
 
-  assign aw_waiting = aw_count != 2'd0;
+  assign aw_waiting = aw_count != 2'd0 & write_room;
   assign ar_waiting = ar_count != 2'd0;
   assign req_valid = aw_waiting | ar_waiting;
   assign req_write = aw_waiting & (write_turn | !ar_waiting);
@@ -397,28 +398,65 @@ module gab_cpu_port
   assign cpu_rvalid = r_count != 2'd0;
   assign {cpu_rid, cpu_rdata, cpu_rresp, cpu_rlast} = r_slot_0;
 
-  // write response output register
-  // b_ready is 1 only while this register is empty, so the store buffer can
-  // tell when the CPU has taken a B and free its entry only then.
+  // write response output buffer
+  logic [1:0] b_count;
+  logic [1:0] b_count_next;
   logic b_push;
   logic b_pop;
+  logic b_load_0;
+  logic b_shift;
+  logic b_load_1;
+  logic [9:0] b_in;
+  logic [9:0] b_slot_0;
+  logic [9:0] b_slot_1;
 
-  assign b_ready = !cpu_bvalid;
   assign b_push = b_valid & b_ready;
   assign b_pop = cpu_bvalid & cpu_bready;
+  assign b_count_next = b_count + {1'b0, b_push} - {1'b0, b_pop};
+  assign b_load_0 = b_push & (b_count == 2'd0 | (b_count == 2'd1 & b_pop));
+  assign b_shift = b_pop & b_count == 2'd2;
+  assign b_load_1 = b_push & ((b_count == 2'd1 & !b_pop) | (b_count == 2'd2 & b_pop));
+  assign b_in = {b_id, b_resp};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cpu_bvalid <= 1'b0;
+      b_count <= 2'd0;
+      b_ready <= 1'b0;
     end else begin
-      cpu_bvalid <= b_push | (cpu_bvalid & !b_pop);
+      b_count <= b_count_next;
+      b_ready <= b_count_next != 2'd2;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (b_push) begin
-      cpu_bid <= b_id;
-      cpu_bresp <= b_resp;
+    if (b_load_0 | b_shift) begin
+      b_slot_0 <= b_shift ? b_slot_1 : b_in;
+    end
+    if (b_load_1) begin
+      b_slot_1 <= b_in;
+    end
+  end
+
+  assign cpu_bvalid = b_count != 2'd0;
+  assign {cpu_bid, cpu_bresp} = b_slot_0;
+
+  // open writes
+  // The store buffer counts a B as taken at the next b_ready after it, which with the
+  // two-entry buffer can come one B before the CPU takes it, and it may then reuse that
+  // entry. Writes are therefore counted here from translation to the B handshake and
+  // held back while 64 are open.
+  logic [6:0] writes_open;
+  logic [6:0] writes_open_next;
+
+  assign writes_open_next = writes_open + {6'd0, aw_pop} - {6'd0, b_pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      writes_open <= 7'd0;
+      write_room <= 1'b0;
+    end else begin
+      writes_open <= writes_open_next;
+      write_room <= writes_open_next != 7'(STORE_ENTRIES);
     end
   end
 
