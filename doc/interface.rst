@@ -131,10 +131,15 @@ before the bridge opens.
 
 After the release of ``rst_core_n`` the bridge asks the ring domain for its
 configuration (node identifier and timeout). It is *open* once it has received a
-configuration and at least 16 ``clk_core`` cycles have passed since the release.
-Until then the three CPU readies and the two credit outputs stay 0. The
-configuration arrives within about 30 ``clk_core`` cycles when the ring is out of
-reset. If the ring is in reset, it arrives after the ring's release.
+configuration and at least 16 ``clk_core`` cycles have passed since the release,
+counted from the first ``clk_core`` edge that samples ``rst_core_n`` high (edge 1).
+Until then the three CPU readies and the two credit outputs stay 0. Behind the
+reset synchronizer and the register of the open state, the readies rise at edge 19
+at the earliest. When the ring is out of reset, the configuration arrives by edge
+56 at the rated clocks, after any segment transfer already under way. If the ring
+is in reset, it arrives after the ring's release. A ring reset that starts while
+the configuration is being sent gives the core either the values from before the
+ring reset or, after the ring's release, the reset values.
 
 Once open, each receiver (``rsi`` and ``rqi``) grants its eight credits as eight
 one-cycle pulses on consecutive cycles.
@@ -161,10 +166,12 @@ CPU port
 
 The port accepts AXI4 reads and writes to the global window. Write data must not
 be sent ahead of its write address: ``cpu_wready`` rises only for beats whose
-write address has been accepted. AR and AW each have a two-entry skid register,
-so one AR and one AW may be accepted in the same cycle. Translation takes one
-request per cycle from the two registers, in turn when both wait, so the port
-sustains one request per cycle.
+write address has been accepted, from the cycle after the handshake of the beat's
+AW. AR and AW each have a two-entry skid register, so one AR and one AW may be
+accepted in the same cycle. Translation takes one request per cycle from the two
+registers, in turn when both can be taken, so the port takes one request per cycle
+while tags, store entries and credits last. Sustained single-beat reads are bound
+at one per three cycles by the reorder SRAMs.
 
 A request is *valid* when all of these hold. Otherwise it gets SLVERR and nothing
 is sent to the network.
@@ -285,7 +292,8 @@ bits    field   description
 40:29   dest    destination node
 28:17   src     source node
 16:13   opcode  see below
-12:5    tag     requester's tag (a read's tag or a write's store entry)
+12:5    tag     requester's tag (a read's tag, or a write's store entry in bits
+                5:0 with bits 7:6 at 0)
 4       first   first flit of a packet
 3       last    last flit of a packet
 2:0     epoch   requester's epoch
@@ -300,7 +308,9 @@ response packets may interleave.
 ====== ============== ====== ===================================================
 opcode name           flits  payload
 ====== ============== ====== ===================================================
-1      READ           1      [47:0] address; the target reads the 64-byte block
+1      READ           1      [47:0] the request's remote address, bits 5:0
+                             included; the target reads the 64-byte block that
+                             holds it
 2      STORE          1      [47:0] address of a 16-byte lane (bits 3:0 are 0),
                              [63:48] byte strobes, [255:128] data
 3      STORE64        3      first: [47:0] address of a 64-byte block,
@@ -322,7 +332,10 @@ opcode name           flits  payload
 A one-flit packet has ``first`` and ``last`` set. The bridge sends requests with
 ``src`` set to its node identifier, the current epoch and a tag, and sends
 responses with ``dest`` and ``tag`` and ``epoch`` copied from the request and
-``src`` set to its node identifier. Opcodes 7, 14 and 15 are not used.
+``src`` set to its node identifier. Each flit takes the node identifier when it is
+sent (a READ at its translation), so the flits of one STORE64 can differ in
+``src`` across a NODE write. The target takes ``src``, ``tag`` and ``epoch`` from
+a packet's first flit. Opcodes 7, 14 and 15 are not used.
 
 Requester
 ~~~~~~~~~
@@ -336,7 +349,11 @@ whether it is used or dropped.
 - STORE_ACK and STORE_ERROR complete the store entry ``tag[5:0]``.
 - A flit is dropped when its epoch is not the current one, when its tag or entry
   is not waiting for a response (free, already answered or timed out), when its
-  half has already arrived, or when its opcode is not a response.
+  half has already arrived while the read waits for the other half, or when its
+  opcode is not a response.
+
+The network delivers no flit of a read after the read's response is complete,
+because its tag can then be in use again.
 
 Target
 ~~~~~~
@@ -347,13 +364,16 @@ open packet. A packet whose flit count does not match its opcode is dropped, and
 so are flits with an opcode that is not a request. Nothing of an abandoned or
 dropped packet reaches memory.
 
-Requests are issued to memory in the order in which they arrived. Before it is
-issued, each request is compared with the atomics in flight (at most 16) on its
-64-byte block address, and waits while one matches. An atomic is in flight from
-its issue until its memory write has its response. An atomic also waits while 16
-are in flight, and its memory read waits until every memory write issued before it,
-an earlier atomic's write included, has its response. Up to 64 requests can be in progress. The target stops taking flits
-(and so returns no credits) while it has no room.
+Requests leave the request order in arrival order. The AR of a plain read and the
+AW of a later store can still reach memory in either order. Before it is issued,
+each request is compared with the atomics in flight (at most 16) on its 64-byte
+block address, and waits while one matches. An atomic is in flight from its issue
+until its memory write has its response. An atomic also waits while 16 are in
+flight, and its memory read waits until every memory write issued before it, an
+earlier atomic's write included, has its response. A request holds one of 64
+entries from its first flit until the last flit of its response passes to the
+response-out buffer, where up to two flits wait for credits on ``noc_rso``. The
+target stops taking flits (and so returns no credits) while it has no room.
 
 ======================== ===================================================================
 request                  memory transactions
@@ -364,15 +384,16 @@ STORE                    AW: ``awid`` 0, ``awlen`` 0, ``awsize`` 5, the 32-byte 
                          one W beat with the 16 bytes and their strobes in their lane
 STORE64                  AW: ``awid`` 0, ``awlen`` 1, ``awsize`` 5, the block's address; two W
                          beats, bytes 0 to 31 and 32 to 63, with their strobes
-FETCH_ADD, SWAP,         AR: ``arlen`` 0, ``arsize`` 5, the 32-byte half's address; then AW:
-COMPARE_SWAP             ``awid`` 0, ``awlen`` 0, ``awsize`` 5, and one W beat with the word's
-                         8 strobes
+FETCH_ADD, SWAP,         AR: ``arid`` = the request's entry, ``arlen`` 0, ``arsize`` 5, the
+COMPARE_SWAP             32-byte half's address; then AW: ``awid`` 0, ``awlen`` 0, ``awsize`` 5,
+                         and one W beat with the word's 8 strobes
 ======================== ===================================================================
 
 Every memory write uses ``awid`` 0, so writes complete in the order of issue. An
 atomic's new value is the old value plus the addend (modulo 2^64) for FETCH_ADD,
 the new value for SWAP, and for COMPARE_SWAP the new value if the old value
-equals the compare value, else the old value. The write is made in every case.
+equals the compare value, else the old value. The write is made in every case,
+after a failed read too, with the value computed from the returned data.
 The response ATOMIC_DATA carries the old value and is sent after the write's
 response. An atomic whose address is not a multiple of 8 gets ATOMIC_ERROR with no
 memory access.
@@ -381,7 +402,10 @@ A read's response is READ_DATA when both R beats have ``rresp`` OKAY, else
 READ_ERROR. A store's is STORE_ACK when ``bresp`` is OKAY, else STORE_ERROR. An
 atomic's is ATOMIC_DATA when both its R and its B were OKAY, else ATOMIC_ERROR.
 Responses leave in the order in which their requests complete, each packet's
-flits together.
+flits together. A request completes at the edge after the handshake of its last
+memory response (a read's second R beat, a store's or an atomic's B), and a
+misaligned atomic at the edge at which it leaves the head of the request order. A
+read or misaligned atomic responds before a write that completes at the same edge.
 
 Timeouts
 --------
@@ -397,7 +421,8 @@ Ticks are counted from acceptance, including any time that a request waits in th
 skid register for a tag, a store entry or a credit on ``noc_rqo``. A request whose
 third tick passes while it waits there times out as soon as it leaves the register.
 Its request may still be sent to the network, and its tag or store entry is then
-held as after any other timeout.
+held as after any other timeout. A write whose data has not all arrived by its
+third tick times out too. Its SLVERR B follows its last beat, and nothing is sent.
 
 Register ring
 -------------
@@ -416,14 +441,14 @@ bits    field     description
 
 Each node registers its input and its output, so a packet takes two ``clk_ring``
 cycles to pass a node. A read or write with a hop of 0 is for this node: the node
-carries it out and sends on a response (command 2 with the register's value, or
-command 3 with the written data), with hop 0 and the same address. A read or write
-with a nonzero hop is sent on with the hop lowered by one. Responses are sent on
-unchanged. While the ring is in reset the node sends no packets. The release
-passes the node's reset synchronizer, so the node takes packets from the third
-``clk_ring`` edge at which ``rst_ring_n`` is sampled high. Packets offered at the
-first two such edges are lost. The ring controller, which is reset by the same
-signal, sends nothing in that time.
+carries it out at the edge that registers its response and sends that response on
+(command 2 with the register's value, or command 3 with the packet's data), with
+hop 0 and the same address. A read or write with a nonzero hop is sent on with the
+hop lowered by one. Responses are sent on unchanged. While the ring is in reset
+the node sends no packets. The release passes the node's reset synchronizer, so
+the node takes packets from the third ``clk_ring`` edge at which ``rst_ring_n`` is
+sampled high. Packets offered at the first two such edges are lost. The ring
+controller, which is reset by the same signal, sends nothing in that time.
 
 ========== ======== ===== ========= =============================================
 address    name     type  reset     description
@@ -440,13 +465,18 @@ address    name     type  reset     description
 0x008      INDEX    WO    .         [7:0] writes the staged entry to that index
 ========== ======== ===== ========= =============================================
 
-Other addresses read as 0 and ignore writes. STATUS is writable only in bit 2.
+Bits outside a register's fields read as 0 and are ignored on writes, and INDEX
+reads as 0. Other addresses read as 0 and ignore writes. STATUS is writable only in
+bit 2. STATUS[1] is the core's open state through a two-stage synchronizer and
+follows each change of it within 3 ``clk_ring`` cycles.
 
 A write to NODE or TIMEOUT sends the new configuration to the core. A write to
 INDEX sends the staged entry to the segment table. One transfer is in flight at a
-time, and STATUS[0] is 1 while one is pending. A write to INDEX while a transfer is
-pending is ignored and sets STATUS[2]. A configuration requested by the core after
-its reset is sent ahead of a pending segment write.
+time, and STATUS[0] is 1 while one is pending. After a write that starts a
+transfer, STATUS[0] stays 1 for at least 6 and at most 10 ``clk_ring`` cycles at
+the rated clocks, when no other transfer is wanted meanwhile. A write to INDEX
+while a transfer is pending is ignored and sets STATUS[2]. A configuration
+requested by the core after its reset is sent ahead of a pending segment write.
 
 Where requests meet
 -------------------
@@ -466,7 +496,8 @@ tag reuse                                once the previous read's last R beat ha
                                          timeout hold of a timed-out read
 store entry reuse                        after the previous write's B, and after the timeout
                                          hold of a timed-out write
-two response flits for one half          the second is dropped
+two response flits for one half          the second is dropped while the read waits for its
+                                         other half
 response for a timed-out read or write   dropped
 stale response (older epoch)             dropped
 request at the target to a block with    waits until the atomic's write has its response
