@@ -245,6 +245,7 @@ module gab
   logic open;
   logic config_request;
   logic transfer_valid;
+  logic transfer_stale;
   logic [TRANSFER_W-1:0] transfer_data;
   logic seg_write_valid;
   logic [7:0] seg_write_index;
@@ -256,6 +257,7 @@ module gab
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .transfer_valid(transfer_valid),
+    .transfer_stale(transfer_stale),
     .transfer_data(transfer_data),
     .config_request(config_request),
     .node_id(node_id),
@@ -315,6 +317,7 @@ module gab
     .dst_clk(clk_core),
     .dst_rst_n(core_rst_n),
     .dst_valid(transfer_valid),
+    .dst_stale(transfer_stale),
     .dst_data(transfer_data)
   );
 
@@ -507,6 +510,8 @@ module gab
     .ort_write_valid(ort_write_valid),
     .ort_write_tag(ort_write_tag),
     .ort_write_data(ort_write_data),
+    .sent_valid(noc_rqo_valid),
+    .sent_head(noc_rqo_head),
     .response_valid(response_valid),
     .response_tag(response_tag),
     .response_high(response_high),
@@ -606,7 +611,9 @@ module gab
     .flit_data(flit_data),
     .ack_valid(ack_valid),
     .ack_ready(ack_ready),
-    .ack_head(ack_head)
+    .ack_head(ack_head),
+    .sent_valid(noc_rqo_valid),
+    .sent_head(noc_rqo_head)
   );
 
   // request out

@@ -47,7 +47,11 @@ module gab_store_buffer
   // acknowledgements from response in
   input  logic ack_valid,
   output logic ack_ready,
-  input  logic [40:0] ack_head
+  input  logic [40:0] ack_head,
+
+  // flits leaving on noc_rqo
+  input  logic sent_valid,
+  input  logic [40:0] sent_head
 );
 
   localparam int QUEUE_DEPTH = 16;
@@ -74,7 +78,6 @@ module gab_store_buffer
   logic [STORE_ENTRIES-1:0] failed;
   logic [STORE_ENTRIES-1:0] timed_out;
   logic [STORE_ENTRIES-1:0] queued;
-  logic [STORE_ENTRIES-1:0] answered;
   logic [7:0] entry_id [STORE_ENTRIES];
 
   header_t header_slot [QUEUE_DEPTH];
@@ -97,28 +100,52 @@ module gab_store_buffer
   end
 
   // entry allocation
-  logic [5:0] allocation_pointer;
-  logic [5:0] allocation_candidate;
+  // The lowest free entry is found a cycle ahead, once with and once without
+  // the entry taken in this cycle, so that entry_take only selects between
+  // the two results.
+  function automatic logic [6:0] lowest_free(logic [STORE_ENTRIES-1:0] free);
+    logic [7:0] group_free;
+    logic [2:0] group_first [8];
+    logic [2:0] group;
+    group = 3'd0;
+    for (int g = 7; g >= 0; g--) begin
+      group_first[g] = 3'd0;
+      for (int b = 7; b >= 0; b--) begin
+        if (free[8*g + b]) begin
+          group_first[g] = 3'(b);
+        end
+      end
+      group_free[g] = |free[8*g +: 8];
+      if (group_free[g]) begin
+        group = 3'(g);
+      end
+    end
+    return {|group_free, group, group_first[group]};
+  endfunction
+
   logic [4:0] queue_count;
   logic [4:0] queue_count_next;
   logic send_pop;
+  logic [6:0] search_kept;
+  logic [6:0] search_taken;
+  logic [6:0] search;
 
-  assign allocation_candidate = allocation_pointer + {5'd0, entry_take};
+  assign search_kept = lowest_free(~in_use);
+  assign search_taken = lowest_free(~in_use & ~(STORE_ENTRIES'(1) << entry_next));
+  assign search = entry_take ? search_taken : search_kept;
   assign queue_count_next = queue_count + {4'd0, entry_take} - {4'd0, send_pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      allocation_pointer <= 6'd0;
+      entry_next <= 6'd0;
       queue_count <= 5'd0;
       entry_available <= 1'b0;
     end else begin
-      allocation_pointer <= allocation_candidate;
+      entry_next <= search[5:0];
       queue_count <= queue_count_next;
-      entry_available <= !in_use[allocation_candidate] && queue_count_next != 5'(QUEUE_DEPTH);
+      entry_available <= search[6] && queue_count_next != 5'(QUEUE_DEPTH);
     end
   end
-
-  assign entry_next = allocation_pointer;
 
   // header queue
   always_ff @(posedge clk) begin
@@ -297,41 +324,24 @@ module gab_store_buffer
   // store of a completed write
   // The macros take the assembly register in the cycle after the last beat,
   // so the next write's first beat can load it at the same edge.
-  // A single beat is written only to the macro that holds its lane, which
-  // leaves the other macro free for the sender in that cycle.
   logic pending_valid;
   logic pending_error;
-  logic pending_low;
-  logic pending_high;
+  logic pending_single;
+  logic pending_upper;
   logic [5:0] pending_entry;
   logic [3:0] pending_slot;
-  logic write_low;
-  logic write_high;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pending_valid <= 1'b0;
-      data_pointer <= 5'd0;
-    end else begin
-      pending_valid <= last_taken;
-      if (pending_valid) begin
-        data_pointer <= data_pointer + 5'd1;
-      end
-    end
-  end
+  logic [4:0] written_pointer;
 
   always_ff @(posedge clk) begin
     if (last_taken) begin
       pending_error <= w_error;
-      pending_low <= !w_first | !beat_lane[1];
-      pending_high <= !w_first | beat_lane[1];
+      pending_single <= w_first;
+      pending_upper <= beat_lane[1];
       pending_entry <= w_entry;
       pending_slot <= w_pointer[3:0];
     end
   end
 
-  assign write_low = pending_valid & !pending_error & pending_low;
-  assign write_high = pending_valid & !pending_error & pending_high;
   assign strobe_write = pending_valid & !pending_error;
   assign strobe_write_slot = pending_slot;
 
@@ -346,6 +356,7 @@ module gab_store_buffer
   logic send_have;
   logic send_multi;
   logic send_skip;
+  logic send_high;
   logic want_low;
   logic want_high;
   logic send_go;
@@ -358,19 +369,22 @@ module gab_store_buffer
   logic flit_taken;
   logic [1:0] flit_count;
   logic stage_valid;
+  logic write_priority;
+  logic [QUEUE_DEPTH-1:0] slot_high;
 
-  assign send_have = send_pointer != data_pointer;
+  assign send_have = send_pointer != written_pointer;
   assign send_slot = send_pointer[3:0];
   assign send_header = header_slot[send_slot];
   assign send_strobes = strobe_slot[send_slot];
   assign send_multi = send_header.len != 8'd0;
   assign send_lane = send_header.offset[5:4];
+  assign send_high = slot_high[send_slot];
   assign send_skip = send_header.error | (send_phase == 2'd0 & timed_out[send_header.entry]);
   assign flit_taken = flit_valid & flit_ready;
   assign flit_room = 3'(flit_count) + 3'(stage_valid) - 3'(flit_taken) <= 3'd1;
-  assign want_low = send_multi ? send_phase == 2'd1 : !send_lane[1];
-  assign want_high = send_multi ? send_phase == 2'd2 : send_lane[1];
-  assign send_go = send_have & (send_skip | (flit_room & !(want_low & write_low) & !(want_high & write_high)));
+  assign want_low = send_multi ? send_phase == 2'd1 : !send_high;
+  assign want_high = send_multi ? send_phase == 2'd2 : send_high;
+  assign send_go = send_have & (send_skip | (flit_room & !write_priority));
   assign send_flit = send_go & !send_skip;
   assign send_last = send_skip | !send_multi | send_phase == 2'd2;
   assign send_pop = send_go & send_last;
@@ -387,7 +401,106 @@ module gab_store_buffer
     end
   end
 
+  // macro arbitration
+  // A read wins its macro, and a completed write that meets it waits in the
+  // hold register until its macro is free. Single-beat stores go to the two
+  // macros in turn, or to the one that the hold does not wait for, so a stream
+  // of them needs one read and one write per cycle across the pair. The sender
+  // waits only when a multi-beat store completes while the hold is full.
+  logic reading_low;
+  logic reading_high;
+  logic store_single;
+  logic store_multi;
+  logic single_high;
+  logic alternate_high;
+  logic swap;
+  logic direct_low;
+  logic direct_high;
+  logic hold_valid;
+  logic hold_valid_next;
+  logic hold_high;
+  logic hold_drain;
+  logic hold_load;
+  logic hold_load_high;
+  logic [5:0] hold_entry;
+  logic [4:0] hold_pointer;
+  logic [4:0] hold_pointer_next;
+  logic [4:0] data_pointer_next;
+  logic [255:0] hold_data;
+  logic [255:0] pair_low;
+  logic [255:0] pair_high;
+  logic write_low;
+  logic write_high;
+
+  assign reading_low = send_have & want_low & !write_priority;
+  assign reading_high = send_have & want_high & !write_priority;
+  assign store_single = pending_valid & !pending_error & pending_single;
+  assign store_multi = pending_valid & !pending_error & !pending_single;
+  assign single_high = hold_valid ? !hold_high : alternate_high;
+  assign swap = store_single & (single_high != pending_upper);
+
+  assign hold_drain = hold_valid & !(hold_high ? reading_high : reading_low);
+  assign direct_low = store_single ? !single_high & !reading_low : store_multi & !reading_low & !(hold_valid & !hold_high);
+  assign direct_high = store_single ? single_high & !reading_high : store_multi & !reading_high & !(hold_valid & hold_high);
+  assign hold_load = store_single ? (single_high ? reading_high : reading_low)
+                                  : store_multi & (reading_low | reading_high | hold_valid);
+  assign hold_load_high = store_single ? single_high : (hold_valid ? hold_high : reading_high);
+  assign hold_valid_next = hold_load | (hold_valid & !hold_drain);
+  assign hold_pointer_next = hold_load ? data_pointer : hold_pointer;
+  assign data_pointer_next = data_pointer + {4'd0, pending_valid};
+
+  assign write_low = direct_low | (hold_drain & !hold_high);
+  assign write_high = direct_high | (hold_drain & hold_high);
+
+  // The sender sees a store once all of its data is in the macros.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+      data_pointer <= 5'd0;
+      written_pointer <= 5'd0;
+      hold_valid <= 1'b0;
+      alternate_high <= 1'b0;
+      write_priority <= 1'b0;
+    end else begin
+      pending_valid <= last_taken;
+      data_pointer <= data_pointer_next;
+      written_pointer <= hold_valid_next ? hold_pointer_next : data_pointer_next;
+      hold_valid <= hold_valid_next;
+      if (store_single) begin
+        alternate_high <= !single_high;
+      end
+      write_priority <= last_taken & !w_first & !w_error & hold_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pending_valid) begin
+      slot_high[pending_slot] <= single_high;
+    end
+  end
+
+  assign pair_low = {assembly_lane[1], assembly_lane[0]};
+  assign pair_high = {assembly_lane[3], assembly_lane[2]};
+
+  logic hold_clk;
+
+  gab_clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(hold_load),
+    .test_enable(scan_en),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_high <= hold_load_high;
+    hold_entry <= pending_entry;
+    hold_pointer <= data_pointer;
+    hold_data <= (store_single ? pending_upper : hold_load_high) ? pair_high : pair_low;
+  end
+
   // store data macros, bytes 0 to 31 and 32 to 63
+  // A single-beat store keeps its lane in the half of the word that the lane
+  // has in its own pair, in whichever macro it was written to.
   logic [255:0] read_low_data;
   logic [255:0] read_high_data;
 
@@ -395,8 +508,8 @@ module gab_store_buffer
     .clk(clk),
     .enable(write_low | read_low),
     .write(write_low),
-    .address(write_low ? pending_entry : send_header.entry),
-    .write_data({assembly_lane[1], assembly_lane[0]}),
+    .address(!write_low ? send_header.entry : direct_low ? pending_entry : hold_entry),
+    .write_data(hold_valid & !hold_high ? hold_data : swap ? pair_high : pair_low),
     .read_data(read_low_data)
   );
 
@@ -404,8 +517,8 @@ module gab_store_buffer
     .clk(clk),
     .enable(write_high | read_high),
     .write(write_high),
-    .address(write_high ? pending_entry : send_header.entry),
-    .write_data({assembly_lane[3], assembly_lane[2]}),
+    .address(!write_high ? send_header.entry : direct_high ? pending_entry : hold_entry),
+    .write_data(hold_valid & hold_high ? hold_data : swap ? pair_low : pair_high),
     .read_data(read_high_data)
   );
 
@@ -470,7 +583,7 @@ module gab_store_buffer
     send_upper = '0;
     send_lower = '0;
     case (send_kind)
-      FLIT_STORE: send_upper[send_lane] = 1'b1;
+      FLIT_STORE: send_upper[{send_high, send_lane[0]}] = 1'b1;
       FLIT_HEADER: send_upper = '0;
       FLIT_LOW: begin
         send_upper[1] = 1'b1;
@@ -588,25 +701,97 @@ module gab_store_buffer
     end
   end
 
-  // write responses in allocation order
+  // departures
+  // A timed-out entry's hold starts only once no flit of its write is left on
+  // chip: at its last flit on noc_rqo, or when the sender drops the write.
+  head_t sent;
+  logic sent_usable;
+  logic departure_sent;
+  logic departure_skip;
+  logic [5:0] departure_sent_entry;
+  logic [5:0] departure_skip_entry;
+
+  assign sent = sent_head;
+  assign sent_usable = sent_valid && sent.last && sent.opcode[3:1] == OP_STORE[3:1] && sent.tag[7:6] == 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      departure_sent <= 1'b0;
+      departure_skip <= 1'b0;
+    end else begin
+      departure_sent <= sent_usable;
+      departure_skip <= send_have & send_skip;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sent_usable) begin
+      departure_sent_entry <= sent.tag[5:0];
+    end
+    if (send_have & send_skip) begin
+      departure_skip_entry <= send_header.entry;
+    end
+  end
+
+  // write responses in AW order
+  // Entries are queued in the order of their takes, and b_pointer holds the
+  // oldest one that has not yet given its B.
+  logic [5:0] order_slot [STORE_ENTRIES];
+  logic order_push;
+  logic [5:0] order_entry;
+  logic [5:0] order_write;
+  logic [5:0] order_read;
+  logic [6:0] order_count;
+  logic [5:0] order_following;
   logic [5:0] b_pointer;
+  logic [5:0] b_entry;
   logic b_candidate;
   logic b_load;
 
-  assign b_candidate = in_use[b_pointer] & done[b_pointer] & !queued[b_pointer] & !answered[b_pointer];
+  // A take is queued one edge later, which leaves entry_take a short fan-out.
+  // Its B cannot be due before then.
+  always_ff @(posedge clk) begin
+    if (entry_take) begin
+      order_entry <= entry_next;
+    end
+  end
+
+  for (genvar i = 0; i < STORE_ENTRIES; i++) begin : g_order
+    always_ff @(posedge clk) begin
+      if (order_push && order_write == 6'(i)) begin
+        order_slot[i] <= order_entry;
+      end
+    end
+  end
+
+  assign order_following = order_slot[order_read + 6'd1];
+  assign b_candidate = order_count != 7'd0 & done[b_pointer] & !queued[b_pointer];
   assign b_load = b_candidate & (!b_valid | b_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      order_push <= 1'b0;
+      order_write <= 6'd0;
+      order_read <= 6'd0;
+      order_count <= 7'd0;
       b_valid <= 1'b0;
-      b_pointer <= 6'd0;
     end else begin
+      order_push <= entry_take;
+      order_write <= order_write + {5'd0, order_push};
+      order_read <= order_read + {5'd0, b_load};
+      order_count <= order_count + {6'd0, order_push} - {6'd0, b_load};
       if (!b_valid | b_ready) begin
         b_valid <= b_candidate;
       end
-      if (b_load) begin
-        b_pointer <= b_pointer + 6'd1;
-      end
+    end
+  end
+
+  // an empty queue takes its head straight from the push
+  always_ff @(posedge clk) begin
+    if (order_count == 7'd0 || (b_load && order_count == 7'd1)) begin
+      b_pointer <= order_entry;
+    end else if (b_load) begin
+      b_pointer <= order_following;
     end
   end
 
@@ -614,6 +799,7 @@ module gab_store_buffer
     if (b_load) begin
       b_id <= entry_id[b_pointer];
       b_resp <= failed[b_pointer] ? 2'b10 : 2'b00;
+      b_entry <= b_pointer;
     end
   end
 
@@ -623,25 +809,28 @@ module gab_store_buffer
   // port counts against the 64 open writes.
   logic port_holding;
   logic delivered;
-  logic [5:0] delivered_pointer;
+  logic [5:0] port_entry;
 
   assign delivered = port_holding & b_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_holding <= 1'b0;
-      delivered_pointer <= 6'd0;
     end else begin
       port_holding <= (b_valid & b_ready) | (port_holding & !b_ready);
-      if (delivered) begin
-        delivered_pointer <= delivered_pointer + 6'd1;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_valid & b_ready) begin
+      port_entry <= b_entry;
     end
   end
 
   // entry table
   // After its B a timed-out entry stays in use until the third tick after
-  // the timeout, so that a late acknowledgement cannot reach the next write.
+  // the timeout or after its departure, whichever is later, so that a late
+  // acknowledgement cannot reach the next write.
   // Ticks count from the acceptance at the CPU port, so an entry can be taken
   // with its third tick already past and then times out at the next edge.
   logic [1:0] take_ticks;
@@ -654,8 +843,8 @@ module gab_store_buffer
     logic failed_q;
     logic timed_out_q;
     logic queued_q;
-    logic answered_q;
     logic delivered_q;
+    logic departed_q;
     logic [1:0] ticks;
     logic [7:0] id_q;
 
@@ -663,24 +852,22 @@ module gab_store_buffer
     logic store_hit;
     logic pop_hit;
     logic ack_hit;
-    logic b_hit;
     logic timeout_hit;
-    logic answered_next;
+    logic departure_hit;
     logic delivered_next;
     logic [1:0] ticks_next;
 
-    assign take_hit = entry_take && allocation_pointer == 6'(i);
+    assign take_hit = entry_take && entry_next == 6'(i);
     assign store_hit = store_valid && store_entry == 6'(i);
     assign pop_hit = send_pop && send_header.entry == 6'(i);
     assign ack_hit = ack_pending && ack_entry == 6'(i) && in_use_q && !done_q && !queued_q;
-    assign b_hit = b_load && b_pointer == 6'(i);
     assign timeout_hit = in_use_q && !done_q && !failed_q && (ticks == 2'd3 || (tick && ticks == 2'd2));
-    assign answered_next = answered_q | b_hit;
-    assign delivered_next = delivered_q | (delivered && delivered_pointer == 6'(i));
+    assign departure_hit = (departure_sent && departure_sent_entry == 6'(i)) || (departure_skip && departure_skip_entry == 6'(i));
+    assign delivered_next = delivered_q | (delivered && port_entry == 6'(i));
 
     always_comb begin
       ticks_next = ticks;
-      if (timeout_hit) begin
+      if (timeout_hit || (timed_out_q && !departed_q)) begin
         ticks_next = 2'd0;
       end else if (tick && ticks != 2'd3) begin
         ticks_next = ticks + 2'd1;
@@ -694,8 +881,8 @@ module gab_store_buffer
         failed_q <= 1'b0;
         timed_out_q <= 1'b0;
         queued_q <= 1'b0;
-        answered_q <= 1'b0;
         delivered_q <= 1'b0;
+        departed_q <= 1'b0;
         ticks <= 2'd0;
       end else if (take_hit) begin
         in_use_q <= 1'b1;
@@ -703,8 +890,8 @@ module gab_store_buffer
         failed_q <= 1'b0;
         timed_out_q <= 1'b0;
         queued_q <= 1'b1;
-        answered_q <= 1'b0;
         delivered_q <= 1'b0;
+        departed_q <= 1'b0;
         ticks <= take_ticks;
       end else if (in_use_q) begin
         in_use_q <= !(delivered_next && (!timed_out_q || ticks_next == 2'd3));
@@ -712,8 +899,8 @@ module gab_store_buffer
         failed_q <= failed_q | timeout_hit | (ack_hit & ack_error) | (store_hit & store_error);
         timed_out_q <= timed_out_q | timeout_hit;
         queued_q <= queued_q & !pop_hit;
-        answered_q <= answered_next;
         delivered_q <= delivered_next;
+        departed_q <= departed_q | departure_hit;
         ticks <= ticks_next;
       end
     end
@@ -729,13 +916,12 @@ module gab_store_buffer
     assign failed[i] = failed_q;
     assign timed_out[i] = timed_out_q;
     assign queued[i] = queued_q;
-    assign answered[i] = answered_q;
     assign entry_id[i] = id_q;
   end
 
   logic unused_bits;
 
   assign unused_bits = ^{w_last, store_addr[3:0], ack.dest, ack.src, ack.first, ack.last, send_header.size,
-    queued_header.dest, queued_header.address};
+    queued_header.dest, queued_header.address, sent.dest, sent.src, sent.opcode[0], sent.first, sent.epoch};
 
 endmodule

@@ -205,6 +205,8 @@ module gab_tb;
   );
 
   string test_name;
+  string test_parts[$];
+  int part;
   int unsigned seed;
   real core_period;
   longint watchdog_cycles;
@@ -547,6 +549,7 @@ module gab_tb;
   task automatic power_up();
     rst_core_n = 0;
     rst_ring_n = 0;
+    if (epoch_known) epoch_now = epoch_now + 3'd1;
     reset_ring_model();
     repeat (3) @(posedge clk_core);
     fork
@@ -577,8 +580,11 @@ module gab_tb;
   bit stream_reads;
   int stream_count;
   read_record stream_log[$];
+  bit stream_failing_reads;
+  bit stream_single_writes;
+  int single_count;
 
-  initial begin
+  function automatic void default_traffic();
     cpu_traffic = 0;
     cpu_traffic_percent = 50;
     cpu_traffic_errors = 0;
@@ -590,7 +596,12 @@ module gab_tb;
     stream_reads = 0;
     stream_count = 0;
     stream_log.delete();
-  end
+    stream_failing_reads = 0;
+    stream_single_writes = 0;
+    single_count = 0;
+  endfunction
+
+  initial default_traffic();
 
   always @(posedge clk_core) begin
     if (cpu_traffic && rst_core_n && cpu_read_queue.size() + cpu_write_queue.size() < 4 && chance(cpu_traffic_percent))
@@ -601,6 +612,16 @@ module gab_tb;
       stream_log.push_back(make_read(8'(stream_count % 64), {SEG_A, 32'(stream_count) * 64}, 8'd3, 3'd4, 2'd1));
       cpu_read_queue.push_back(stream_log[$]);
       stream_count++;
+    end
+
+    // 16-byte requests to lane 0 of consecutive blocks, the reads to a segment that is not valid
+    if (stream_failing_reads && cpu_read_queue.size() < 8) begin
+      void'(cpu_read(8'(single_count % 32), {SEG_INVALID, 32'h0400_0000 + 32'(single_count) * 64}, 8'd0, 3'd4, 2'd1));
+      single_count++;
+    end
+    if (stream_single_writes && cpu_write_queue.size() < 8) begin
+      void'(cpu_write(8'(single_count % 64), {SEG_A, 32'h8400_0000 + 32'(single_count) * 64}, 8'd0, 3'd4, 2'd1));
+      single_count++;
     end
   end
 
@@ -897,6 +918,10 @@ module gab_tb;
       $display("FIGURE read_response_cycles %0d", worst_response);
     end
     @(negedge clk_core);
+    if (part + 1 < test_parts.size()) begin
+      $display("%s: passed", test_parts[part]);
+      return;
+    end
     $display("BENCH PASS");
     $finish;
   endtask
@@ -958,10 +983,35 @@ module gab_tb;
              real'(network + response + beats + reuse) / loops);
   endtask
 
+  // A burst of single-beat requests of one kind, offered in every cycle, and the cycles from its first acceptance to
+  // its last. Writes offer their data early only where cpu_early_data is set.
+  task automatic single_beat_burst(bit write, int count, logic [31:0] base, bit random_lanes, output longint cycles);
+    logic [31:0] offset;
+    cpu_first_accept = -1;
+    cpu_accepts = 0;
+    for (int i = 0; i < count; i++) begin
+      offset = base + 32'(i) * 64 + (random_lanes ? 32'(random_below(4)) * 16 : 32'd0);
+      if (write)
+        void'(cpu_write(writer_id(SEG_A, offset), {SEG_A, offset}, 8'd0, 3'd4, 2'd1));
+      else
+        void'(cpu_read(8'(i % 32), {SEG_A, offset}, 8'd0, 3'd4, 2'd1));
+    end
+    while (cpu_accepts < count) begin
+      @(posedge clk_core);
+      if (cpu_first_accept >= 0 && cycle - cpu_first_accept > 5000)
+        fail($sformatf("only %0d of a burst of %0d single-beat %s taken", cpu_accepts, count,
+                       write ? string'("writes") : string'("reads")));
+    end
+    cycles = cpu_last_accept - cpu_first_accept + 1;
+    wait_cpu_idle(20000);
+  endtask
+
   // runs
   task automatic run_workload();
     longint bytes_per_kcycle;
     longint requests_per_kcycle;
+    longint write_cycles;
+    longint read_cycles;
     logic [31:0] offset;
     power_up();
     network_round_trip_fixed = 1;
@@ -995,8 +1045,16 @@ module gab_tb;
     stream_reads = 0;
     wait_cpu_idle(20000);
 
+    // single-beat writes alone, then single-beat reads alone, each burst within the store entries or the tags
+    cpu_early_data = 1;
+    single_beat_burst(1, STORE_ENTRIES, 32'h8200_0000, 0, write_cycles);
+    cpu_early_data = 0;
+    single_beat_burst(0, BRIDGE_TAGS, 32'h0210_0000, 0, read_cycles);
+
     $display("FIGURE load_bytes_per_kcycle %0d", bytes_per_kcycle);
     $display("FIGURE requests_per_kcycle %0d", requests_per_kcycle);
+    $display("FIGURE write_requests_per_kcycle %0d", 1000 * STORE_ENTRIES / write_cycles);
+    $display("FIGURE read_requests_per_kcycle %0d", 1000 * BRIDGE_TAGS / read_cycles);
     finish_run();
   endtask
 
@@ -2948,6 +3006,366 @@ module gab_tb;
     finish_run();
   endtask
 
+  // The router serves each noc_rqo flit as it arrives but returns no credit for 2,000 cycles from the acceptance of a
+  // request that waits behind the flits that used the credits: a 64-byte read, a single-beat write, or a STORE64 that
+  // has sent two of its flits. The request times out while its flit waits, and the flit may leave once the credits
+  // come back, with its response 250 cycles later. The requests that follow then take every tag or store entry, and
+  // none may take the one that the late flit carries while that response can still arrive. Those writes go to a node
+  // that answers STORE_ERROR, so that an OKAY could only come from the late STORE_ACK.
+  task automatic flit_after_timeout(int kind, logic [31:0] base);
+    read_record victim_read;
+    write_record victim_write;
+    longint accepted;
+    bit sent;
+    longint sent_at;
+    bit error_seen;
+    string name;
+    int ahead;
+    int waited;
+    wait_holds_over();
+    network_delay_min = 5;
+    network_delay_max = 40;
+    network_credit_hold = 1;
+    ahead = (kind == 2) ? CHANNEL_CREDITS - 2 : CHANNEL_CREDITS;
+    for (int i = 0; i < ahead; i++)
+      void'(cpu_read(8'h20 + 8'(i), {SEG_A, base + 32'(i) * 64}, 8'd0, 3'd4, 2'd1));
+    waited = 0;
+    while (network_rqo_credits > CHANNEL_CREDITS - ahead) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 300) fail("bench: the reads ahead did not use the noc_rqo credits");
+    end
+
+    if (kind == 0) begin
+      victim_read = cpu_read(8'h14, {SEG_A, base + 32'h800}, 8'd3, 3'd4, 2'd1);
+      while (victim_read.accepted < 0) @(posedge clk_core);
+      accepted = victim_read.accepted;
+    end else begin
+      victim_write = cpu_write(8'h15, {SEG_A, 32'h8000_0800 + base}, (kind == 2) ? 8'd3 : 8'd0, 3'd4, 2'd1);
+      while (victim_write.accepted < 0) @(posedge clk_core);
+      accepted = victim_write.accepted;
+    end
+    while (cycle < accepted + 2000) @(posedge clk_core);
+
+    network_delay_min = 250;
+    network_delay_max = 250;
+    network_credit_hold = 0;
+    if (kind == 0)
+      for (int i = 0; i < BRIDGE_TAGS; i++)
+        void'(cpu_read(8'h20 + 8'(i % 8), {SEG_A, base + 32'h1000 + 32'(i) * 64}, 8'd0, 3'd4, 2'd1));
+    else
+      for (int i = 0; i < STORE_ENTRIES; i++)
+        void'(cpu_write(8'h30, {SEG_ERROR, 32'h8000_1000 + base + 32'(i) * 64}, 8'd0, 3'd4, 2'd1));
+    wait_cpu_idle(8 * 256);
+
+    sent = (kind == 0) ? victim_read.sent : victim_write.sent;
+    sent_at = (kind == 0) ? victim_read.sent_at : victim_write.sent_at;
+    error_seen = (kind == 0) ? victim_read.error_seen : victim_write.error_seen;
+    if (!error_seen)
+      fail("a request that waited for a noc_rqo credit past its third tick got OKAY (Interface, Timeouts)");
+    name = "STORE64";
+    if (kind == 0) name = "read";
+    if (kind == 1) name = "STORE";
+    if (sent)
+      $display("timeout_credit_wait: %s accepted at cycle %0d, its last flit sent %0d cycles later", name, accepted,
+               sent_at - accepted);
+    else
+      $display("timeout_credit_wait: %s accepted at cycle %0d, not sent", name, accepted);
+    network_delay_min = 5;
+    network_delay_max = 40;
+  endtask
+
+  task automatic run_timeout_credit_wait();
+    power_up();
+    latency_probes(2);
+    set_timeout(16'd1);
+    flit_after_timeout(0, 32'h000B_0000);
+    flit_after_timeout(1, 32'h000C_0000);
+    flit_after_timeout(2, 32'h000D_0000);
+    wait_holds_over();
+    set_timeout(TIMEOUT_RESET);
+    finish_run();
+  endtask
+
+  // While set, an AW offered must be taken within AW_WAIT_LIMIT cycles whenever AW_OPEN_LIMIT writes or fewer are
+  // outstanding, which leaves store entries free even with one of them in its timeout hold.
+  localparam int AW_WAIT_LIMIT = 64;
+  localparam int AW_OPEN_LIMIT = STORE_ENTRIES - 4;
+  bit aw_watch;
+  int aw_refused;
+
+  initial begin
+    aw_watch = 0;
+    aw_refused = 0;
+  end
+
+  always @(posedge clk_core) begin
+    if (aw_watch && rst_core_n && cpu_awvalid && !cpu_awready && cpu_writes_open <= AW_OPEN_LIMIT)
+      aw_refused++;
+    else
+      aw_refused = 0;
+    if (aw_refused >= AW_WAIT_LIMIT)
+      fail($sformatf("cpu_awready held at 0 for %0d cycles with an AW offered and %0d writes outstanding, one store entry in its timeout hold (Interface, Writes)",
+                     aw_refused, cpu_writes_open));
+  end
+
+  // A write to a node that never answers times out and keeps its store entry for the hold, or for good while
+  // TIMEOUT is 0. Then 70 writes of 64 bytes, with AW and W offered in every cycle, must take the other entries and
+  // get their B in AW order.
+  task automatic writes_past_held_entry(bit stop_tick, logic [31:0] base);
+    write_record held;
+    write_record writes[$];
+    longint first;
+    int done;
+    int waited;
+    wait_holds_over();
+    held = cpu_write(8'h45, {SEG_SILENT, base}, 8'd0, 3'd4, 2'd1);
+    waited = 0;
+    while (!held.done) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 8 * 256) fail("a write to a node that never answers did not time out");
+    end
+    if (!held.error_seen) fail("a write to a node that never answers got OKAY");
+
+    // the hold lasts at least two ticks from the timeout, so TIMEOUT 0 lands inside it
+    if (stop_tick) begin
+      set_timeout(16'd0);
+      if (cycle - held.done_at > 400) fail("bench: TIMEOUT 0 reached the core after the hold may have ended");
+    end
+
+    aw_watch = 1;
+    first = cycle;
+    for (int i = 0; i < 70; i++)
+      writes.push_back(cpu_write(8'(i), {SEG_A, base + 32'h1000 + 32'(i) * 64}, 8'd3, 3'd4, 2'd1));
+    done = 0;
+    while (done < writes.size()) begin
+      @(posedge clk_core);
+      done = 0;
+      foreach (writes[i])
+        if (writes[i].done) done++;
+      if (cycle > first + 3000)
+        fail($sformatf("%0d of %0d writes done in 3000 cycles, one store entry in its timeout hold (Interface, Writes)",
+                       done, writes.size()));
+    end
+    aw_watch = 0;
+    foreach (writes[i])
+      if (writes[i].error_seen) fail($sformatf("write ID %02h past the held store entry got SLVERR", writes[i].id));
+    $display("store_entry_hold: %0d writes with TIMEOUT %0d done in %0d cycles", writes.size(), stop_tick ? 0 : 1,
+             cycle - first);
+  endtask
+
+  task automatic run_store_entry_hold();
+    power_up();
+    latency_probes(2);
+    set_timeout(16'd1);
+    network_delay_min = 50;
+    network_delay_max = 150;
+    cpu_early_data = 1;
+    writes_past_held_entry(1, 32'h8006_0000);
+    set_timeout(16'd1);
+    writes_past_held_entry(0, 32'h8007_0000);
+    wait_holds_over();
+    set_timeout(TIMEOUT_RESET);
+    finish_run();
+  endtask
+
+  // first cycle after a core release in which the bridge takes a transfer or grants a credit
+  longint opened_at;
+
+  initial opened_at = -1;
+
+  always @(posedge clk_core)
+    if (!rst_core_n)
+      opened_at = -1;
+    else if (opened_at < 0 && (cpu_awready || cpu_wready || cpu_arready || noc_rsi_credit || noc_rqi_credit))
+      opened_at = cycle;
+
+  // Both resets at their minimum length, the ring's asserted lead clk_core cycles before the core's release and held
+  // ring_length clk_ring cycles, from NODE BRIDGE_NODE and TIMEOUT 1. The bridge must open with the configuration that
+  // the ring sends after its release, NODE 0 and TIMEOUT 0x100.
+  task automatic ring_reset_at_core_release(int lead, int ring_length);
+    read_record probe;
+    read_record silent;
+    head_t head;
+    logic [31:0] value;
+    longint waited;
+    set_node(BRIDGE_NODE);
+    set_timeout(16'd1);
+    wait_cpu_idle(20000);
+    wait_network_idle(3000);
+    fork
+      core_reset(16);
+      begin
+        @(negedge rst_core_n);
+        repeat (16 - lead) @(posedge clk_core);
+        #0.1;
+        assert_ring_reset_now(ring_length);
+        if (opened_at >= 0)
+          fail($sformatf("the bridge opened %0d cycles after the core release while rst_ring_n was still low, so not with a configuration sent after the ring's release (Interface, Reset and start-up)",
+                         opened_at - core_released_edge));
+      end
+    join
+    bridge_node = '0;
+    timeout_floor = 2 * 256 * longint'(TIMEOUT_RESET);
+    wait_open(600);
+    $display("reset_config_phase: ring reset %0d cycles before the core release for %0d ring cycles, open %0d cycles after the release",
+             lead, ring_length, opened_at - core_released_edge);
+    read_register(REG_NODE, value);
+    read_register(REG_TIMEOUT, value);
+
+    // the node identifier, seen as the src of a request flit before the network model takes it
+    probe = cpu_read(8'h3D, {SEG_A, 32'h000E_0000 + 32'(lead * 64 + ring_length) * 64}, 8'd3, 3'd4, 2'd1);
+    waited = 0;
+    while (!noc_rqo_valid) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > 200) fail("the read after both resets sent no READ flit");
+    end
+    head = head_t'(noc_rqo_head);
+    if (head.src != '0)
+      fail($sformatf("the first request after both resets left with src %03h, expected 000: the bridge opened with the NODE from before the ring reset, not the one sent after the ring's release (Interface, Reset and start-up)",
+                     head.src));
+    wait_read(probe, 2000);
+
+    // the tick, from a read to a node that never answers, which must not time out within four ticks of TIMEOUT 1
+    silent = cpu_read(8'h3E, {SEG_SILENT, 32'h000E_0000 + 32'(lead * 64 + ring_length) * 64}, 8'd0, 3'd4, 2'd1);
+    while (silent.accepted < 0) @(posedge clk_core);
+    while (cycle < silent.accepted + 4 * 256 + 100) begin
+      @(negedge clk_core);
+      if (cpu_rvalid)
+        fail($sformatf("a read to a node that never answers ended %0d cycles after acceptance: the bridge runs with the TIMEOUT from before the ring reset, not 0x100 sent after the ring's release (Interface, Reset and start-up)",
+                       cycle - silent.accepted));
+    end
+    set_node(BRIDGE_NODE);
+    set_timeout(16'd1);
+    wait_read(silent, 4 * 256 + 200);
+    if (!silent.error_seen) fail("a read to a node that never answers got OKAY");
+  endtask
+
+  task automatic run_reset_config_phase();
+    power_up();
+    latency_probes(2);
+    ring_reset_at_core_release(1, 4);
+    ring_reset_at_core_release(0, 4);
+    ring_reset_at_core_release(1, 20);
+    ring_reset_at_core_release(0, 20);
+    wait_holds_over();
+    set_timeout(TIMEOUT_RESET);
+    finish_run();
+  endtask
+
+  // requests taken at the port in a window of cycles
+  bit accept_watch;
+  int window_reads;
+  int window_writes;
+
+  initial begin
+    accept_watch = 0;
+    window_reads = 0;
+    window_writes = 0;
+  end
+
+  always @(posedge clk_core)
+    if (accept_watch && rst_core_n) begin
+      if (cpu_arvalid && cpu_arready) window_reads++;
+      if (cpu_awvalid && cpu_awready) window_writes++;
+    end
+
+  task automatic count_accepts(int warm_up, int window);
+    wait_cycles(warm_up);
+    @(negedge clk_core);
+    window_reads = 0;
+    window_writes = 0;
+    accept_watch = 1;
+    repeat (window) @(negedge clk_core);
+    accept_watch = 0;
+  endtask
+
+  task automatic run_write_rate();
+    longint cycles;
+    int waited;
+    power_up();
+    latency_probes(2);
+
+    // 64 single-beat writes within the store entries, to lane 0 of consecutive blocks and then to random lanes
+    network_round_trip_fixed = 1;
+    cpu_early_data = 1;
+    for (int lanes = 0; lanes < 2; lanes++) begin
+      single_beat_burst(1, STORE_ENTRIES, 32'h8300_0000 + 32'(lanes) * 32'h1_0000, lanes == 1, cycles);
+      $display("write_rate: %0d single-beat writes to lane %s taken in %0d cycles", STORE_ENTRIES,
+               (lanes == 1) ? string'("at random") : string'("0"), cycles);
+      if (cycles != STORE_ENTRIES)
+        fail($sformatf("%0d single-beat writes offered in every cycle were taken in %0d cycles, expected %0d (Interface, CPU port)",
+                       STORE_ENTRIES, cycles, STORE_ENTRIES));
+    end
+
+    // Single-beat writes without end, with a round trip of 10 cycles. The skid register lets acceptance at the port
+    // run up to two requests away from translation over a window.
+    network_round_trip_fixed = 0;
+    network_delay_min = 10;
+    network_delay_max = 10;
+    stream_single_writes = 1;
+    count_accepts(300, 1000);
+    $display("write_rate: %0d single-beat writes taken in 1000 cycles", window_writes);
+    if (window_writes < 1000 - SKID_ENTRIES)
+      fail($sformatf("%0d single-beat writes offered in every cycle taken in 1000 cycles, expected one a cycle (Interface, CPU port)",
+                     window_writes));
+
+    // Reads that fail their checks join them, offered in every cycle. They send nothing to the network, so the writes
+    // never wait for a store entry or for the response channel, and both kinds always wait at translation. It must
+    // then take one request a cycle, in turn, and the two skid registers can hold four between port and translation.
+    stream_failing_reads = 1;
+    count_accepts(500, 2000);
+    $display("write_rate: %0d failing reads and %0d writes taken in 2000 cycles", window_reads, window_writes);
+    if (window_reads + window_writes < 2000 - 2 * SKID_ENTRIES)
+      fail($sformatf("%0d reads and %0d writes offered in every cycle taken in 2000 cycles, expected one request a cycle (Interface, CPU port)",
+                     window_reads, window_writes));
+    if (window_writes < window_reads - 2 * SKID_ENTRIES)
+      fail($sformatf("%0d writes and %0d reads taken in 2000 cycles with both offered in every cycle: writes must take their turns (Interface, CPU port)",
+                     window_writes, window_reads));
+    stream_failing_reads = 0;
+
+    // Reads to a node that never answers take every tag, two more wait in the skid register and another is offered
+    // behind them. A read that waits for a tag must leave every turn to the writes. A tick of 768 cycles keeps their
+    // timeouts out of the window and the run short.
+    stream_single_writes = 0;
+    wait_cpu_idle(20000);
+    set_timeout(16'd3);
+    stream_single_writes = 1;
+    for (int i = 0; i < BRIDGE_TAGS + SKID_ENTRIES + 1; i++)
+      void'(cpu_read(8'h50 + 8'(i % 16), {SEG_SILENT, 32'h0005_0000 + 32'(i) * 64}, 8'd0, 3'd4, 2'd1));
+    waited = 0;
+    while (cpu_reads_open < BRIDGE_TAGS + SKID_ENTRIES) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 2000) fail($sformatf("only %0d reads taken with every tag free", cpu_reads_open));
+    end
+    count_accepts(0, 1000);
+    $display("write_rate: %0d writes taken in 1000 cycles with every tag in use and reads waiting", window_writes);
+    if (window_writes < 1000 - SKID_ENTRIES)
+      fail($sformatf("%0d single-beat writes offered in every cycle taken in 1000 cycles while reads wait for a tag, expected one a cycle (Interface, CPU port)",
+                     window_writes));
+    stream_single_writes = 0;
+    wait_cpu_idle(30000);
+    wait_holds_over();
+    set_timeout(TIMEOUT_RESET);
+    network_delay_min = 5;
+    network_delay_max = 40;
+    finish_run();
+  endtask
+
+  // a run may chain tests, named with commas between them, each from its own power-up
+  function automatic void split_test_name();
+    int start;
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        test_parts.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
   initial begin
     clear_bench_state();
     reset_ring_model();
@@ -2957,21 +3375,33 @@ module gab_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     if (!$value$plusargs("watchdog=%d", watchdog_cycles)) watchdog_cycles = 200000;
-    case (test_name)
-      "workload": run_workload();
-      "ordering": run_ordering();
-      "atomics": run_atomics();
-      "errors": run_errors();
-      "backpressure": run_backpressure();
-      "config": run_config();
-      "reset_core": run_reset_core();
-      "reset_ring": run_reset_ring();
-      "reset_both": run_reset_both();
-      "reset_phase": run_reset_phase();
-      "credits": run_credits();
-      "timeouts": run_timeouts();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    split_test_name();
+    foreach (test_parts[i]) begin
+      part = i;
+      if (part > 0) begin
+        default_settings();
+        default_traffic();
+      end
+      case (test_parts[i])
+        "workload": run_workload();
+        "ordering": run_ordering();
+        "atomics": run_atomics();
+        "errors": run_errors();
+        "backpressure": run_backpressure();
+        "config": run_config();
+        "reset_core": run_reset_core();
+        "reset_ring": run_reset_ring();
+        "reset_both": run_reset_both();
+        "reset_phase": run_reset_phase();
+        "credits": run_credits();
+        "timeouts": run_timeouts();
+        "timeout_credit_wait": run_timeout_credit_wait();
+        "store_entry_hold": run_store_entry_hold();
+        "reset_config_phase": run_reset_config_phase();
+        "write_rate": run_write_rate();
+        default: fail($sformatf("unknown test %s", test_parts[i]));
+      endcase
+    end
   end
 
 endmodule
