@@ -514,7 +514,7 @@ mem            address registers     ``u_target.mem_a*``                      17
 mem            read data register    ``u_target.read_data*``                  174.5 to 355.6 295.1 to 324.5
 cpu            skid registers        ``u_cpu_port.ar_slot_*``                 2.2 to 47.8    2.4 to 7.7
                                      ``u_cpu_port.aw_slot_*``
-                                     ``u_cpu_port.cpu_b*``
+                                     ``u_cpu_port.b_slot_*``
 segment write  segment write         ``u_core_ctrl.seg_write_*``              47.8 to 93.4   52.1 to 78.6
 ============== ===================== ======================================== ============== ==============
 

@@ -35,7 +35,7 @@ if {[file size $reports/check_setup.rpt] > 0} {
 # queued flags in one cycle); placed freely, the table spread over the middle of the
 # band and that loop missed by about 200 ps.
 set fences {
-  cpu_port           {u_cpu_port.r_slot_* u_cpu_port.w_slot_* u_cpu_port.ar_slot_* u_cpu_port.aw_slot_* u_cpu_port.cpu_b*}
+  cpu_port           {u_cpu_port.r_slot_* u_cpu_port.w_slot_* u_cpu_port.ar_slot_* u_cpu_port.aw_slot_* u_cpu_port.b_slot_*}
                      {2.2 9.0 2.16 123.12}
   translate_output   {u_translate.load_*}                        {84.0 90.5 46.0 60.0}
   segment_write      {u_core_ctrl.seg_write_*}                   {52.0 80.0 74.0 80.5}

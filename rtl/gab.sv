@@ -346,6 +346,9 @@ module gab
   logic b_ready;
   logic [7:0] b_id;
   logic [1:0] b_resp;
+  logic [5:0] b_entry;
+  logic b_taken;
+  logic [5:0] b_taken_entry;
 
   gab_cpu_port u_cpu_port (
     .clk(clk_core),
@@ -406,7 +409,10 @@ module gab
     .b_valid(b_valid),
     .b_ready(b_ready),
     .b_id(b_id),
-    .b_resp(b_resp)
+    .b_resp(b_resp),
+    .b_entry(b_entry),
+    .b_taken(b_taken),
+    .b_taken_entry(b_taken_entry)
   );
 
   // translation
@@ -605,6 +611,9 @@ module gab
     .b_ready(b_ready),
     .b_id(b_id),
     .b_resp(b_resp),
+    .b_entry(b_entry),
+    .b_taken(b_taken),
+    .b_taken_entry(b_taken_entry),
     .flit_valid(flit_valid),
     .flit_ready(flit_ready),
     .flit_head(flit_head),

@@ -68,7 +68,10 @@ module gab_cpu_port
   input  logic b_valid,
   output logic b_ready,
   input  logic [7:0] b_id,
-  input  logic [1:0] b_resp
+  input  logic [1:0] b_resp,
+  input  logic [5:0] b_entry,
+  output logic b_taken,
+  output logic [5:0] b_taken_entry
 );
 
   // timeout ticks seen since acceptance, saturating at 3
@@ -239,12 +242,11 @@ module gab_cpu_port
   // The turn flips after every offered cycle, taken or not, so a write held
   // back for want of a store entry cannot block reads behind it.
   logic write_turn;
-  logic write_room;
   logic aw_waiting;
   logic ar_waiting;
   logic [60:0] request;
 
-  assign aw_waiting = aw_count != 2'd0 & write_room;
+  assign aw_waiting = aw_count != 2'd0;
   assign ar_waiting = ar_count != 2'd0;
   assign req_valid = aw_waiting | ar_waiting;
   assign req_write = aw_waiting & (write_turn | !ar_waiting);
@@ -406,9 +408,9 @@ module gab_cpu_port
   logic b_load_0;
   logic b_shift;
   logic b_load_1;
-  logic [9:0] b_in;
-  logic [9:0] b_slot_0;
-  logic [9:0] b_slot_1;
+  logic [15:0] b_in;
+  logic [15:0] b_slot_0;
+  logic [15:0] b_slot_1;
 
   assign b_push = b_valid & b_ready;
   assign b_pop = cpu_bvalid & cpu_bready;
@@ -416,7 +418,7 @@ module gab_cpu_port
   assign b_load_0 = b_push & (b_count == 2'd0 | (b_count == 2'd1 & b_pop));
   assign b_shift = b_pop & b_count == 2'd2;
   assign b_load_1 = b_push & ((b_count == 2'd1 & !b_pop) | (b_count == 2'd2 & b_pop));
-  assign b_in = {b_id, b_resp};
+  assign b_in = {b_entry, b_id, b_resp};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -438,25 +440,20 @@ module gab_cpu_port
   end
 
   assign cpu_bvalid = b_count != 2'd0;
-  assign {cpu_bid, cpu_bresp} = b_slot_0;
+  assign {cpu_bid, cpu_bresp} = b_slot_0[9:0];
 
-  // open writes
-  // The store buffer counts a B as taken at the next b_ready after it, which with the
-  // two-entry buffer can come one B before the CPU takes it, and it may then reuse that
-  // entry. Writes are therefore counted here from translation to the B handshake and
-  // held back while 64 are open.
-  logic [6:0] writes_open;
-  logic [6:0] writes_open_next;
-
-  assign writes_open_next = writes_open + {6'd0, aw_pop} - {6'd0, b_pop};
-
+  // the store entry of each B taken, back to the store buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      writes_open <= 7'd0;
-      write_room <= 1'b0;
+      b_taken <= 1'b0;
     end else begin
-      writes_open <= writes_open_next;
-      write_room <= writes_open_next != 7'(STORE_ENTRIES);
+      b_taken <= b_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_pop) begin
+      b_taken_entry <= b_slot_0[15:10];
     end
   end
 

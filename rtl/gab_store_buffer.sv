@@ -37,6 +37,9 @@ module gab_store_buffer
   input  logic b_ready,
   output logic [7:0] b_id,
   output logic [1:0] b_resp,
+  output logic [5:0] b_entry,
+  input  logic b_taken,
+  input  logic [5:0] b_taken_entry,
 
   // store flits to request out
   output logic flit_valid,
@@ -744,7 +747,6 @@ module gab_store_buffer
   logic [6:0] order_count;
   logic [5:0] order_following;
   logic [5:0] b_pointer;
-  logic [5:0] b_entry;
   logic b_candidate;
   logic b_load;
 
@@ -804,28 +806,14 @@ module gab_store_buffer
   end
 
   // B taken by the CPU
-  // The CPU port holds one B and raises b_ready once the CPU has taken it.
-  // Entries are freed only then, because an entry whose B still waits at the
-  // port counts against the 64 open writes.
-  logic port_holding;
+  // An entry is freed only at the CPU's handshake of its B, which the port reports with
+  // the entry, because an entry whose B still waits at the port counts against the 64
+  // open writes.
   logic delivered;
   logic [5:0] port_entry;
 
-  assign delivered = port_holding & b_ready;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      port_holding <= 1'b0;
-    end else begin
-      port_holding <= (b_valid & b_ready) | (port_holding & !b_ready);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (b_valid & b_ready) begin
-      port_entry <= b_entry;
-    end
-  end
+  assign delivered = b_taken;
+  assign port_entry = b_taken_entry;
 
   // entry table
   // After its B a timed-out entry stays in use until the third tick after
