@@ -138,6 +138,13 @@ module gab_store_buffer
   assign search = entry_take ? search_taken : search_kept;
   assign queue_count_next = queue_count + {4'd0, entry_take} - {4'd0, send_pop};
 
+  // The header queue's room is judged without this cycle's send, which keeps the send
+  // loop out of entry_available. A write that finds the queue full then waits one cycle
+  // longer.
+  logic queue_room;
+
+  assign queue_room = queue_count + {4'd0, entry_take} != 5'(QUEUE_DEPTH);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_next <= 6'd0;
@@ -146,7 +153,7 @@ module gab_store_buffer
     end else begin
       entry_next <= search[5:0];
       queue_count <= queue_count_next;
-      entry_available <= search[6] && queue_count_next != 5'(QUEUE_DEPTH);
+      entry_available <= search[6] && queue_room;
     end
   end
 
