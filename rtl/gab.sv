@@ -322,8 +322,9 @@ module gab
   );
 
   // CPU port
-  logic req_valid;
-  logic req_ready;
+  logic req_read_valid;
+  logic req_write_valid;
+  logic req_take;
   logic req_write;
   logic [7:0] req_id;
   logic [CPU_ADDR_W-1:0] req_addr;
@@ -386,8 +387,9 @@ module gab
     .cpu_rdata(cpu_rdata),
     .cpu_rresp(cpu_rresp),
     .cpu_rlast(cpu_rlast),
-    .req_valid(req_valid),
-    .req_ready(req_ready),
+    .req_read_valid(req_read_valid),
+    .req_write_valid(req_write_valid),
+    .req_take(req_take),
     .req_write(req_write),
     .req_id(req_id),
     .req_addr(req_addr),
@@ -451,8 +453,9 @@ module gab
     .seg_write_valid(seg_write_valid),
     .seg_write_index(seg_write_index),
     .seg_write_data(seg_write_data),
-    .req_valid(req_valid),
-    .req_ready(req_ready),
+    .req_read_valid(req_read_valid),
+    .req_write_valid(req_write_valid),
+    .req_take(req_take),
     .req_write(req_write),
     .req_id(req_id),
     .req_addr(req_addr),

@@ -38,10 +38,11 @@ module gab_cpu_port
   output logic [1:0] cpu_rresp,
   output logic cpu_rlast,
 
-  // requests to translation, one per cycle
-  output logic req_valid,
-  input  logic req_ready,
-  output logic req_write,
+  // the AR and AW waiting for translation, which takes at most one per cycle
+  output logic req_read_valid,
+  output logic req_write_valid,
+  input  logic req_take,
+  input  logic req_write,
   output logic [7:0] req_id,
   output logic [39:0] req_addr,
   output logic [7:0] req_len,
@@ -101,7 +102,7 @@ module gab_cpu_port
 
   assign cpu_awready = aw_ready_q & accept_ready & rst_async_n;
   assign aw_push = cpu_awvalid & aw_ready_q & accept_ready;
-  assign aw_pop = req_valid & req_ready & req_write;
+  assign aw_pop = req_take & req_write;
   assign aw_count_next = aw_count + {1'b0, aw_push} - {1'b0, aw_pop};
   assign aw_load_0 = aw_push & (aw_count == 2'd0 | (aw_count == 2'd1 & aw_pop));
   assign aw_shift = aw_pop & aw_count == 2'd2;
@@ -177,7 +178,7 @@ module gab_cpu_port
 
   assign cpu_arready = ar_ready_q & accept_ready & rst_async_n;
   assign ar_push = cpu_arvalid & ar_ready_q & accept_ready;
-  assign ar_pop = req_valid & req_ready & !req_write;
+  assign ar_pop = req_take & !req_write;
   assign ar_count_next = ar_count + {1'b0, ar_push} - {1'b0, ar_pop};
   assign ar_load_0 = ar_push & (ar_count == 2'd0 | (ar_count == 2'd1 & ar_pop));
   assign ar_shift = ar_pop & ar_count == 2'd2;
@@ -238,32 +239,18 @@ module gab_cpu_port
       ar_ticks_1 <= ticks_after(ar_ticks_1, tick);
   end
 
-  // request arbitration
-  // The turn flips after every offered cycle, taken or not, so a write held
-  // back for want of a store entry cannot block reads behind it.
-  logic write_turn;
-  logic aw_waiting;
-  logic ar_waiting;
+  // requests to translation
+  // Translation picks the AR or the AW (req_write) and the data follows the pick.
   logic [60:0] request;
 
-  assign aw_waiting = aw_count != 2'd0;
-  assign ar_waiting = ar_count != 2'd0;
-  assign req_valid = aw_waiting | ar_waiting;
-  assign req_write = aw_waiting & (write_turn | !ar_waiting);
+  assign req_write_valid = aw_count != 2'd0;
+  assign req_read_valid = ar_count != 2'd0;
   assign request = req_write ? aw_slot_0 : ar_slot_0;
   assign {req_id, req_addr, req_len, req_size, req_burst} = request;
 
   // a timeout counts from acceptance, so the ticks seen while waiting here for a tag, a
   // store entry or a request credit go with the request to the unit that takes it
   assign req_ticks = req_write ? aw_ticks_0 : ar_ticks_0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_turn <= 1'b0;
-    end else if (req_valid) begin
-      write_turn <= !req_write;
-    end
-  end
 
   // open write bursts
   // W is taken only behind an accepted AW, although AXI would allow it first.

@@ -15,9 +15,10 @@ module gab_translate
   input  logic [127:0] seg_write_data,
 
   // requests from the CPU port
-  input  logic req_valid,
-  output logic req_ready,
-  input  logic req_write,
+  input  logic req_read_valid,
+  input  logic req_write_valid,
+  output logic req_take,
+  output logic req_write,
   input  logic [7:0] req_id,
   input  logic [39:0] req_addr,
   input  logic [7:0] req_len,
@@ -57,15 +58,39 @@ module gab_translate
 );
 
   // admission
+  // Only a request that can be taken now competes, and the turn passes at each take, so a
+  // read waiting for a tag or a credit and a write waiting for a store entry never hold up
+  // the other. entry_available comes from the far store buffer, so the pick uses its value
+  // of the cycle before, which still holds when no write was taken since, and the live
+  // value enters only the take. A write whose entry has just become free may therefore
+  // yield its turn for one cycle to a read.
   logic [3:0] credits;
+  logic read_ready;
+  logic write_ready;
+  logic entry_seen;
+  logic write_turn;
   logic take;
   logic credit_refund;
 
-  assign req_ready = !seg_write_valid && (req_write ? entry_available : tag_available && credits != 4'd0);
-  assign take = req_valid && req_ready;
+  assign read_ready = !seg_write_valid && tag_available && credits != 4'd0;
+  assign write_ready = !seg_write_valid && entry_available;
+  assign req_write = req_write_valid && (!req_read_valid || !read_ready || write_turn && entry_seen);
+  assign take = req_write ? write_ready : req_read_valid && read_ready;
+  assign req_take = take;
   assign tag_take = take && !req_write;
   assign tag_take_id = req_id;
   assign entry_take = take && req_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_seen <= 1'b0;
+      write_turn <= 1'b0;
+    end else begin
+      entry_seen <= entry_available && !entry_take;
+      if (take)
+        write_turn <= !req_write;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst_n && tag_take)
