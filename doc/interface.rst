@@ -414,14 +414,16 @@ The core keeps a tick of ``TIMEOUT`` x 256 ``clk_core`` cycles (register
 TIMEOUT). A read or write that is still waiting for its network response at the
 third tick after it was accepted times out: a read then completes with SLVERR, a
 write with a SLVERR B, each in its usual order. Its tag or store entry stays out of
-use until the third tick after the timeout, so that a late response cannot reach a
-later request. A TIMEOUT of 0 stops the tick, and nothing times out.
+use until the third tick after the timeout, or after the request's last flit has
+left on ``noc_rqo`` if that is later, so that a late response cannot reach a later
+request. A TIMEOUT of 0 stops the tick, and nothing times out.
 
 Ticks are counted from acceptance, including any time that a request waits in the
 skid register for a tag, a store entry or a credit on ``noc_rqo``. A request whose
 third tick passes while it waits there times out as soon as it leaves the register.
-Its request may still be sent to the network, and its tag or store entry is then
-held as after any other timeout. A write whose data has not all arrived by its
+Its request may still be sent to the network, as may the flits of a request that
+times out while they wait for a credit on ``noc_rqo``, and its tag or store entry is
+then held as after any other timeout. A write whose data has not all arrived by its
 third tick times out too. Its SLVERR B follows its last beat, and nothing is sent.
 
 Register ring

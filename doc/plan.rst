@@ -26,7 +26,7 @@ gab_tags            free-tag bitmap and next-free register, ORT with its       O
                     links, head, state and age of each tag, read timeouts
 gab_reorder         write-hold register, slot writes, head pick, slot read,    reorder 8 x 128x64
                     R serializer
-gab_store_buffer    store entries in AW order, W assembly, header queue,       store data 2 x 64x256
+gab_store_buffer    store entries, W assembly, header queue,                   store data 2 x 64x256
                     store flits, acknowledgements, B order, write timeouts
 gab_target          request-in decode, entries and payload, in-flight atomic   payload 2 x 64x256,
                     table, memory master, atomic unit, response flits          response data 2 x 64x256
@@ -71,11 +71,11 @@ Allocation at edge 1: ``gab_tags`` drives ``tag_available`` and a registered
 ``tag_next``. ``gab_translate`` raises ``tag_take`` (with the AXI ID on
 ``tag_take_id``) in the cycle in which it takes a read, and the tag belongs to
 that read from the next edge. ``gab_store_buffer`` drives ``entry_available`` and
-``entry_next`` in the same way for ``entry_take``. Each counts its reservation at
-the take, so the translate pipeline never stalls after edge 1. ``gab_translate``
-takes a read only with a free tag and a request-station credit (8 after reset),
-and a write only with a free store entry. A segment write from the ring holds the
-CPU request for its cycle.
+``entry_next`` (the lowest free entry) in the same way for ``entry_take``. Each
+counts its reservation at the take, so the translate pipeline never stalls after
+edge 1. ``gab_translate`` takes a read only with a free tag and a request-station
+credit (8 after reset), and a write only with a free store entry. A segment write
+from the ring holds the CPU request for its cycle.
 
 At edge 3 ``gab_translate`` issues, for a read, the ORT write (an
 ``ort_entry_t``; with ``error`` set the tag is complete at once with SLVERR and no
@@ -174,6 +174,7 @@ Throughput
 resource                         use                                capacity
 ================================ ================================== ==================================
 CPU port and translation         one AR or AW per cycle, in turn    1 request per cycle
+                                 among those that can be taken
 request station credits          one per READ flit, 8 in the loop   1 read per cycle
 ORT                              one write and one read per read    one single-beat read per 2 cycles
 reorder SRAMs                    two half writes and one read per   one 64-byte read per 3 cycles

@@ -44,7 +44,7 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 # clock-domain crossings and asynchronous inputs
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_ctrl.configured", "u_core_ctrl.open", "u_transfer.acknowledge", "u_transfer.request"]
+from = ["u_core_ctrl.config_request", "u_core_ctrl.open", "u_transfer.acknowledge", "u_transfer.request"]
 reason = "single-bit levels, each held until the other side has answered, into two-stage synchronisers (gab_sync)"
 
 [[crossing]]
