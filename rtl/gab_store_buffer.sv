@@ -424,6 +424,8 @@ module gab_store_buffer
   logic single_high;
   logic alternate_high;
   logic swap;
+  logic free_low;
+  logic free_high;
   logic direct_low;
   logic direct_high;
   logic hold_valid;
@@ -449,9 +451,12 @@ module gab_store_buffer
   assign single_high = hold_valid ? !hold_high : alternate_high;
   assign swap = store_single & (single_high != pending_upper);
 
+  // a completed write goes straight to a macro that is free of the read
+  assign free_low = store_single ? !single_high : store_multi & !(hold_valid & !hold_high);
+  assign free_high = store_single ? single_high : store_multi & !(hold_valid & hold_high);
+  assign direct_low = free_low & !reading_low;
+  assign direct_high = free_high & !reading_high;
   assign hold_drain = hold_valid & !(hold_high ? reading_high : reading_low);
-  assign direct_low = store_single ? !single_high & !reading_low : store_multi & !reading_low & !(hold_valid & !hold_high);
-  assign direct_high = store_single ? single_high & !reading_high : store_multi & !reading_high & !(hold_valid & hold_high);
   assign hold_load = store_single ? (single_high ? reading_high : reading_low)
                                   : store_multi & (reading_low | reading_high | hold_valid);
   assign hold_load_high = store_single ? single_high : (hold_valid ? hold_high : reading_high);
@@ -510,7 +515,9 @@ module gab_store_buffer
 
   // store data macros, bytes 0 to 31 and 32 to 63
   // A single-beat store keeps its lane in the half of the word that the lane
-  // has in its own pair, in whichever macro it was written to.
+  // has in its own pair, in whichever macro it was written to. The address
+  // selects on the read alone, since a macro that is neither read nor written
+  // does not care.
   logic [255:0] read_low_data;
   logic [255:0] read_high_data;
 
@@ -518,7 +525,7 @@ module gab_store_buffer
     .clk(clk),
     .enable(write_low | read_low),
     .write(write_low),
-    .address(!write_low ? send_header.entry : direct_low ? pending_entry : hold_entry),
+    .address(reading_low ? send_header.entry : free_low ? pending_entry : hold_entry),
     .write_data(hold_valid & !hold_high ? hold_data : swap ? pair_high : pair_low),
     .read_data(read_low_data)
   );
@@ -527,7 +534,7 @@ module gab_store_buffer
     .clk(clk),
     .enable(write_high | read_high),
     .write(write_high),
-    .address(!write_high ? send_header.entry : direct_high ? pending_entry : hold_entry),
+    .address(reading_high ? send_header.entry : free_high ? pending_entry : hold_entry),
     .write_data(hold_valid & hold_high ? hold_data : swap ? pair_low : pair_high),
     .read_data(read_high_data)
   );
