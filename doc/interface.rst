@@ -218,7 +218,8 @@ request was not valid, the target reported an error, or the write timed out.
 Writes are not posted.
 
 B responses return in AW order, whatever their IDs. Up to 64 writes can be
-outstanding. When all store entries are in use, at most two more AWs are taken into
+outstanding. A write takes any free store entry, so an entry held after a timeout
+keeps only itself out of use. When all store entries are in use, at most two more AWs are taken into
 the skid register, and ``cpu_awready`` then stays 0. A write waiting for an entry
 does not hold up reads behind it. An
 invalid write's beats are still accepted, and its B is sent after its last beat,

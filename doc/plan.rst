@@ -161,6 +161,13 @@ pick's read (of the ORT and the slot together) waits one cycle. The buffer alway
 drains before the pick of its own tag, because a tag cannot be picked before the
 cycle after its ORT write, so no read needs the buffered data.
 
+The two store data macros are written once per completed write and read once per
+data flit. Single-beat stores are written to the two macros in turn, or to the one
+whose write is not waiting in the 256-bit hold register, so a stream of them needs
+one read and one write per cycle across the pair. A store is sent only once its
+data is in the macros. A multi-beat store that completes while the hold register
+is full makes the sender wait one cycle.
+
 The order links are kept per tag: each tag holds its AXI ID and a tail bit. A new
 read is compared with the tails in the cycle after its take and becomes its ID's
 tail at once; in the next cycle it is linked behind the old tail, or made head
@@ -182,6 +189,8 @@ reorder SRAMs                    two half writes and one read per   one 64-byte 
 R channel                        one 16-byte beat per cycle         16 B per cycle
 tags                             128 x 64 B per tag loop            8.1 B per cycle at 1,017 cycles
 store entries                    64 per loop, not posted            4 B per cycle of 64-byte stores
+store data macros                one write per completed write,     1 single-beat store per cycle
+                                 one read per data flit
 request out, response in         one flit per cycle each            32 B per cycle of response data
 ================================ ================================== ==================================
 
