@@ -130,8 +130,9 @@ segment table keeps its contents. The epoch (below) advances by one at the relea
 before the bridge opens.
 
 After the release of ``rst_core_n`` the bridge asks the ring domain for its
-configuration (node identifier and timeout). It is *open* once it has received a
-configuration and at least 16 ``clk_core`` cycles have passed since the release,
+configuration (node identifier and timeout). A configuration transfer that was
+started before the release is dropped. The bridge is *open* once it has received a
+configuration sent after the release and at least 16 ``clk_core`` cycles have passed since the release,
 counted from the first ``clk_core`` edge that samples ``rst_core_n`` high (edge 1).
 Until then the three CPU readies and the two credit outputs stay 0. Behind the
 reset synchronizer and the register of the open state, the readies rise at edge 19
@@ -139,7 +140,9 @@ at the earliest. When the ring is out of reset, the configuration arrives by edg
 56 at the rated clocks, after any segment transfer already under way. If the ring
 is in reset, it arrives after the ring's release. A ring reset that starts while
 the configuration is being sent gives the core either the values from before the
-ring reset or, after the ring's release, the reset values.
+ring reset or, after the ring's release, the reset values. A ring reset that starts
+after the ring node has sent the configuration acts as a ring reset alone, so the
+bridge can open with that configuration while the ring is still in reset.
 
 Once open, each receiver (``rsi`` and ``rqi``) grants its eight credits as eight
 one-cycle pulses on consecutive cycles.
@@ -170,8 +173,11 @@ write address has been accepted, from the cycle after the handshake of the beat'
 AW. AR and AW each have a two-entry skid register, so one AR and one AW may be
 accepted in the same cycle. Translation takes one request per cycle from the two
 registers, in turn when both can be taken, so the port takes one request per cycle
-while tags, store entries and credits last. Sustained single-beat reads are bound
-at one per three cycles by the reorder SRAMs.
+while tags, store entries and credits last. A request that cannot be taken (a read
+without a tag or credit, a write without a store entry) does not hold up the other,
+and a write whose store entry has just become free may wait one cycle while a read
+is taken. Sustained single-beat reads are bound at one per three cycles by the
+reorder SRAMs.
 
 A request is *valid* when all of these hold. Otherwise it gets SLVERR and nothing
 is sent to the network.

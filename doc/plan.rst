@@ -17,10 +17,10 @@ Units
 =================== ========================================================== ==========================
 unit                function                                                   macros
 =================== ========================================================== ==========================
-gab_cpu_port        AW, W and AR skid registers, AR/AW arbitration, R and B    .
-                    output registers, ready gating
+gab_cpu_port        AW, W and AR skid registers, R output register, B output   .
+                    buffer, ready gating
 gab_translate       segment lookup, remote address, checks, request header,    segment table 2 x 256x64
-                    ORT entry; admission of requests at edge 1
+                    ORT entry; AR/AW pick and admission at edge 1
 gab_tags            free-tag bitmap and next-free register, ORT with its       ORT 1 x 128x64
                     write buffer, each tag's AXI ID and tail bit, successor
                     links, head, state and age of each tag, read timeouts
@@ -53,7 +53,9 @@ long buses of the strip the ready is taken from a register.
 =============================== ============================ ========================================
 stream                          from, to                     notes
 =============================== ============================ ========================================
-req_*                           cpu_port, translate          one AR or AW; taken at edge 1
+req_*                           cpu_port, translate          AR and AW offered; translate picks one
+                                                             (req_write) and takes it (req_take) at
+                                                             edge 1
 w_*                             cpu_port, store_buffer       W beats in AW order
 r_*                             reorder, cpu_port            R beats; r_ready comes from a register
 b_*                             store_buffer, cpu_port       B responses
@@ -238,16 +240,20 @@ Readies and credit returns are ANDed with the raw reset input, so no port takes 
 transfer from the instant of assertion, before the synchronized reset has acted.
 
 The configuration (node identifier and timeout) is copied into the core domain
-and cleared by a core reset. After the release, the core asks the ring node for it
-and stays closed until it arrives, because a request must not leave with a wrong
-source node. The epoch has no reset, since its only purpose is to differ from the
+and cleared by a core reset. The request to the ring node is a register that the
+core reset clears, so the ring node answers only after the release, and the core
+stays closed until the answer arrives, because a request must not leave with a
+wrong source node. The epoch has no reset, since its only purpose is to differ from the
 value before the last core reset, and a value from power-up serves.
 
 The transfer between the domains is a four-phase handshake. The source register
 holds its data until the acknowledge returns and has no reset, so a ring reset
 cannot change the data under a capture. A reset of either side in any phase ends
 in a clean state: the transfer is either applied, possibly twice, or not at all.
-Configuration and segment writes are idempotent, so a repeat is harmless.
+Configuration and segment writes are idempotent, so a repeat is harmless. A request
+already up when the core leaves reset is marked stale, because a ring reset in the
+last core cycles of the core reset can withdraw it unseen. A stale segment write is
+applied, and a stale configuration is dropped.
 
 Size
 ----
