@@ -20,6 +20,8 @@ row final-10 gives the flow's extracted figures of the final stage, not sign-off
 row sign-10 gives sign-off's on the same database. Row eco-3 is the ECO route stage's
 clock balance and second pass on the tenth run's routed database outside the flow, with
 the flow's extracted figures after the swaps; its hold is the worse mode's at FF.
+Row place-17 is a trial placement of an intermediate merge of the fault mends that
+was not kept.
 
 ========= ======= ============ ==== ====== ====== ====== ======== ===== ======== ==================
 run       commit  stage        TAGS WNS ps TNS ns hold   overflow DRC   area um2 record
@@ -97,4 +99,6 @@ place-16  24772f7 placement    128  -95.1  -4.09  .      .        .     33,109  
 cts-9     24772f7 clock tree   128  -92.1  -4.26  4.0    .        .     34,154   Eleventh routed run
 grt-21    24772f7 global route 128  7.3    0.0    -2.2   0        .     35,094   Eleventh routed run
 eco-3     cd32067 ECO          128  -21.0  -0.438 3.0    .        0     .        Eleventh routed run
+place-17  .       placement    128  -73.0  -0.76  .      .        .     33,631   Directed fault runs
+place-18  5e9705a placement    128  -33.5  -0.30  .      .        .     33,949   Twelfth routed run
 ========= ======= ============ ==== ====== ====== ====== ======== ===== ======== ==================
