@@ -101,4 +101,5 @@ grt-21    24772f7 global route 128  7.3    0.0    -2.2   0        .     35,094  
 eco-3     cd32067 ECO          128  -21.0  -0.438 3.0    .        0     .        Eleventh routed run
 place-17  .       placement    128  -73.0  -0.76  .      .        .     33,631   Directed fault runs
 place-18  5e9705a placement    128  -33.5  -0.30  .      .        .     33,949   Twelfth routed run
+cts-10    5e9705a clock tree   128  -2.8   -0.003 3.7    .        .     35,108   Twelfth routed run
 ========= ======= ============ ==== ====== ====== ====== ======== ===== ======== ==================

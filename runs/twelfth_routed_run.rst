@@ -37,8 +37,21 @@ A trial placement of an intermediate merge, without the turn and the B handshake
 mends and with the send loop still ending at ``entry_available``, read -73.0 ps
 there (run record Directed fault runs).
 
+Clock tree
+----------
+
+The clock tree stage ended at -2.8 ps of setup at SS (one endpoint) and +3.7 ps of
+hold at FF in the functional mode, against -92.1 ps on the store buffer's send loop
+in the eleventh run::
+
+    cts: setup wns -2.8 ps, tns -2.8 ps at ss; hold wns 3.7 ps, tns 0.0 ps at ff; hold wns 13.4 ps at ss
+    Design area 35108 um^2 58% utilization.
+
+Among the nearest paths is the new B buffer of the CPU port, from ``cpu_bready``
+(400 ps of input delay) through the B pop to ``u_cpu_port.b_slot_1``, met by 0.05 ps.
+
 Not yet run
 -----------
 
-The clock tree, global and detailed route, the ECO stage, the final database,
-sign-off and the own scripts.
+The global and detailed route, the ECO stage, the final database, sign-off and the
+own scripts.
