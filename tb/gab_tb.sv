@@ -242,6 +242,11 @@ module gab_tb;
     if (cycle > watchdog_cycles) fail($sformatf("watchdog: run %s did not finish in %0d cycles", test_name, watchdog_cycles));
 
   // what the ports show during and after a core reset
+  // Edge 1 samples rst_core_n high. The readies and credits are sampled here one edge after the edge that drives
+  // them, so the bridge may first drive them at edge 17, 16 cycles on, and behind the reset synchronizer at edge 19.
+  localparam int OPEN_EDGE_FIRST = 1 + CREDIT_DELAY;
+  localparam int OPEN_EDGE_SYNCHRONIZED = OPEN_EDGE_FIRST + 2;
+
   int core_reset_edges;
   longint core_released_edge;
   bit core_was_low;
@@ -275,9 +280,14 @@ module gab_tb;
       end
       core_was_low = 0;
       core_reset_edges = 0;
-      if (cycle < core_released_edge + CREDIT_DELAY - 1
+      if (cycle - core_released_edge + 1 <= OPEN_EDGE_FIRST
           && (cpu_awready || cpu_wready || cpu_arready || noc_rsi_credit || noc_rqi_credit))
-        fail("the bridge opened less than 16 cycles after the core reset was released");
+        fail($sformatf("a ready or credit output was driven to 1 at edge %0d after the core release, before 16 cycles had passed from edge 1 (Interface, Reset and start-up)",
+                       cycle - core_released_edge));
+      if (!scan_mode && cycle - core_released_edge + 1 <= OPEN_EDGE_SYNCHRONIZED
+          && (cpu_awready || cpu_wready || cpu_arready || noc_rsi_credit || noc_rqi_credit))
+        fail($sformatf("a ready or credit output was driven to 1 at edge %0d after the core release, before edge %0d (Interface, Reset and start-up)",
+                       cycle - core_released_edge, OPEN_EDGE_SYNCHRONIZED));
     end
     if (scan_out != '0 && core_released_edge > 0 && !scan_mode)
       fail("scan_out is not 0 in functional mode");
