@@ -32,10 +32,51 @@ set_dont_use $dont_use_cells
 # the share on M7 was gone, so it was theirs), and setup read -211.6 ps at SS; with 5 %
 # the overflow was gone after 11 iterations and setup read -67.3 ps, with the clock nets
 # on M6 and M7 as before (run record Sixth routed run).
-set_routing_layers -signal M2-M7 -clock M6-M7
+# The twelfth routed run's first route, with the clock on M6 and M7 alone, ended its 20
+# iterations with an overflow of 125, 102 of it on M7 at 12 % use, and the west trunk
+# nets wound around the full middle rows of M6 to twice their length. The clock read
+# 270 ps of setup skew and hold -119.2 ps at FF (run record Twelfth routed run). As on
+# the fifth run, M5 takes the clock's share of M7, and M5 is vertical, so the trunk's
+# east-west runs stay on M6.
+set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3-M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.05
+
+# clock nets of up to six pins whose guides run well over the pins' half perimeter
+proc report_clock_detours {stage} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    if {[llength [$net getITerms]] > 6} continue
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+      lassign [$term getAvgXY] ok x y
+      if {!$ok} continue
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] < 2} continue
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set span [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
+    set length 0.0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set length [expr {$length + double(max([$box dx], [$box dy])) / $dbu}]
+    }
+    if {$span > 20 && $length > 1.5 * $span} {
+      lappend found [list [$net getName] $span $length]
+    }
+  }
+  puts [format "%s: %d clock nets of up to six pins routed over 1.5 times their span" $stage [llength $found]]
+  foreach item [lrange [lsort -real -decreasing -index 2 $found] 0 9] {
+    lassign $item name span length
+    puts [format "  %s: span %.1f um, guides %.1f um" $name $span $length]
+  }
+}
 
 # first global route, with a congestion map for the picture
 # Each overflow iteration takes about a minute at this size. After 20 any leftover overflow
@@ -54,6 +95,7 @@ pin_access
 global_route -congestion_iterations 20 -allow_congestion -verbose \
   -congestion_report_file $reports/grt_congestion.rpt
 estimate_parasitics -global_routing
+report_clock_detours "global route"
 report_corner_slack "global route"
 report_shift_hold "global route"
 
