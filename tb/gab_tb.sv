@@ -3085,13 +3085,139 @@ module gab_tb;
     network_delay_max = 40;
   endtask
 
+  // A round puts one read on each tag of a block of eight while its READ flit waits for a noc_rqo credit. The bridge
+  // takes the lowest free tag, so reads on the tags below the block go first and are answered only after the block is
+  // taken, and eight single-beat writes use up the credits, which the network then holds back. The flits leave three
+  // ticks after the timeouts, where a hold counted from the timeout alone would be over, and reads on every other tag
+  // follow at once, so that a tag of the block freed while a late response can still arrive is taken again and its
+  // READ flit sent.
+  localparam int SWEEP_FILL_DELAY = 300;
+
+  task automatic credit_wait_round(int round, int below, output read_record waiting[$]);
+    read_record primer;
+    read_record fillers[$];
+    logic [31:0] base;
+    longint last_accepted;
+    longint last_done;
+    longint last_sent;
+    int ahead;
+    int waited;
+    base = 32'h0100_0000 + 32'(round) * 32'h0001_0000;
+    waiting.delete();
+
+    // The bridge chooses its next tag a take ahead, so that choice may predate the frees of the last round. A read
+    // taken and answered first has it made again with every tag free.
+    primer = cpu_read(8'h49, {SEG_A, base + 32'h6000}, 8'd0, 3'd4, 2'd1);
+    wait_read(primer, 400);
+    wait_cycles(8);
+
+    // tags below the block
+    for (int i = 0; i < below; i++) begin
+      fillers.push_back(cpu_read(8'h40 + 8'(i % 8), {SEG_A, base + 32'(i) * 64}, 8'd0, 3'd4, 2'd1));
+      fillers[$].reply_delay = SWEEP_FILL_DELAY;
+    end
+    waited = 0;
+    while ((fillers.size() > 0 && !fillers[$].sent) || network_rqo_credits < CHANNEL_CREDITS) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 400) fail("bench: the reads below the swept block were not sent");
+    end
+
+    // writes use up the credits
+    network_credit_hold = 1;
+    for (int i = 0; i < CHANNEL_CREDITS; i++)
+      void'(cpu_write(8'h48, {SEG_A, 32'h8000_0000 + base + 32'(i) * 64}, 8'd0, 3'd4, 2'd1));
+    waited = 0;
+    while (network_rqo_credits > 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 300) fail("bench: the writes did not use the noc_rqo credits");
+    end
+
+    // the block
+    for (int k = 0; k < CHANNEL_CREDITS; k++)
+      waiting.push_back(held_back_read(8'h50 + 8'(k), {SEG_A, base + 32'h4000 + 32'(k) * 64}, 8'(k % 4)));
+    waited = 0;
+    while (waiting[$].accepted < 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 100) fail("bench: a read of the swept block was not taken");
+    end
+    foreach (fillers[i])
+      if (fillers[i].answered) fail("bench: a read below the swept block was answered before the block was taken");
+
+    // each completes with SLVERR by its third tick while its flit waits
+    last_accepted = 0;
+    foreach (waiting[k])
+      if (waiting[k].accepted > last_accepted) last_accepted = waiting[k].accepted;
+    while (cycle <= last_accepted + 3 * tick_length + 40 + 4 * CHANNEL_CREDITS) @(posedge clk_core);
+    last_done = 0;
+    foreach (waiting[k]) begin
+      if (waiting[k].sent) fail("bench: a READ flit left while the noc_rqo credits were held");
+      ahead = 0;
+      foreach (waiting[j])
+        if (waiting[j].done && (!waiting[k].done || waiting[j].done_at < waiting[k].done_at)) ahead++;
+      if (!waiting[k].done || waiting[k].done_at > waiting[k].accepted + 3 * tick_length + 40 + 4 * ahead)
+        fail($sformatf("read ID %02h whose READ flit waits for a noc_rqo credit had not completed %0d cycles after acceptance, bound %0d (Interface, Timeouts)",
+                       waiting[k].id, cycle - waiting[k].accepted, 3 * tick_length + 40 + 4 * ahead));
+      if (!waiting[k].error_seen)
+        fail($sformatf("read ID %02h whose READ flit waited for a noc_rqo credit past its third tick got OKAY (Interface, Timeouts)",
+                       waiting[k].id));
+      if (waiting[k].done_at > last_done) last_done = waiting[k].done_at;
+    end
+
+    // the flits leave, and reads follow on every tag
+    while (cycle < last_done + 3 * tick_length + 64) @(posedge clk_core);
+    network_delay_min = 250;
+    network_delay_max = 250;
+    network_credit_hold = 0;
+    for (int i = 0; i < BRIDGE_TAGS; i++)
+      void'(cpu_read(8'h58 + 8'(i % 4), {SEG_A, base + 32'h8000 + 32'(i) * 64}, 8'd0, 3'd4, 2'd1));
+    wait_cpu_idle(int'(8 * tick_length));
+    network_delay_min = 5;
+    network_delay_max = 40;
+    last_sent = 0;
+    foreach (waiting[k]) begin
+      if (!waiting[k].sent) fail("bench: a READ flit held for its credit never left");
+      if (waiting[k].sent_at > last_sent) last_sent = waiting[k].sent_at;
+    end
+
+    // the holds of the block end by the third tick after its flits left
+    wait_network_idle(3000);
+    while (cycle < last_sent + 3 * tick_length + 64) @(posedge clk_core);
+  endtask
+
+  // each round starts at the lowest tag not yet swept, and a few spare rounds make up for a block that fell short
+  task automatic credit_wait_on_every_tag();
+    read_record waiting[$];
+    read_record swept[$];
+    bit reached [BRIDGE_TAGS];
+    int below;
+    wait_holds_over();
+    below = 0;
+    for (int round = 0; round < BRIDGE_TAGS / CHANNEL_CREDITS + 4 && below < BRIDGE_TAGS; round++) begin
+      credit_wait_round(round, below, waiting);
+      foreach (waiting[k]) begin
+        swept.push_back(waiting[k]);
+        reached[waiting[k].tag] = 1;
+      end
+      while (below < BRIDGE_TAGS && reached[below]) below++;
+    end
+    $display("timeout_credit_wait: %0d reads timed out on %0d distinct tags while their READ flits waited for a credit",
+             swept.size(), distinct_tags(swept));
+    if (distinct_tags(swept) != BRIDGE_TAGS)
+      fail($sformatf("bench: the credit-wait sweep held %0d of %0d tags", distinct_tags(swept), BRIDGE_TAGS));
+  endtask
+
   task automatic run_timeout_credit_wait();
     power_up();
     latency_probes(2);
     set_timeout(16'd1);
+    tick_length = 256;
     flit_after_timeout(0, 32'h000B_0000);
     flit_after_timeout(1, 32'h000C_0000);
     flit_after_timeout(2, 32'h000D_0000);
+    credit_wait_on_every_tag();
     wait_holds_over();
     set_timeout(TIMEOUT_RESET);
     finish_run();
