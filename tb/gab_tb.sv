@@ -3160,7 +3160,7 @@ module gab_tb;
       if (!waiting[k].done || waiting[k].done_at > waiting[k].accepted + 3 * tick_length + 40 + 4 * ahead)
         fail($sformatf("read ID %02h whose READ flit waits for a noc_rqo credit had not completed %0d cycles after acceptance, bound %0d (Interface, Timeouts)",
                        waiting[k].id, cycle - waiting[k].accepted, 3 * tick_length + 40 + 4 * ahead));
-      if (!waiting[k].error_seen)
+      else if (!waiting[k].error_seen)
         fail($sformatf("read ID %02h whose READ flit waited for a noc_rqo credit past its third tick got OKAY (Interface, Timeouts)",
                        waiting[k].id));
       if (waiting[k].done_at > last_done) last_done = waiting[k].done_at;
