@@ -10,7 +10,7 @@ file mkdir $reports
 # corner, and each later iteration took 3 to 7 minutes without clearing them (run record
 # First routed run). The router stops after iteration 20 and leaves what is left in the
 # DRC report, for the floorplan and the ECO stage to clear.
-set_routing_layers -signal M2-M7 -clock M5-M7
+set_routing_layers -signal M2-M7 -clock M5-M8
 detailed_route \
   -droute_end_iter 20 \
   -output_drc $reports/route_drc.rpt \

@@ -50,8 +50,46 @@ in the eleventh run::
 Among the nearest paths is the new B buffer of the CPU port, from ``cpu_bready``
 (400 ps of input delay) through the B pop to ``u_cpu_port.b_slot_1``, met by 0.05 ps.
 
+Global route on M6 and M7
+-------------------------
+
+The first global route of this tree, with the clock nets on M6 and M7 alone as in the
+earlier runs, ended its 20 overflow iterations at an overflow of 125, 102 of it on M7
+at 12 % use, after 43 minutes at 8 threads. Before any repair it read::
+
+  global route: setup wns -351.4 ps, tns -381081.4 ps at ss; hold wns -119.2 ps, tns -21708.9 ps at ff; hold wns -103.2 ps at ss
+
+against +3.7 ps of hold at FF after the tree. A session of the same route at 4 threads
+outside the flow gave the same figures and kept its database. The worst hold paths ran
+between registers of the target's write order on the east and west taps, and the clock
+read 270.7 ps of setup skew in ``clk_core`` and 181.8 ps in ``clk_ring``. The delay of
+``clk_core_trunk_1_1`` alone was 159.4 ps at SS, against 59.0 ps for its east twin
+``clk_core_trunk_1_2``. Its net and the west net from the centre had wound around the
+full middle rows of M6 (guides in um against the pins' half perimeter)::
+
+  clknet_3_3_0_clk_ring: span 163.0 um, guides 416.1 um
+  clk_core_trunk_0_0: span 152.9 um, guides 378.5 um
+  clk_core_tap_10: span 114.3 um, guides 230.3 um
+  clk_core_tap_6: span 77.8 um, guides 175.6 um
+  clk_core_trunk_1_1: span 62.9 um, guides 154.5 um
+
+The same route stopped after its first overflow iteration left an overflow of 4,201
+and no such detour on the trunk, and read::
+
+  global route: setup wns -75.2 ps, tns -6875.0 ps at ss; hold wns -7.0 ps, tns -61.3 ps at ff; hold wns 14.6 ps at ss
+
+so the detours came from the overflow iterations, which rip up the nets over full
+edges, the clock nets among them, and route them again around the congestion. With
+two layers, the clock nets had no other way round. The stage was stopped in its
+electrical repair. As on the fifth run, where the clock nets' share of the M7 overflow
+was gone once they could take M5, the clock nets now route on M5 to M7 in the global,
+detailed and ECO route stages (``8d249c5``, ``ae471da``). M5 is vertical, so the
+trunk's east-west runs stay on M6. The global route stage also lists the clock nets
+of up to six pins whose guides run over 1.5 times their pins' half perimeter.
+
 Not yet run
 -----------
 
-The global and detailed route, the ECO stage, the final database, sign-off and the
-own scripts.
+The global route with the clock on M5 to M7, the detailed route, the ECO stage with
+the clock balance and both ECO route passes, the final database, sign-off and the own
+scripts. None of this run's figures is therefore routed, extracted or signed off.
