@@ -81,15 +81,43 @@ and no such detour on the trunk, and read::
 so the detours came from the overflow iterations, which rip up the nets over full
 edges, the clock nets among them, and route them again around the congestion. With
 two layers, the clock nets had no other way round. The stage was stopped in its
-electrical repair. As on the fifth run, where the clock nets' share of the M7 overflow
-was gone once they could take M5, the clock nets now route on M5 to M7 in the global,
-detailed and ECO route stages (``8d249c5``, ``ae471da``). M5 is vertical, so the
-trunk's east-west runs stay on M6. The global route stage also lists the clock nets
-of up to six pins whose guides run over 1.5 times their pins' half perimeter.
+electrical repair.
+
+Clock layers
+------------
+
+Two more first routes from the same tree, each to the end of its overflow iterations
+(the stage lists the clock nets of up to six pins whose guides run over 1.5 times their
+pins' half perimeter):
+
+=============================== ============ ============ ============
+first global route, clock on    M6, M7       M5 to M7     M5 to M8
+=============================== ============ ============ ============
+overflow iterations, minutes    20, 43       20, 43       4, 5
+overflow left                   125          38           0
+``clk_core_trunk_0_0`` guides   378.5 um     396.1 um     straight
+setup at SS                     -351.4 ps    -430.4 ps    -35.0 ps
+setup TNS at SS                 -381.1 ns    -466.9 ns    -0.53 ns
+hold at FF                      -119.2 ps    -206.6 ps    -43.6 ps
+hold at SS                      -103.2 ps    -185.6 ps    -24.8 ps
+=============================== ============ ============ ============
+
+M5 took the clock's share of the M7 overflow, as on the fifth run, but the trunk wound
+the same way, since its east-west runs had only M6. With M8 as well, which carries only
+the supply straps, the trunk's long runs took M8 (19 guides, 520 um), M6 was left to the
+signal nets, and the overflow was gone after 4 iterations. The M8 route ran at 3
+threads outside the flow; the flow's stage with the same layers (``1247bcd``, at 8
+threads) read the same figures. The global router counts no blockage on M8, where the
+straps cover 59 % of the layer: 13 of the 19 M8 guides lie on a strap, so the detailed
+router has to move those runs into the gaps. Obstructions drawn over the straps did
+not change the router's count of M8 resources. The worst hold misses at FF (40.4 ns in
+all) start at input ports of the memory side and at scan inputs, and in ``clk_ring``
+at the ring node's registers; the stage's hold repair takes them on. The clock nets route on M5 to M8 in the global, detailed and ECO route
+stages since ``1247bcd``.
 
 Not yet run
 -----------
 
-The global route with the clock on M5 to M7, the detailed route, the ECO stage with
+The repairs of the global route stage with the clock on M5 to M8, the detailed route, the ECO stage with
 the clock balance and both ECO route passes, the final database, sign-off and the own
 scripts. None of this run's figures is therefore routed, extracted or signed off.
