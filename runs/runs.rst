@@ -21,7 +21,8 @@ row sign-10 gives sign-off's on the same database. Row eco-3 is the ECO route st
 clock balance and second pass on the tenth run's routed database outside the flow, with
 the flow's extracted figures after the swaps; its hold is the worse mode's at FF.
 Row place-17 is a trial placement of an intermediate merge of the fault mends that
-was not kept.
+was not kept. Rows grt-22 and grt-23 are first global routes of the twelfth run's tree,
+before repair, with the clock nets on M6 and M7 and on M5 to M7, which were stopped.
 
 ========= ======= ============ ==== ====== ====== ====== ======== ===== ======== ==================
 run       commit  stage        TAGS WNS ps TNS ns hold   overflow DRC   area um2 record
@@ -102,4 +103,7 @@ eco-3     cd32067 ECO          128  -21.0  -0.438 3.0    .        0     .       
 place-17  .       placement    128  -73.0  -0.76  .      .        .     33,631   Directed fault runs
 place-18  5e9705a placement    128  -33.5  -0.30  .      .        .     33,949   Twelfth routed run
 cts-10    5e9705a clock tree   128  -2.8   -0.003 3.7    .        .     35,108   Twelfth routed run
+grt-22    5e9705a global route 128  -351.4 -381.1 -119.2 125      .     .        Twelfth routed run
+grt-23    ae471da global route 128  -430.4 -466.9 -206.6 38       .     .        Twelfth routed run
+grt-24    1247bcd global route 128  20.4   0.0    -11.3  0        .     35,833   Twelfth routed run
 ========= ======= ============ ==== ====== ====== ====== ======== ===== ======== ==================

@@ -115,9 +115,30 @@ all) start at input ports of the memory side and at scan inputs, and in ``clk_ri
 at the ring node's registers; the stage's hold repair takes them on. The clock nets route on M5 to M8 in the global, detailed and ECO route
 stages since ``1247bcd``.
 
+Global route
+------------
+
+The global route stage with the clock on M5 to M8 (``1247bcd``, 8 threads) took about
+65 minutes, against 100 to 130 on the tenth and eleventh runs::
+
+  global route: setup wns -35.0 ps, tns -534.9 ps at ss; hold wns -43.6 ps, tns -40360.6 ps at ff; hold wns -24.8 ps at ss
+  global route electrical repair: setup wns -35.3 ps, tns -540.2 ps at ss; hold wns -43.6 ps, tns -40387.6 ps at ff; hold wns -24.8 ps at ss
+  global route hold repair: setup wns -35.3 ps, tns -540.2 ps at ss; hold wns 2.0 ps, tns 0.0 ps at ff; hold wns 24.7 ps at ss
+  global route repaired: setup wns -0.2 ps, tns -0.2 ps at ss; hold wns -9.6 ps, tns -71.2 ps at ff; hold wns 24.7 ps at ss
+  global route second hold repair: setup wns -0.2 ps, tns -0.2 ps at ss; hold wns 5.0 ps, tns 0.0 ps at ff; hold wns 24.7 ps at ss
+  global route repaired in the second round: setup wns 20.4 ps, tns 0.0 ps at ss; hold wns -11.3 ps, tns -13.6 ps at ff; hold wns 24.7 ps at ss
+
+The electrical repair inserted 635 buffers, and the hold repairs 1,511 and 209. The
+first hold repair met 4,093 endpoints at FF, against 1,759 on the eleventh run. The
+tree was estimated on M6 and M7 and is now routed on M5 to M8 as well, but the cause of
+the larger count was not traced. The clock balance of the ECO route stage sizes the
+trunk and taps on the routed clock. Two hold
+misses are left at FF in both modes, ``mem_rdata`` inputs into the target's
+``read_data`` (-11.3 and -2.3 ps), for the ECO route stage's hold repair. The cells
+take 35,833 um2 (60 % utilization), 739 um2 more than the eleventh run's global route.
+
 Not yet run
 -----------
 
-The repairs of the global route stage with the clock on M5 to M8, the detailed route, the ECO stage with
-the clock balance and both ECO route passes, the final database, sign-off and the own
-scripts. None of this run's figures is therefore routed, extracted or signed off.
+The detailed route, the ECO stage with the clock balance and both ECO route passes,
+the final database, sign-off and the own scripts. None of this run's figures is therefore routed, extracted or signed off.
