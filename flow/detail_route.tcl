@@ -10,13 +10,11 @@ file mkdir $reports
 # corner, and each later iteration took 3 to 7 minutes without clearing them (run record
 # First routed run). The router stops after iteration 20 and leaves what is left in the
 # DRC report, for the floorplan and the ECO stage to clear.
-# The detailed router has one layer range for every net, and guides reach M8, so the
+# The detailed router takes the signal range for every net, and guides reach M8, so the
 # range ends at M8. With the clock on M5 to M8 the global router also left M8 guides on
 # about 2,500 signal nets of the twelfth routed run, although their range ends at M7.
-set_routing_layers -signal M2-M7 -clock M5-M8
+set_routing_layers -signal M2-M8 -clock M5-M8
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M8 \
   -droute_end_iter 20 \
   -output_drc $reports/route_drc.rpt \
   -output_maze $build/logs/route_maze.log \
@@ -29,8 +27,6 @@ for {set round 0} {$round < 2} {incr round} {
   if {[check_antennas] == 0} break
   repair_antennas -ratio_margin 10
   detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M8 \
     -output_drc $reports/route_drc.rpt \
     -verbose 1
 }

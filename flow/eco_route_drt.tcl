@@ -41,10 +41,8 @@ if {[file exists $list]} {
 }
 
 set start [clock seconds]
-set_routing_layers -signal M2-M7 -clock M5-M8
+set_routing_layers -signal M2-M8 -clock M5-M8
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M8 \
   -droute_end_iter 20 \
   -output_drc $reports/eco_route_drc.rpt \
   -verbose 1
