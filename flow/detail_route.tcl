@@ -10,10 +10,7 @@ file mkdir $reports
 # corner, and each later iteration took 3 to 7 minutes without clearing them (run record
 # First routed run). The router stops after iteration 20 and leaves what is left in the
 # DRC report, for the floorplan and the ECO stage to clear.
-# The detailed router takes the signal range for every net, and guides reach M8, so the
-# range ends at M8. With the clock on M5 to M8 the global router also left M8 guides on
-# about 2,500 signal nets of the twelfth routed run, although their range ends at M7.
-set_routing_layers -signal M2-M8 -clock M5-M8
+set_routing_layers -signal M2-M7 -clock M6-M7
 detailed_route \
   -droute_end_iter 20 \
   -output_drc $reports/route_drc.rpt \

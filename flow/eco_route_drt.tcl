@@ -41,7 +41,7 @@ if {[file exists $list]} {
 }
 
 set start [clock seconds]
-set_routing_layers -signal M2-M8 -clock M5-M8
+set_routing_layers -signal M2-M7 -clock M6-M7
 detailed_route \
   -droute_end_iter 20 \
   -output_drc $reports/eco_route_drc.rpt \

@@ -18,8 +18,8 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 
 # routing layers
-# Signal nets route on M2 to M7 and leave M8 and M9 to the power grid. The clock tree
-# stage estimates the clock nets on M6 and M7. Allowed down to M4, the router took the
+# M8 and M9 carry only the power grid. The clock nets route on M6 and M7 alone, the
+# layers on which the tree stage estimated them. Allowed down to M4, the router took the
 # trunk's east-west runs to M4 where M6 is full in the middle of the band, and the routed
 # tree read 115 ps of skew at SS against 55 ps estimated; hold at FF read -49.6 ps at the
 # first global route with M4 to M7 and -17.9 ps with M6 and M7 (run record Third routed
@@ -32,16 +32,15 @@ set_dont_use $dont_use_cells
 # the share on M7 was gone, so it was theirs), and setup read -211.6 ps at SS; with 5 %
 # the overflow was gone after 11 iterations and setup read -67.3 ps, with the clock nets
 # on M6 and M7 as before (run record Sixth routed run).
-# The twelfth routed run's first route, with the clock on M6 and M7 alone, ended its 20
-# iterations with an overflow of 125, 102 of it on M7 at 12 % use, and the trunk nets
-# from the centre, ripped up with the rest, wound around the full middle rows of M6 to
-# twice their length. The clock read 270 ps of setup skew, and setup -351.4 ps and hold
-# -119.2 ps at FF before repair. With M5 added the trunk wound the same way. With M5 to
-# M8 the trunk's runs took M8, which carries only the supply straps, the overflow was
-# gone after 4 iterations in 5 minutes instead of 43, and setup read -35.0 ps (run
-# record Twelfth routed run). The global router sees no blockage on M8, where the
-# straps cover 59 % of the layer, so the detailed router moves those runs between them.
-set_routing_layers -signal M2-M7 -clock M5-M8
+# The twelfth routed run's first route ended its 20 iterations with an overflow of 125,
+# 102 of it on M7, and the overflow iterations ripped up the clock trunk with the rest
+# and wound its west nets around the full middle rows of M6 to twice their length. The
+# clock read 270 ps of setup skew, setup -351.4 ps and hold -119.2 ps at FF. After one
+# iteration the trunk was straight and setup read -75.2 ps, with an overflow of 4,201.
+# With the clock on M5 to M7 the trunk wound the same way. With M8 open to the clock
+# the router also put signal nets on M8, which the specification keeps for power (run
+# record Twelfth routed run).
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3-M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.05
