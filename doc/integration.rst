@@ -4,9 +4,8 @@ Integration
 gab is a hard block of 501.12 x 125.28 um that stands in its strip of the node chip
 with its long side east-west, the CPU cluster on the west and the network router
 on the east. Its core is inset 2.16 um on all sides. Signals use M1 to M7, and M8
-and M9 carry its power grid. From the twelfth routed run on, the clock nets may use
-M5 to M8, so the clock trunk's long runs lie on M8 between the supply straps. The
-chip places four copies, one per cluster, each with its cluster on the west.
+and M9 carry only its power grid. The chip places four copies, one per cluster,
+each with its cluster on the west.
 
 Figures in this document come from four databases. Those marked *provisional* are
 from the clock tree database of run cts-2 (run record First global route), with

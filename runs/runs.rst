@@ -22,7 +22,9 @@ clock balance and second pass on the tenth run's routed database outside the flo
 the flow's extracted figures after the swaps; its hold is the worse mode's at FF.
 Row place-17 is a trial placement of an intermediate merge of the fault mends that
 was not kept. Rows grt-22 and grt-23 are first global routes of the twelfth run's tree,
-before repair, with the clock nets on M6 and M7 and on M5 to M7, which were stopped.
+before repair, with the clock nets on M6 and M7 and on M5 to M7, which were stopped,
+and row grt-24 is the global route stage with the clock on M5 to M8, which put signal
+nets on M8 and was not kept.
 
 ========= ======= ============ ==== ====== ====== ====== ======== ===== ======== ==================
 run       commit  stage        TAGS WNS ps TNS ns hold   overflow DRC   area um2 record

@@ -103,23 +103,19 @@ hold at SS                      -103.2 ps    -185.6 ps    -24.8 ps
 =============================== ============ ============ ============
 
 M5 took the clock's share of the M7 overflow, as on the fifth run, but the trunk wound
-the same way, since its east-west runs had only M6. With M8 as well, which carries only
-the supply straps, the trunk's long runs took M8 (19 guides, 520 um), M6 was left to the
-signal nets, and the overflow was gone after 4 iterations. The M8 route ran at 3
-threads outside the flow; the flow's stage with the same layers (``1247bcd``, at 8
-threads) read the same figures. The global router counts no blockage on M8, where the
-straps cover 59 % of the layer: 13 of the 19 M8 guides lie on a strap, so the detailed
-router has to move those runs into the gaps. Obstructions drawn over the straps did
-not change the router's count of M8 resources. The worst hold misses at FF (40.4 ns in
-all) start at input ports of the memory side and at scan inputs, and in ``clk_ring``
-at the ring node's registers; the stage's hold repair takes them on. The clock nets route on M5 to M8 in the global, detailed and ECO route
-stages since ``1247bcd``.
+the same way, since its east-west runs had only M6. With M8 as well, the trunk's long
+runs took M8 (19 clock guides, 520 um) and the overflow was gone after 4 iterations.
+The M8 route ran at 3 threads outside the flow, and the flow's stage with the same
+layers (``1247bcd``, at 8 threads) read the same figures. The global router counts no
+blockage on M8, where the supply straps cover 59 % of the layer, and 13 of the 19 clock
+guides on M8 lie on a strap. Obstructions drawn over the straps did not change its
+count of M8 resources.
 
-Global route
-------------
+Global route with the clock on M5 to M8
+---------------------------------------
 
-The global route stage with the clock on M5 to M8 (``1247bcd``, 8 threads) took about
-65 minutes, against 100 to 130 on the tenth and eleventh runs::
+The global route stage of ``1247bcd`` (8 threads) took about 65 minutes, against 100
+to 130 on the tenth and eleventh runs::
 
   global route: setup wns -35.0 ps, tns -534.9 ps at ss; hold wns -43.6 ps, tns -40360.6 ps at ff; hold wns -24.8 ps at ss
   global route electrical repair: setup wns -35.3 ps, tns -540.2 ps at ss; hold wns -43.6 ps, tns -40387.6 ps at ff; hold wns -24.8 ps at ss
@@ -129,16 +125,24 @@ The global route stage with the clock on M5 to M8 (``1247bcd``, 8 threads) took 
   global route repaired in the second round: setup wns 20.4 ps, tns 0.0 ps at ss; hold wns -11.3 ps, tns -13.6 ps at ff; hold wns 24.7 ps at ss
 
 The electrical repair inserted 635 buffers, and the hold repairs 1,511 and 209. The
-first hold repair met 4,093 endpoints at FF, against 1,759 on the eleventh run. The
-tree was estimated on M6 and M7 and is now routed on M5 to M8 as well, but the cause of
-the larger count was not traced. The clock balance of the ECO route stage sizes the
-trunk and taps on the routed clock. Two hold
-misses are left at FF in both modes, ``mem_rdata`` inputs into the target's
-``read_data`` (-11.3 and -2.3 ps), for the ECO route stage's hold repair. The cells
-take 35,833 um2 (60 % utilization), 739 um2 more than the eleventh run's global route.
+cells took 35,833 um2 (60 % utilization). Its detailed route then stopped at once::
+
+  [ERROR DRT-0155] Guide in net _000356_ uses layer M8 (16) that is outside the allowed routing range [M2 (4), M7 (14)] with via access on [M1 (2)].
+
+``_000356_`` is a signal net, from ``u_store_buffer.g_entry[26].delivered_q`` to two
+gates and a scan input. The database held M8 guides on 2,522 nets, 2,504 of them signal
+nets and 18 clock nets, and the first route of the M8 trial already on 2,259, although
+the signal range ended at M7. The router's layer assignment took M8 for signal nets once the clock
+range reached it. The specification keeps M8 and M9 for power, so the signal nets'
+M8 wiring would break it, and so would the clock's. That route was not kept: the
+detailed route, started once more with M8 in its range, was stopped in its track
+assignment, and since ``22507e0`` the clock nets route on M6 and M7 again. Row grt-24
+gives the stage's figures.
 
 Not yet run
 -----------
 
-The detailed route, the ECO stage with the clock balance and both ECO route passes,
-the final database, sign-off and the own scripts. None of this run's figures is therefore routed, extracted or signed off.
+A global route of this tree on M2 to M7 without the trunk's detours, the detailed
+route, the ECO stage with the clock balance and both ECO route passes, the final
+database, sign-off and the own scripts. None of this run's figures is therefore
+routed, extracted or signed off.
