@@ -81,7 +81,25 @@ and no such detour on the trunk, and read::
 so the detours came from the overflow iterations, which rip up the nets over full
 edges, the clock nets among them, and route them again around the congestion. With
 two layers, the clock nets had no other way round. The stage was stopped in its
-electrical repair.
+electrical repair. Stopped after 4 and 8 iterations (sessions at 7 threads outside the
+flow), the same route read:
+
+=============================== ======== ======== ======== ========
+overflow iterations             1        4        8        20
+=============================== ======== ======== ======== ========
+overflow left                   4,201    817      588      125
+``clk_core_trunk_0_0`` guides   straight 244.5 um 263.9 um 378.5 um
+setup at SS                     -75.2 ps -85.2 ps -236.1   -351.4
+hold at FF                      -7.0 ps  -38.6 ps -77.2    -119.2
+=============================== ======== ======== ======== ========
+
+The trunk winds further with each round, while the overflow falls slowly, so no
+iteration count gives both a routable result and a straight trunk. A route of the clock
+nets alone first, with the signal nets marked for routing in an incremental pass behind
+it, was tried in two ways and did not work: a net kept out of the first route stopped
+the router when its pin was reconnected (signal 11 in ``addDirtyNet``), and the
+incremental pass over nets reconnected to themselves routed nothing anew (overflow
+4,201 before and after).
 
 Clock layers
 ------------
