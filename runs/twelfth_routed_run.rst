@@ -89,8 +89,8 @@ overflow iterations             1        4        8        20
 =============================== ======== ======== ======== ========
 overflow left                   4,201    817      588      125
 ``clk_core_trunk_0_0`` guides   straight 244.5 um 263.9 um 378.5 um
-setup at SS                     -75.2 ps -85.2 ps -236.1   -351.4
-hold at FF                      -7.0 ps  -38.6 ps -77.2    -119.2
+setup at SS (ps)                -75.2    -85.2    -236.1   -351.4
+hold at FF (ps)                 -7.0     -38.6    -77.2    -119.2
 =============================== ======== ======== ======== ========
 
 The trunk winds further with each round, while the overflow falls slowly, so no
