@@ -81,6 +81,7 @@ module gab_store_buffer
   logic [STORE_ENTRIES-1:0] failed;
   logic [STORE_ENTRIES-1:0] timed_out;
   logic [STORE_ENTRIES-1:0] queued;
+  logic [STORE_ENTRIES-1:0] drained;
   logic [7:0] entry_id [STORE_ENTRIES];
 
   header_t header_slot [QUEUE_DEPTH];
@@ -780,8 +781,10 @@ module gab_store_buffer
     end
   end
 
+  // A timed-out entry gives its B once its last beat is in, even while its flits
+  // still wait for noc_rqo credits. Any other entry is done only after its pop.
   assign order_following = order_slot[order_read + 6'd1];
-  assign b_candidate = order_count != 7'd0 & done[b_pointer] & !queued[b_pointer];
+  assign b_candidate = order_count != 7'd0 & done[b_pointer] & drained[b_pointer];
   assign b_load = b_candidate & (!b_valid | b_ready);
 
   always_ff @(posedge clk) begin
@@ -845,6 +848,7 @@ module gab_store_buffer
     logic failed_q;
     logic timed_out_q;
     logic queued_q;
+    logic drained_q;
     logic delivered_q;
     logic departed_q;
     logic [1:0] ticks;
@@ -853,6 +857,7 @@ module gab_store_buffer
     logic take_hit;
     logic store_hit;
     logic pop_hit;
+    logic last_hit;
     logic ack_hit;
     logic timeout_hit;
     logic departure_hit;
@@ -862,6 +867,7 @@ module gab_store_buffer
     assign take_hit = entry_take && entry_next == 6'(i);
     assign store_hit = store_valid && store_entry == 6'(i);
     assign pop_hit = send_pop && send_header.entry == 6'(i);
+    assign last_hit = last_taken && w_entry == 6'(i);
     assign ack_hit = ack_pending && ack_entry == 6'(i) && in_use_q && !done_q && !queued_q;
     assign timeout_hit = in_use_q && !done_q && !failed_q && (ticks == 2'd3 || (tick && ticks == 2'd2));
     assign departure_hit = (departure_sent && departure_sent_entry == 6'(i)) || (departure_skip && departure_skip_entry == 6'(i));
@@ -883,6 +889,7 @@ module gab_store_buffer
         failed_q <= 1'b0;
         timed_out_q <= 1'b0;
         queued_q <= 1'b0;
+        drained_q <= 1'b0;
         delivered_q <= 1'b0;
         departed_q <= 1'b0;
         ticks <= 2'd0;
@@ -892,6 +899,7 @@ module gab_store_buffer
         failed_q <= 1'b0;
         timed_out_q <= 1'b0;
         queued_q <= 1'b1;
+        drained_q <= 1'b0;
         delivered_q <= 1'b0;
         departed_q <= 1'b0;
         ticks <= take_ticks;
@@ -901,6 +909,7 @@ module gab_store_buffer
         failed_q <= failed_q | timeout_hit | (ack_hit & ack_error) | (store_hit & store_error);
         timed_out_q <= timed_out_q | timeout_hit;
         queued_q <= queued_q & !pop_hit;
+        drained_q <= drained_q | last_hit;
         delivered_q <= delivered_next;
         departed_q <= departed_q | departure_hit;
         ticks <= ticks_next;
@@ -918,6 +927,7 @@ module gab_store_buffer
     assign failed[i] = failed_q;
     assign timed_out[i] = timed_out_q;
     assign queued[i] = queued_q;
+    assign drained[i] = drained_q;
     assign entry_id[i] = id_q;
   end
 
