@@ -87,5 +87,17 @@ the header queue's count to ``entry_available``, which the placer put at x 87 um
 beside the CPU port. Since ``ee04374`` the header queue's room is judged without
 the cycle's send.
 
+A fifth fault, present at ``221d7c5`` too, came from runs of the same causes: a
+STORE64 accepted with no ``noc_rqo`` credit left got no B at its third tick, and
+neither did any write behind it, until the router returned credits. The store buffer
+gave a B only to an entry whose header the sender had popped, and the sender pops a
+STORE64 at its last flit, which with no credit does not fit in the flit output
+buffer. A B that simply passed the pop would leave ahead of the write's last beat,
+with the ID of the entry's previous write, when the write times out as it takes its
+entry, so the mend waits for the last beat instead. Each entry now keeps a bit from its last W beat, and a done
+entry gives its B once that bit is set (``beba0d9``). The sixteen tests pass on it,
+with coverage and the mutant bars unchanged (27 of 30, 20 of 20, the same three
+survivors). A directed run of its own is not yet in the testbench.
+
 Not run here: the gate-level bench and layout beyond placement of these changes;
 they follow in the twelfth routed run.
