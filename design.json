@@ -80,7 +80,7 @@
       "+test=reset_ring,reset_both +seed=8",
       "+test=reset_phase +seed=10",
       "+test=timeouts +seed=12",
-      "+test=timeout_credit_wait +seed=13",
+      "+test=timeout_credit_wait,store64_credit_wait +seed=13",
       "+test=store_entry_hold +seed=14",
       "+test=reset_config_phase +seed=15",
       "+test=write_rate +seed=16"

@@ -3223,6 +3223,102 @@ module gab_tb;
     finish_run();
   endtask
 
+  // Eight reads use the noc_rqo credits, which the router then keeps for 1,000 cycles. A STORE64 and a single-beat
+  // write behind it wait for a credit with none of their flits sent, and each must get its SLVERR B by its third tick,
+  // in AW order, while the flits still wait. The third tick comes at most three ticks after acceptance. The interface
+  // gives the B no latency of its own, so the margin is the 7 cycles that a completion at the east edge may take to
+  // reach the west edge (Latency), and one more for each B ahead in AW order. The rounds place the AW handshakes
+  // in the cycles around an estimated tick, so that one of them follows a tick closely and has the latest third tick.
+  localparam int CREDIT_HOLD_CYCLES = 1000;
+  localparam int B_MARGIN = 7;
+
+  task automatic store64_behind_credits(int offset, logic [31:0] base);
+    write_record writes[$];
+    longint released;
+    longint bound;
+    longint third;
+    int waited;
+    wait_holds_over();
+    wait_after_tick(16);
+    network_delay_min = 5;
+    network_delay_max = 40;
+    cpu_early_data = 1;
+    network_credit_hold = 1;
+
+    // reads use up the credits
+    for (int i = 0; i < CHANNEL_CREDITS; i++)
+      void'(cpu_read(8'h70 + 8'(i), {SEG_A, base + 32'(i) * 64}, 8'd0, 3'd4, 2'd1));
+    waited = 0;
+    while (network_rqo_credits > 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 300) fail("bench: the reads did not use the noc_rqo credits");
+    end
+
+    // the STORE64 and the write behind it, offered near a tick
+    wait_after_tick(offset - 2);
+    writes.push_back(cpu_write(8'h78, {SEG_A, 32'h8000_0000 + base}, 8'd3, 3'd4, 2'd1));
+    writes.push_back(cpu_write(8'h79, {SEG_A, 32'h8000_0040 + base}, 8'd0, 3'd4, 2'd1));
+    waited = 0;
+    while (writes[1].accepted < 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 100) fail("bench: the writes behind the reads were not taken");
+    end
+    released = writes[0].accepted + CREDIT_HOLD_CYCLES;
+    while (cycle < released) @(posedge clk_core);
+
+    // each B by its third tick while the flits wait
+    foreach (writes[i]) begin
+      if (writes[i].sent) fail("bench: a store flit left while the noc_rqo credits were held");
+      bound = 3 * tick_length + B_MARGIN + i;
+      if (!writes[i].done)
+        fail($sformatf("write ID %02h whose store flits wait for a noc_rqo credit had no B %0d cycles after acceptance, bound %0d (Interface, Timeouts)",
+                       writes[i].id, cycle - writes[i].accepted, bound));
+      else if (writes[i].done_at - writes[i].accepted > bound)
+        fail($sformatf("write ID %02h whose store flits wait for a noc_rqo credit got its B %0d cycles after acceptance, bound %0d (Interface, Timeouts)",
+                       writes[i].id, writes[i].done_at - writes[i].accepted, bound));
+      else if (!writes[i].error_seen)
+        fail($sformatf("write ID %02h whose store flits waited for a noc_rqo credit past its third tick got OKAY (Interface, Timeouts)",
+                       writes[i].id));
+      third = next_tick(writes[i].accepted + 1) + 2 * tick_length;
+      $display("store64_credit_wait: write ID %02h of %0d beats accepted %0d cycles after an estimated tick, SLVERR B %0d cycles later, %0d after the estimated third tick",
+               writes[i].id, writes[i].len + 1, (writes[i].accepted - tick_phase) % tick_length,
+               writes[i].done_at - writes[i].accepted, writes[i].done_at - third);
+    end
+
+    // The credits return and the late flits may leave, with their acknowledgements 250 cycles later. Writes to a
+    // node that answers STORE_ERROR then take every store entry, so that an OKAY could only come from a late one.
+    network_delay_min = 250;
+    network_delay_max = 250;
+    network_credit_hold = 0;
+    for (int i = 0; i < STORE_ENTRIES; i++)
+      void'(cpu_write(8'h7A, {SEG_ERROR, 32'h8000_1000 + base + 32'(i) * 64}, 8'd0, 3'd4, 2'd1));
+    wait_cpu_idle(8 * 256);
+    foreach (writes[i])
+      if (writes[i].sent)
+        $display("store64_credit_wait: write ID %02h, its last flit sent %0d cycles after the credits returned",
+                 writes[i].id, writes[i].sent_at - released);
+      else
+        $display("store64_credit_wait: write ID %02h, not sent", writes[i].id);
+    network_delay_min = 5;
+    network_delay_max = 40;
+    cpu_early_data = 0;
+  endtask
+
+  task automatic run_store64_credit_wait();
+    power_up();
+    latency_probes(2);
+    set_timeout(16'd1);
+    tick_length = 256;
+    find_tick_phase();
+    for (int offset = -2; offset <= 2; offset++)
+      store64_behind_credits(offset, 32'h000F_0000 + 32'(offset + 2) * 32'h0001_0000);
+    wait_holds_over();
+    set_timeout(TIMEOUT_RESET);
+    finish_run();
+  endtask
+
   // While set, an AW offered must be taken within AW_WAIT_LIMIT cycles whenever AW_OPEN_LIMIT writes or fewer are
   // outstanding, which leaves store entries free even with one of them in its timeout hold.
   localparam int AW_WAIT_LIMIT = 64;
@@ -3532,6 +3628,7 @@ module gab_tb;
         "credits": run_credits();
         "timeouts": run_timeouts();
         "timeout_credit_wait": run_timeout_credit_wait();
+        "store64_credit_wait": run_store64_credit_wait();
         "store_entry_hold": run_store_entry_hold();
         "reset_config_phase": run_reset_config_phase();
         "write_rate": run_write_rate();
