@@ -95,9 +95,17 @@ STORE64 at its last flit, which with no credit does not fit in the flit output
 buffer. A B that simply passed the pop would leave ahead of the write's last beat,
 with the ID of the entry's previous write, when the write times out as it takes its
 entry, so the mend waits for the last beat instead. Each entry now keeps a bit from its last W beat, and a done
-entry gives its B once that bit is set (``beba0d9``). The sixteen tests pass on it,
-with coverage and the mutant bars unchanged (27 of 30, 20 of 20, the same three
-survivors). A directed run of its own is not yet in the testbench.
+entry gives its B once that bit is set (``beba0d9``). The bench, coverage and the
+mutant bars pass on it (27 of 30, 20 of 20, the same three survivors). The run
+``store64_credit_wait`` (``4d5d196``, chained to ``timeout_credit_wait``) holds the
+eight credits for 1,000 cycles behind eight reads and checks each write's SLVERR B
+within three ticks and 7 cycles of its acceptance, in AW order. With the store buffer
+of ``f7fecd2`` it fails::
+
+    BENCH FAIL write ID 78 whose store flits wait for a noc_rqo credit had no B 1000 cycles after acceptance, bound 775 (Interface, Timeouts) (clk_core cycle 4610)
+
+and the whole bench with it passes at ``4d5d196``, with coverage at 100 %. The mutants
+were not run again with the new test.
 
 Not run here: the gate-level bench and layout beyond placement of these changes;
 they follow in the twelfth routed run.
