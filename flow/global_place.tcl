@@ -221,7 +221,12 @@ foreach blockage [$block getBlockages] {
 # resizer rebuffering all 104,000 drivers on one thread, and with the 27,000-load scan_en net
 # in play it showed no progress after six. The placement is therefore wirelength driven, and
 # the next stage repairs timing on the legal placement.
-global_placement -density 0.55 -pad_left 1 -pad_right 1
+# Routability-driven mode inflates the cells in bins that its own congestion estimate
+# finds over full. On the tree of beba0d9 the first global route of four overflow rounds
+# left an overflow of 632 with it against 909 without (all of it horizontal, most of it
+# in the columns at the east edges of the store entry and station fences), with setup at
+# -123.2 ps against -462.0 ps at SS (run record Thirteenth routed run).
+global_placement -density 0.55 -pad_left 1 -pad_right 1 -routability_driven
 
 foreach keepout $keepouts {
   lassign $keepout region x1 y1 x2 y2 soft
