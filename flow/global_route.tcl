@@ -40,9 +40,18 @@ set_dont_use $dont_use_cells
 # With the clock on M5 to M7 the trunk wound the same way. With M8 open to the clock
 # the router also put signal nets on M8, which the specification keeps for power (run
 # record Twelfth routed run).
+# M4 keeps 15 % in reserve and M3 25 %. On the thirteenth run's routability-driven tree
+# the first route with 25 % on M4 ended its 20 iterations at an overflow of 61 (45 on
+# M7, 12 on M6) after 43 minutes, with setup at -288.9 ps at SS and the west trunk net's
+# guides at 327 um for a 153 um span. With 15 % it had no overflow after 33 minutes, 4 %
+# less wirelength, setup at -191.2 ps and hold at -49.4 ps at FF against -69.7 ps. The
+# overflow of its four-round route was horizontal only, in the columns at the east edges
+# of the store entry and station fences, where the fenced cells that drive cells
+# outside gather (run record Thirteenth routed run).
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3-M4 0.25
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5-M7 0.05
 
 # clock nets of up to six pins whose guides run well over the pins' half perimeter
