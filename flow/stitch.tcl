@@ -143,8 +143,22 @@ set stitched 0
 set tie_nets {}
 foreach entry $chains {
   lassign $entry chain domain order
-  if {[leading_first_stage $order] && [llength $order] > 1} {
-    set order [lreplace $order 0 1 [lindex $order 1] [lindex $order 0]]
+  # The first single register of the chain moves to its head. Swapping the first two
+  # units alone left chain 30 beginning on a first stage on the routability-driven
+  # placement of the thirteenth routed run, where the ring chain's first two units
+  # were both synchronizer pairs.
+  if {[leading_first_stage $order]} {
+    set single -1
+    for {set index 1} {$index < [llength $order]} {incr index} {
+      if {[llength [lindex $order $index 2]] == 1} {
+        set single $index
+        break
+      }
+    }
+    if {$single < 0} {
+      fail "chain $chain holds only synchronizer pairs"
+    }
+    set order [linsert [lreplace $order $single $single] 0 [lindex $order $single]]
   }
   set registers {}
   foreach unit $order {
