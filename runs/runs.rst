@@ -24,8 +24,11 @@ Row place-17 is a trial placement of an intermediate merge of the fault mends th
 was not kept. Rows grt-22 and grt-23 are first global routes of the twelfth run's tree,
 before repair, with the clock nets on M6 and M7 and on M5 to M7, which were stopped,
 and row grt-24 is the global route stage with the clock on M5 to M8, which put signal
-nets on M8 and was not kept. Rows place-20 and cts-12 are a trial of the thirteenth
-run's commit with a routability-driven global placement, which is not committed.
+nets on M8 and was not kept. Rows place-20 and cts-12 are the thirteenth run's
+placement and tree with a routability-driven global placement, made before that
+change was committed, and rows place-19 and cts-11 the same stages without it. Row
+grt-25 is the first global route of that tree with 25 % of M4 in reserve, before
+repair, which was stopped, and row grt-26 the global route stage with 15 %.
 
 ========= ======= ============ ==== ====== ====== ====== ======== ===== ======== ==================
 run       commit  stage        TAGS WNS ps TNS ns hold   overflow DRC   area um2 record
@@ -111,6 +114,8 @@ grt-23    ae471da global route 128  -430.4 -466.9 -206.6 38       .     .       
 grt-24    1247bcd global route 128  20.4   0.0    -11.3  0        .     35,833   Twelfth routed run
 place-19  beba0d9 placement    128  -3.1   -0.003 .      .        .     34,026   Thirteenth routed run
 cts-11    beba0d9 clock tree   128  -13.0  -0.396 3.7    .        .     35,143   Thirteenth routed run
-place-20  .       placement    128  0.1    0.0    .      .        .     34,005   Thirteenth routed run
-cts-12    .       clock tree   128  -8.4   -0.040 4.5    .        .     35,080   Thirteenth routed run
+place-20  62b8222 placement    128  0.1    0.0    .      .        .     34,005   Thirteenth routed run
+cts-12    62b8222 clock tree   128  -8.4   -0.040 4.5    .        .     35,080   Thirteenth routed run
+grt-25    62b8222 global route 128  -288.9 -114.1 -69.7  61       .     .        Thirteenth routed run
+grt-26    fc27743 global route 128  20.1   0.0    5.1    0        .     35,917   Thirteenth routed run
 ========= ======= ============ ==== ====== ====== ====== ======== ===== ======== ==================
