@@ -48,12 +48,16 @@ if {$pass == 1} {
   set lines [split [string trim [read $file]] "\n"]
   close $file
 }
+# Instance names keep their escapes (u_rsi.g_entry\[1\]...), so a line is split at its
+# blanks and not read as a Tcl list, which would drop the backslashes: read as a list,
+# the first gated leaf driver that the balance resized was not found by its name.
 foreach line $lines {
   if {$line eq ""} continue
-  if {[llength $line] != 3} {
+  set fields [regexp -all -inline {\S+} $line]
+  if {[llength $fields] != 3} {
     fail "eco route: unparsed line '$line' of 5_3_clock_sizes.txt"
   }
-  lassign $line name old new
+  lassign $fields name old new
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
     fail "eco route: $name is not a $old as 5_3_clock_sizes.txt says"
