@@ -118,4 +118,5 @@ place-20  62b8222 placement    128  0.1    0.0    .      .        .     34,005  
 cts-12    62b8222 clock tree   128  -8.4   -0.040 4.5    .        .     35,080   Thirteenth routed run
 grt-25    62b8222 global route 128  -288.9 -114.1 -69.7  61       .     .        Thirteenth routed run
 grt-26    fc27743 global route 128  20.1   0.0    5.1    0        .     35,917   Thirteenth routed run
+drt-11    fc27743 detail route 128  .      .      .      .        0     .        Thirteenth routed run
 ========= ======= ============ ==== ====== ====== ====== ======== ===== ======== ==================

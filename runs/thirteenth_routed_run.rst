@@ -9,6 +9,10 @@ one change, ``global_placement -routability_driven``, to judge at the first glob
 route whether a routability-driven placement leaves the middle of the band room
 enough for the clock trunk (run record Twelfth routed run, Global route on M6 and
 M7). That change is committed at ``62b8222``, and the run went on from its tree.
+From the global route on, that worktree's flow files are those of ``5bf8ee5`` but
+for the comments that ``62b8222`` and ``fc27743`` added and the stitch stage of
+``02a1685``; its bench files and signoff/pending were brought to the head's before
+any sign-off step, which touches no stage's inputs.
 
 Synthesis
 ---------
@@ -170,6 +174,87 @@ passes. This run's own stitch stage ran before that change, so its databases kee
 chain 30 as first stitched, and a ``make`` at ``02a1685`` or later does not give
 this run's databases.
 
+Detailed route
+--------------
+
+``make build/gab/6_final.gds THREADS=12`` went on from the global route. The
+detailed route ended without violations in 79 minutes, with a peak of 28.2 GB, and
+the antenna check found none::
+
+  [INFO DRT-0199]   Number of violations = 45625.
+  [INFO DRT-0199]   Number of violations = 8684.
+  ...
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO ANT-0002] Found 0 net violations.
+
+It laid 1,980,327 um of wire (M2 233,899, M3 516,354, M4 482,285, M5 304,048, M6
+359,160 and M7 84,578 um, none on M8 and M9) and 1,796,150 vias. Row drt-11 gives
+the stage's figures.
+
+Clock on the detailed route
+---------------------------
+
+The ECO route stage's clock balance read the core clock on the extraction of the
+detailed route at SS (no derates), and left it at 102.9 ps of skew with the latest
+register at 361.8 ps, against 80 and 350 ps in the specification::
+
+  clock balance before: 27029 sinks, mean 298.9 ps, earliest 249.0 ps, latest 354.1 ps, skew 105.2 ps
+  clock balance trunk and taps sized (20 changed): 27029 sinks, mean 306.3 ps, earliest 258.8 ps, latest 359.0 ps, skew 100.1 ps
+  clock balance leaves sized (253 early and 267 late changed): 27029 sinks, mean 306.0 ps, earliest 258.8 ps, latest 361.8 ps, skew 102.9 ps
+
+The same extraction, read by a one-off session on the detailed route before the
+balance's sizes, puts the spread in the west half of the trunk. Output arrival of
+each trunk buffer and mean arrival of its registers:
+
+=============================== ========== ============ ================
+buffers                         place      output       registers' mean
+=============================== ========== ============ ================
+``clk_core_trunk_0_0``, west    x 250.6    53.5 ps      345.7 ps
+``clk_core_trunk_0_1``, east    x 250.6    53.2 ps      291.2 ps
+``clk_core_trunk_1_0`` and      x 126.4    169.0 ps     340.5 and
+``_1_1``, west                                          350.3 ps
+``clk_core_trunk_1_2`` and      x 374.8    121.5 ps     289.8 and
+``_1_3``, east                                          292.3 ps
+taps 0 to 7, west               x 64, 188  212 to 218   339 to 360 ps
+taps 8 to 16, east              x 312, 437 157 to 161   280 to 302 ps
+=============================== ========== ============ ================
+
+The west net of the first trunk level, ``clk_core_trunk_0_0`` (from x 250.6, y 90.5
+to x 126.4, y 62.4 um), takes 115 ps against the east one's 68 ps. Its guides ran
+279 um for a 153 um span after the global route's overflow iterations, and its
+straight run would cross the columns at the east edges of the store entry and
+station fences where the overflow was. The west half's registers arrive about 55 ps
+after the east half's, which is most of the skew, and no buffer size mends a wire
+that is 80 % too long.
+
+ECO route stage
+---------------
+
+The stage's first pass stopped at once on the balance's list of resized clock cells::
+
+  ERROR: eco route: u_rsi.g_entry[1].u_entry_gate.u_cell is not a ICGx5_ASAP7_75t_SL as 5_3_clock_sizes.txt says
+
+The list keeps the escapes of instance names (``u_rsi.g_entry\[1\]...``), and the
+stage read each line as a Tcl list, which drops them, so it did not find the first
+gated leaf driver that the balance had resized; on the tenth run's database the
+balance had resized no leaf driver. Since ``5bf8ee5`` the stage splits each line at
+its blanks, and the stage was started again from its extraction with that change.
+The balance chose the same 540 sizes, and the first pass then read, on the
+extraction of the detailed route with those sizes applied (12 threads)::
+
+  eco route extracted: setup wns -22.8 ps, tns -95.7 ps at ss; hold wns -6.3 ps, tns -25.3 ps at ff; hold wns 16.6 ps at ss
+  eco route changed nets estimated: shift mode hold wns -17.2 ps, tns -42.4 ps at ff; hold wns 16.6 ps at ss
+  eco route hold repair: setup wns -22.8 ps, tns -95.7 ps at ss; hold wns 3.1 ps, tns 0.0 ps at ff; hold wns 17.4 ps at ss
+  eco route hold repair: shift mode hold wns 3.1 ps, tns 0.0 ps at ff; hold wns 17.4 ps at ss
+
+It kept 510 of 511 nets on paths under 20 ps of setup slack out of its electrical
+repair, legalized 686 new or resized cells and gave 1,111 nets to the detailed
+router, which stopped with DRT-1231 at ``u_target.g_entry\[36\].entry_q\[3\]``
+(scan enable) on its first try and went on with that net's wires taken off as well.
+The pass's detailed route was still running when the session's runs were stopped,
+so the stage has to start again from its extraction; the detailed route of
+``5_2_route.odb`` is kept.
+
 Latencies on the synthesized netlist
 ------------------------------------
 
@@ -183,5 +268,6 @@ This is the netlist before placement, not the final one.
 Not yet run
 -----------
 
-The detailed route, the ECO stage, the final database, sign-off, the own scripts
-and the netlist bench on the final netlist.
+The ECO route stage to its end (both passes), the ECO stage's threshold swaps, the
+final database, sign-off in both modes, the own scripts and the netlist bench on the
+final netlist.
