@@ -137,16 +137,16 @@ proc balance_clock_tree {} {
   clock_balance_report "before" $all
 
   # trunk and tap buffers, level by level
-  set levels [list {} {} {}]
+  set levels [list {} {} {} {}]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[regexp {^clk_core_trunk_(\d+)_\d+$} $name -> depth]} {
-      if {$depth > 1} {
+      if {$depth > 2} {
         fail "clock balance: trunk level $depth is not known"
       }
       lset levels $depth [concat [lindex $levels $depth] [list $inst]]
     } elseif {[regexp {^clk_core_tap_\d+$} $name]} {
-      lset levels 2 [concat [lindex $levels 2] [list $inst]]
+      lset levels 3 [concat [lindex $levels 3] [list $inst]]
     }
   }
   set changed 0

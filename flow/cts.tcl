@@ -176,6 +176,15 @@ puts "clk_core: $index sram leaf buffers"
 # The trunk nets carry no non-default rule, because global routing dropped a double
 # width and spacing rule here one net at a time and restarted its iterations for each
 # (GRT-0273).
+# Each first-level run passes a second buffer. The west run would cross the columns at
+# the east edges of the store entry and station fences, whose M6 tracks are nearly full
+# from y 48 um to the north core edge, and global routing wound it to 279 um of guides
+# for a 153 um span, 115 ps against the east run's 68 ps, which left the west registers
+# about 55 ps late (run record Thirteenth routed run). Its buffer therefore stands in the
+# cells between the pin channels east of the payload macro, 40 um above the south core
+# edge, so that its wires cross those columns over the macro, where M6 is less than half
+# used. The east run's buffer stands on the east line, east of the request queue fence,
+# so that both sides pass the same number of buffers.
 proc trunk_buffer {name master x y input} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block $master $name]
@@ -195,6 +204,10 @@ set tap_count 8
 set tap_pitch [expr {double([$core dx]) / $tap_count}]
 set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 
+set waypoints [list \
+  [list [expr {219.0 * $dbu}] [expr {[$core yMin] + 40 * $dbu}]] \
+  [list [expr {330.0 * $dbu}] $east_y]]
+
 set pin_box [lindex [[lindex [[lindex [$root_net getBTerms] 0] getBPins] 0] getBoxes] 0]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set drop [trunk_buffer clk_core_root $trunk_master $pin_x [expr {[$core yMax] - 2 * $dbu}] $root_net]
@@ -211,12 +224,17 @@ while {2 * [llength $level] < $tap_count} {
       set name clk_core_trunk_${depth}_[llength $next]
       set next_x [expr {$x + $side * $span}]
       set next_y [expr {$next_x < $root_x ? $west_y : $east_y}]
-      lappend next [list $next_x $next_y [trunk_buffer $name $trunk_master $x $y $net]]
+      set out [trunk_buffer $name $trunk_master $x $y $net]
+      if {$depth == 0} {
+        lassign [lindex $waypoints [llength $next]] way_x way_y
+        set out [trunk_buffer clk_core_trunk_1_[llength $next] $trunk_master $way_x $way_y $out]
+      }
+      lappend next [list $next_x $next_y $out]
     }
   }
   set level $next
   set span [expr {$span / 2}]
-  incr depth
+  incr depth [expr {$depth == 0 ? 2 : 1}]
 }
 
 # leaf drivers to the nearest tap
