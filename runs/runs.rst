@@ -28,7 +28,10 @@ nets on M8 and was not kept. Rows place-20 and cts-12 are the thirteenth run's
 placement and tree with a routability-driven global placement, made before that
 change was committed, and rows place-19 and cts-11 the same stages without it. Row
 grt-25 is the first global route of that tree with 25 % of M4 in reserve, before
-repair, which was stopped, and row grt-26 the global route stage with 15 %.
+repair, which was stopped, and row grt-26 the global route stage with 15 %. Rows
+place-21 and cts-13 are the fourteenth run's, from an empty build folder at 12
+threads, the tree with a buffer on each first-level trunk run, and row grt-27 the
+global route stage on that tree.
 
 ========= ======= ============ ==== ====== ====== ====== ======== ===== ======== ==================
 run       commit  stage        TAGS WNS ps TNS ns hold   overflow DRC   area um2 record
@@ -119,4 +122,7 @@ cts-12    62b8222 clock tree   128  -8.4   -0.040 4.5    .        .     35,080  
 grt-25    62b8222 global route 128  -288.9 -114.1 -69.7  61       .     .        Thirteenth routed run
 grt-26    fc27743 global route 128  20.1   0.0    5.1    0        .     35,917   Thirteenth routed run
 drt-11    fc27743 detail route 128  .      .      .      .        0     .        Thirteenth routed run
+place-21  195fa66 placement    128  0.1    0.0    .      .        .     34,005   Fourteenth routed run
+cts-13    a9514b8 clock tree   128  -5.9   -0.050 4.0    .        .     35,079   Fourteenth routed run
+grt-27    a9514b8 global route 128  20.1   0.0    5.0    0        .     35,820   Fourteenth routed run
 ========= ======= ============ ==== ====== ====== ====== ======== ===== ======== ==================
