@@ -30,8 +30,9 @@ change was committed, and rows place-19 and cts-11 the same stages without it. R
 grt-25 is the first global route of that tree with 25 % of M4 in reserve, before
 repair, which was stopped, and row grt-26 the global route stage with 15 %. Rows
 place-21 and cts-13 are the fourteenth run's, from an empty build folder at 12
-threads, the tree with a buffer on each first-level trunk run, and row grt-27 the
-global route stage on that tree.
+threads, the tree with a buffer on each first-level trunk run, rows grt-27 and
+drt-12 the global and detailed route stages on that tree, and row final-14 the
+flow's extracted figures of its final stage, not sign-off's.
 
 ========= ======= ============ ==== ====== ====== ====== ======== ===== ======== ==================
 run       commit  stage        TAGS WNS ps TNS ns hold   overflow DRC   area um2 record
@@ -125,4 +126,6 @@ drt-11    fc27743 detail route 128  .      .      .      .        0     .       
 place-21  195fa66 placement    128  0.1    0.0    .      .        .     34,005   Fourteenth routed run
 cts-13    a9514b8 clock tree   128  -5.9   -0.050 4.0    .        .     35,079   Fourteenth routed run
 grt-27    a9514b8 global route 128  20.1   0.0    5.0    0        .     35,820   Fourteenth routed run
+drt-12    a9514b8 detail route 128  .      .      .      .        0     .        Fourteenth routed run
+final-14  a9514b8 final        128  1.6    0.0    3.0    .        0     35,834   Fourteenth routed run
 ========= ======= ============ ==== ====== ====== ====== ======== ===== ======== ==================
