@@ -39,8 +39,9 @@ rename_shared_nets $block "eco route"
 set reports $build/reports
 file mkdir $reports
 
-# clock cells resized by flow/eco_clock.tcl, which count below as resized cells of this
-# stage: they are legalized, and the nets at their pins are routed again
+# clock cells resized by flow/eco_clock.tcl and flow/eco_clock_slew.tcl, which count
+# below as resized cells of this stage: they are legalized, and the nets at their pins
+# are routed again
 set clock_sizes [dict create]
 set lines {}
 if {$pass == 1} {
@@ -65,7 +66,7 @@ foreach line $lines {
   $inst swapMaster [[ord::get_db] findMaster $new]
   dict set clock_sizes $name $old
 }
-puts "eco route: pass $pass, [dict size $clock_sizes] clock cells resized by the clock balance"
+puts "eco route: pass $pass, [dict size $clock_sizes] clock cells resized by the clock balance and the clock slew repair"
 
 # parasitics from flow/eco_extract.tcl, before and after the constraints, as in
 # flow/eco.tcl

@@ -5,7 +5,8 @@ PYTHON ?= python3
 SIGNOFF ?= signoff run signoff/gab.toml
 ORFS_FLOW ?= /opt/orfs/flow
 OPENROAD ?= openroad
-THREADS ?= 8
+# The flow's runs repeat exactly at a fixed thread count; the recorded runs use 12.
+THREADS ?= 12
 TAGS ?= 128
 GAB := $(BUILD)/gab
 STAMPS := $(GAB)/stamps
@@ -148,7 +149,7 @@ clock-report: $(GAB)/5_cts.odb
 # routing
 GRT_INPUTS = $(STAMPS)/cts.hash flow/common.tcl flow/modes.tcl flow/global_route.tcl constraints/func.sdc constraints/shift.sdc
 DRT_INPUTS = $(STAMPS)/grt.hash flow/common.tcl flow/detail_route.tcl
-ECO_ROUTE_INPUTS = $(STAMPS)/drt.hash flow/common.tcl flow/modes.tcl flow/names.tcl flow/eco_extract.tcl flow/clock_balance.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/eco_route_drt.tcl constraints/func.sdc constraints/shift.sdc
+ECO_ROUTE_INPUTS = $(STAMPS)/drt.hash flow/common.tcl flow/modes.tcl flow/names.tcl flow/eco_extract.tcl flow/clock_balance.tcl flow/eco_clock.tcl flow/eco_clock_slew.tcl flow/eco_route.tcl flow/eco_route_drt.tcl constraints/func.sdc constraints/shift.sdc
 ECO_INPUTS = $(STAMPS)/eco_route.hash flow/common.tcl flow/names.tcl flow/eco.tcl flow/hold_swaps.tcl flow/eco_hold.tcl flow/eco_apply.tcl scripts/check_wires.tcl constraints/func.sdc constraints/shift.sdc
 FINAL_INPUTS = $(STAMPS)/eco.hash flow/common.tcl flow/names.tcl flow/final.tcl constraints/func.sdc
 
@@ -194,6 +195,7 @@ $(GAB)/5_3_route.odb: $(STAMPS)/eco_route.hash $(GAB)/5_2_route.odb
 	rm -f $(GAB)/5_3_clock_sizes.txt $(GAB)/5_3_route_1.odb
 	GAB_ECO_PASS=1 $(OPENROAD_RUN) flow/eco_extract.tcl 2>&1 | tee $(GAB)/logs/5_3_eco_extract_1.log
 	$(OPENROAD_RUN) flow/eco_clock.tcl 2>&1 | tee $(GAB)/logs/5_3_eco_clock.log
+	$(OPENROAD_RUN) flow/eco_clock_slew.tcl 2>&1 | tee $(GAB)/logs/5_3_eco_clock_slew.log
 	$(call eco_route_pass,1)
 	mv $(GAB)/5_3_route.odb $(GAB)/5_3_route_1.odb
 	GAB_ECO_PASS=2 $(OPENROAD_RUN) flow/eco_extract.tcl 2>&1 | tee $(GAB)/logs/5_3_eco_extract_2.log
