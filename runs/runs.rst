@@ -32,7 +32,9 @@ repair, which was stopped, and row grt-26 the global route stage with 15 %. Rows
 place-21 and cts-13 are the fourteenth run's, from an empty build folder at 12
 threads, the tree with a buffer on each first-level trunk run, rows grt-27 and
 drt-12 the global and detailed route stages on that tree, and row final-14 the
-flow's extracted figures of its final stage, not sign-off's.
+flow's extracted figures of its final stage, not sign-off's. Row final-15 gives the
+fifteenth run's final stage on the flow's extraction, and row sign-15 sign-off's
+figures on the same database, with the area of cells and macros as sign-off counts it.
 
 ========= ======= ============ ==== ====== ====== ====== ======== ===== ======== ==================
 run       commit  stage        TAGS WNS ps TNS ns hold   overflow DRC   area um2 record
@@ -128,4 +130,6 @@ cts-13    a9514b8 clock tree   128  -5.9   -0.050 4.0    .        .     35,079  
 grt-27    a9514b8 global route 128  20.1   0.0    5.0    0        .     35,820   Fourteenth routed run
 drt-12    a9514b8 detail route 128  .      .      .      .        0     .        Fourteenth routed run
 final-14  a9514b8 final        128  1.6    0.0    3.0    .        0     35,834   Fourteenth routed run
+final-15  29e58e7 final        128  1.6    0.0    3.0    .        0     35,834   Fifteenth routed run
+sign-15   29e58e7 sign-off     128  1.6    0.0    3.0    .        0     35,631   Fifteenth routed run
 ========= ======= ============ ==== ====== ====== ====== ======== ===== ======== ==================
