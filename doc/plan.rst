@@ -455,23 +455,23 @@ ends, which reach west to 427.0 north of the store pair).
 ================ ===== ================================================ ============== ===== ========
 bus              width from, to                                         layers         share measured
 ================ ===== ================================================ ============== ===== ========
-reorder read     512   slot macros, serializer                          M4, M5, M6     70    70
-R beats          139   serializer, CPU port R registers                 M4, M5, M6     70    90
-request out      297   translate and store flit output, request out     M4, M5, M6     70    81
+reorder read     512   slot macros, serializer                          M4, M5, M6     70    65
+R beats          139   serializer, CPU port R registers                 M4, M5, M6     70    87
+request out      297   translate and store flit output, request out     M4, M5, M6     70    82
                        register
-response in      297   response-in buffer, response station, reorder    M4, M5, M6     70    79
+response in      297   response-in buffer, response station, reorder    M4, M5, M6     70    87
                        write hold and slot macros
-request in       297   request-in buffer, request-in station, target    M4, M5, M6     70    73
+request in       297   request-in buffer, request-in station, target    M4, M5, M6     70    75
                        decode and queue
-response out     297   response data macros, target output, response    M4, M5, M6     70    84
+response out     297   response data macros, target output, response    M4, M5, M6     70    83
                        out register
-store data       145   CPU port W registers, W assembly, store macros,  M4, M5, M6     70    84
+store data       145   CPU port W registers, W assembly, store macros,  M4, M5, M6     70    83
                        store flit output
-target payload   256   payload register, payload macros, memory write   M4, M5, M6     70    74
+target payload   256   payload register, payload macros, memory write   M4, M5, M6     70    71
                        buffer
-mem              706   target port registers, south edge                M5, M6, M7     70    82
-cpu              426   west edge, CPU port skid registers               M3, M4, M5, M6 70    91
-segment write    137   core control, segment macros                     M4, M5, M6     70    79
+mem              706   target port registers, south edge                M5, M6, M7     70    77
+cpu              426   west edge, CPU port skid registers               M3, M4, M5, M6 70    95
+segment write    137   core control, segment macros                     M4, M5, M6     70    86
 ================ ===== ================================================ ============== ===== ========
 
 The nets of a bus are those on the path of least slack to each endpoint of each of
@@ -483,8 +483,8 @@ the target macros on M5 and M7, since M1 to M4 are blocked there. The CPU port
 registers stand in a column 7 um wide along the whole west edge, beside their 426
 pins, so the ``cpu`` bus runs north and south between a pin and its register. At
 global route 107 of its nets were longer than 25 um, with a third of their wiring
-on M3, so M3 is one of its layers. The measured column gives the share at global
-route (Results).
+on M3, so M3 is one of its layers. The measured column gives the share on the final
+database (Results).
 
 Register groups
 ~~~~~~~~~~~~~~~
@@ -499,39 +499,39 @@ channel ends. Cell names are those of the synthesized netlist, in which a regist
 inside a module is named after the module instance, and a register that drives a
 module output takes the name of that output (``out_address`` of ``gab_translate``
 appears as ``u_translate.load_addr``). The placed column gives the span of the
-origins in the globally placed design (Results).
+origins in the final database (Results).
 
 ============== ===================== ======================================== ============== ==============
 bus            registers             cells                                    x (um)         placed (um)
 ============== ===================== ======================================== ============== ==============
 reorder read   slot macros           ``u_reorder.u_sram_slot_*``              93.4 to 154.2  93.4 to 124.1
-reorder read   serializer            ``u_reorder.g_entry*.data*``             93.4 to 154.2  96.0 to 134.4
+reorder read   serializer            ``u_reorder.g_entry*.data*``             93.4 to 154.2  96.0 to 136.5
 R beats        R output registers    ``u_cpu_port.r_slot_*``                  2.2 to 47.8    2.4 to 7.7
-request out    translate output      ``u_translate.load_*``                   47.8 to 93.4   84.1 to 89.2
-request out    request station       ``u_request_station.*``                  154.2 to 199.9 161.4 to 192.6
-request out    store flit output     ``u_store_buffer.flit_slot_*``           355.6 to 499.0 417.0 to 447.6
-request out    request out register  ``u_rqo.noc_*``                          427.0 to 499.0 450.4 to 497.4
+request out    translate output      ``u_translate.load_*``                   47.8 to 93.4   84.0 to 89.2
+request out    request station       ``u_request_station.*``                  154.2 to 199.9 157.1 to 192.6
+request out    store flit output     ``u_store_buffer.flit_slot_*``           355.6 to 499.0 417.0 to 447.7
+request out    request out register  ``u_rqo.noc_*``                          427.0 to 499.0 450.4 to 496.2
 response in    response-in buffer    ``u_rsi.g_entry*``                       427.0 to 499.0 430.1 to 497.4
-response in    response station      ``u_response_station.*``                 154.2 to 199.9 155.2 to 192.5
+response in    response station      ``u_response_station.*``                 154.2 to 199.9 155.5 to 192.5
 response in    write hold            ``u_reorder.hold_*``                     93.4 to 154.2  142.1 to 152.2
 request in     request-in buffer     ``u_rqi.g_entry*``                       427.0 to 499.0 450.0 to 497.4
-request in     request-in station    ``u_request_in_station.*``               355.6 to 427.0 360.2 to 396.6
+request in     request-in station    ``u_request_in_station.*``               355.6 to 427.0 360.3 to 396.6
 request in     request queue         ``u_target.u_request_queue.g_slot*``     174.5 to 499.0 255.0 to 318.7
-response out   target output         ``u_target.u_response.u_output.*``       174.5 to 499.0 298.9 to 328.4
-response out   response out register ``u_rso.noc_*``                          427.0 to 499.0 450.4 to 496.2
-store data     W registers           ``u_cpu_port.w_slot_*``                  2.2 to 47.8    2.4 to 6.9
+response out   target output         ``u_target.u_response.u_output.*``       174.5 to 499.0 294.8 to 328.6
+response out   response out register ``u_rso.noc_*``                          427.0 to 499.0 450.4 to 495.6
+store data     W registers           ``u_cpu_port.w_slot_*``                  2.2 to 47.8    2.4 to 7.5
 store data     W assembly            ``u_store_buffer.g_lane*``               355.6 to 499.0 385.1 to 415.5
                                      ``u_store_buffer.assembly_strobe*``
 store data     store macros          ``u_store_buffer.u_sram_store_*``        355.6 to 499.0 355.6 to 412.9
-target payload payload register      ``u_target.u_decode.payload_data*``      174.5 to 355.6 212.0 to 233.7
+target payload payload register      ``u_target.u_decode.payload_data*``      174.5 to 355.6 211.9 to 233.7
 target payload payload macros        ``u_target.u_sram_payload_*``            174.5 to 355.6 174.5 to 231.8
 target payload memory write buffer   ``u_target.u_write_data.*``              174.5 to 355.6 195.0 to 243.6
-mem            address registers     ``u_target.mem_a*``                      174.5 to 355.6 260.1 to 270.4
+mem            address registers     ``u_target.mem_a*``                      174.5 to 355.6 260.1 to 271.0
 mem            read data register    ``u_target.read_data*``                  174.5 to 355.6 295.1 to 324.5
 cpu            skid registers        ``u_cpu_port.ar_slot_*``                 2.2 to 47.8    2.4 to 7.7
                                      ``u_cpu_port.aw_slot_*``
                                      ``u_cpu_port.b_slot_*``
-segment write  segment write         ``u_core_ctrl.seg_write_*``              47.8 to 93.4   52.1 to 78.6
+segment write  segment write         ``u_core_ctrl.seg_write_*``              47.8 to 93.4   52.3 to 78.6
 ============== ===================== ======================================== ============== ==============
 
 Crossings
@@ -548,12 +548,12 @@ step sideways on M6 from the narrow register fences to pins spread along a whole
 pair. The channel itself must be free of macros. Inside the reorder field the read
 bus leaves the slot macros in their shared pin channels (110.1 to 124.1 um) and
 reaches the serializer in the band, so it crosses nothing. The measured column
-gives the share at global route (Results).
+gives the share on the final database (Results).
 
 ============== ============= ============== ============= =============== ========
 bus            field         x (um)         channel y     over the macros measured
 ============== ============= ============== ============= =============== ========
-R beats        lookup field  49.7 to 86.4   23.8 to 81.1  M6              99.7
+R beats        lookup field  49.7 to 86.4   23.8 to 81.1  M6              100.0
 request out    reorder field 93.4 to 140.9  45.8 to 79.5  M6              100.0
 request out    east field    174.5 to 446.2 49.0 to 123.1 M6              100.0
 response in    east field    174.5 to 446.2 49.0 to 123.1 M6              100.0
@@ -617,50 +617,44 @@ destination.
 ============== ================= ====================================== ====================================== ====== ========
 bus            stage             from                                   to                                     budget measured
 ============== ================= ====================================== ====================================== ====== ========
-reorder read   read edge 3 to 4  ``u_reorder.u_sram_slot_*``            ``u_reorder.g_entry*``                 600    284
-R beats        read edge 4 to 5  ``u_reorder.g_entry*``                 ``u_cpu_port.r_slot_*``                900    768
-request out    edge 3 to 4       ``u_translate.*``                      ``u_request_station.*``                900    508
-request out    edge 4 to 5       ``u_request_station.*``                ``u_rqo.*``                            900    782
-request out    store flits       ``u_store_buffer.flit_slot_*``         ``u_rqo.*``                            600    248
-request out    to the port       ``u_rqo.*``                            ``noc_rqo_*``                          500    277
-response in    from the port     ``noc_rsi_*``                          ``u_rsi.*``                            500    410
-response in    edge 0 to 1       ``u_rsi.*``                            ``u_response_station.*``               900    1017
-response in    edge 1 to 2       ``u_response_station.*``               ``u_reorder.*``                        900    1057
-response in    acknowledgements  ``u_rsi.*``                            ``u_store_buffer.ack_*``               900    913
-request in     from the port     ``noc_rqi_*``                          ``u_rqi.*``                            500    393
-request in     buffer to station ``u_rqi.*``                            ``u_request_in_station.*``             900    760
-request in     station to target ``u_request_in_station.*``             ``u_target.*``                         900    706
-response out   data macros       ``u_target.u_sram_response_*``         ``u_target.u_response.u_output.*``     900    529
-response out   output register   ``u_target.u_response.u_output.*``     ``u_rso.*``                            600    531
-response out   to the port       ``u_rso.*``                            ``noc_rso_*``                          500    305
-store data     W beats           ``u_cpu_port.w_slot_*``                ``u_store_buffer.*``                   900    735
-store data     macro write       ``u_store_buffer.g_lane*``             ``u_store_buffer.u_sram_store_*``      600    398
-store data     macro read        ``u_store_buffer.u_sram_store_*``      ``u_store_buffer.flit_slot_*``         600    611
-target payload macro write       ``u_target.u_decode.payload_data*``    ``u_target.u_sram_payload_*``          600    472
-target payload macro read        ``u_target.u_sram_payload_*``          ``u_target.u_write_data.*``            600    612
-mem            to the port       ``u_target.*``                         ``mem_*``                              420    323
-mem            from the port     ``mem_*``                              ``u_target.*``                         420    292
-mem            response write    ``u_target.read_data*``                ``u_target.u_sram_response_*``         600    408
-cpu            from the port     ``cpu_*``                              ``u_cpu_port.*``                       600    487
-cpu            to the port       ``u_cpu_port.*``                       ``cpu_*``                              600    262
-segment write  macro write       ``u_core_ctrl.seg_write_*``            ``u_translate.u_sram_segment_*``       600    555
+reorder read   read edge 3 to 4  ``u_reorder.u_sram_slot_*``            ``u_reorder.g_entry*``                 600    283
+R beats        read edge 4 to 5  ``u_reorder.g_entry*``                 ``u_cpu_port.r_slot_*``                900    770
+request out    edge 3 to 4       ``u_translate.*``                      ``u_request_station.*``                900    533
+request out    edge 4 to 5       ``u_request_station.*``                ``u_rqo.*``                            900    764
+request out    store flits       ``u_store_buffer.flit_slot_*``         ``u_rqo.*``                            600    259
+request out    to the port       ``u_rqo.*``                            ``noc_rqo_*``                          500    283
+response in    from the port     ``noc_rsi_*``                          ``u_rsi.*``                            500    427
+response in    edge 0 to 1       ``u_rsi.*``                            ``u_response_station.*``               900    693
+response in    edge 1 to 2       ``u_response_station.*``               ``u_reorder.*``                        900    435
+response in    acknowledgements  ``u_rsi.*``                            ``u_store_buffer.ack_*``               900    672
+request in     from the port     ``noc_rqi_*``                          ``u_rqi.*``                            500    405
+request in     buffer to station ``u_rqi.*``                            ``u_request_in_station.*``             900    498
+request in     station to target ``u_request_in_station.*``             ``u_target.*``                         900    922
+response out   data macros       ``u_target.u_sram_response_*``         ``u_target.u_response.u_output.*``     900    661
+response out   output register   ``u_target.u_response.u_output.*``     ``u_rso.*``                            600    495
+response out   to the port       ``u_rso.*``                            ``noc_rso_*``                          500    303
+store data     W beats           ``u_cpu_port.w_slot_*``                ``u_store_buffer.*``                   900    864
+store data     macro write       ``u_store_buffer.g_lane*``             ``u_store_buffer.u_sram_store_*``      600    474
+store data     macro read        ``u_store_buffer.u_sram_store_*``      ``u_store_buffer.flit_slot_*``         600    596
+target payload macro write       ``u_target.u_decode.payload_data*``    ``u_target.u_sram_payload_*``          600    244
+target payload macro read        ``u_target.u_sram_payload_*``          ``u_target.u_write_data.*``            600    573
+mem            to the port       ``u_target.*``                         ``mem_*``                              420    325
+mem            from the port     ``mem_*``                              ``u_target.*``                         420    355
+mem            response write    ``u_target.read_data*``                ``u_target.u_sram_response_*``         600    278
+cpu            from the port     ``cpu_*``                              ``u_cpu_port.*``                       600    524
+cpu            to the port       ``u_cpu_port.*``                       ``cpu_*``                              600    401
+segment write  macro write       ``u_core_ctrl.seg_write_*``            ``u_translate.u_sram_segment_*``       600    797
 ============== ================= ====================================== ====================================== ====== ========
 
-The measured column gives the stage delay at global route (Results).
+The measured column gives the stage delay on the final database (Results).
 
 Results
 ~~~~~~~
 
-The measured columns come from the flow of commit ``69fc0b3`` (register fences
-during global placement). Its globally placed design, timing-repaired placement and
-clock tree are the same, bit for bit, as those of the development run of this
-floorplan, whose global route gave the same verdicts with stage delays up to 114 ps
-longer. The register spans are those of the globally placed design, and neither
-timing repair, the clock tree nor global route moved a register of a group out of
-its span. The shares, crossings and stage delays were measured at global route,
-on the route guides and with the global router's parasitics at SS and the
-propagated clock tree. The figures of the routed database replace them once
-``make bus-plan`` has run on it.
+The measured columns come from the final database of the sixteenth routed run
+(``d42552a``, run record Sixteenth routed run), read by ``make bus-plan`` with the
+wiring of the routed database and the timing of its final extraction at SS. The
+other rows of the table below show how the check judges the earlier databases.
 
 =========================== ========= ======== ========= ======== ========
 database                    registers layers   crossings stages   run time
@@ -668,30 +662,33 @@ database                    registers layers   crossings stages   run time
 globally placed             25 of 25  not run  not run   not run  1.2 min
 timing-repaired placement   25 of 25  not run  not run   not run  1.2 min
 global route                25 of 25  11 of 11 8 of 8    22 of 27 2.5 min
+final database              25 of 25  10 of 11 8 of 8    25 of 27 .
 request station moved       24 of 25  not run  not run   not run  1.0 min
 =========================== ========= ======== ========= ======== ========
 
+The placed and globally routed rows are those of the flow of commit ``69fc0b3``.
 The last row is the globally placed design with the cells of the request station
 moved 80 um east, which the check must fail and does. Run times are the longest
-seen on two threads, with the parasitics estimated and none extracted.
+seen on two threads, with the parasitics estimated and none extracted; on the final
+database the check extracts the layout first.
 
-Five stages miss their budgets at global route:
+Two stages and one layer share miss on the final database:
 
-- Response in, edge 0 to 1 (1,017 ps). The read pointer of the response-in buffer
-  reaches the selects of its 297-bit read multiplexer through five buffer levels
-  (370 ps), and the selected bit then crosses about 250 um to the response station
-  through four repeaters (300 ps).
-- Response in, edge 1 to 2 (1,057 ps). One bit of the response station's flit
-  reaches the chip enables of the slot macros through four buffers and eleven
-  levels of logic.
-- Response in, acknowledgements (913 ps). The same read pointer, through five
-  buffer levels, drives about ten gates of split logic to the store buffer's
-  acknowledgement registers.
-- Store data, macro read (611 ps), and target payload, macro read (612 ps). The
-  64x256 macros take 240 ps from clock to output at SS, and their read data passes
-  six gates of multiplexing before the register.
+- Request in, station to target (922 ps against 900 ps). The path runs through
+  thirteen cells, seven of them buffers, from the request-in station's flit register
+  to the enable of a request queue slot's clock gate.
+- Segment write, macro write (797 ps against 600 ps). The address of the segment
+  macros is selected between ``seg_write_index`` and the request's address, and the
+  request's address comes from the CPU port's AR and AW pick, which reads
+  ``seg_write_valid`` through ``read_ready``. The path from ``seg_write_valid``
+  therefore passes fourteen cells, among them a BUFx2 that drives ten loads at
+  168 ps of slew. The path meets setup with 214 ps to spare, so timing repair
+  leaves it.
+- Reorder read layers (65 % on M4 to M6 against 70 %). The read bus shares the 14 um
+  pin channel between the slot macro stacks with the slot write data and takes M3
+  and M7 there (run record Bus plan misses).
 
-The two response-in stages together take 2,074 ps against 1,800 ps, so moving the
-response station within its zone cannot close both. The three response-in stages
-need fewer levels of logic between the response-in buffer, the station and the
-slot macros, which is a change of the RTL and not of the floorplan.
+Every stage meets setup at SS. The three response-in stages, which missed their
+budgets at global route in the flow of ``69fc0b3``, pass since the flit receive
+buffers drive their outputs from a register (``df1419e``) and every read response
+flit passes the reorder write-hold register (``3916e9c``).
