@@ -7,22 +7,9 @@ on the east. Its core is inset 2.16 um on all sides. Signals use M1 to M7, and M
 and M9 carry only its power grid. The chip places four copies, one per cluster,
 each with its cluster on the west.
 
-Figures in this document come from four databases. Those marked *provisional* are
-from the clock tree database of run cts-2 (run record First global route), with
-parasitics estimated from the placement. Those marked *final database of fbfbf1d*
-come from the routed and extracted database of the third routed run (run record
-Third routed run), those marked *final database of 85643b9* from that of the fifth
-routed run after the ECO stage's hold swaps (run record Fifth routed run), release
-1.0, and those marked *sixth routed run (14eb37b)* from the final database of the
-sixth routed run (run record Sixth routed run, ``build/gab/6_final.odb``), release
-1.1. The seventh routed run (``452481b``, release 1.2) rebuilt that database with
-eight more threshold swaps for slew, and every figure marked *sixth routed run*
-read the same on it: the clock figures of ``make signoff-scripts`` and ``make
-views``, and the model check of ``make views-check`` (run record Seventh routed
-run). The sign-off command passes on release 1.2 and not on releases 1.0 and 1.1;
-release 1.2 still misses five items of the bus plan check, so no release is signed
-off. The figures are rebuilt by the targets named with them. The chip must not be
-built to a provisional figure.
+Figures in this document come from the final database of the sixteenth routed run
+(``d42552a``, release 1.3, run record Sixteenth routed run), the layout that is
+handed over, unless a row says otherwise. The targets named with them rebuild them.
 
 Views
 -----
@@ -68,10 +55,7 @@ requires. The spans below are those of the floorplan of run cts-2. The first
 routed run moves ``clk_core`` onto its nearest M7 track, the place stage moves
 each ``mem_`` pin below its register (the ``mem_`` row is that of the placed
 design of ``528b42e``), and the abstract gives the exact position of each pin.
-Release 1.2 (``452481b``) predates that move and keeps the floorplan's ``mem_*``
-pins: 400 on M5 at x 248.6 to 286.9 and 306 on M7 at x 248.6 to 287.6. From
-``604605e`` on, every moved ``mem_`` pin is 24 x 84 nm on M5, two M5 tracks from the
-next; before it the pins taken from M7 kept a 32 nm box that broke M5's rules.
+Every moved ``mem_`` pin is 24 x 84 nm on M5, two M5 tracks from the next.
 
 ====== ========================== ===== ===== ========================
 edge   ports                      layer pins  span (um)
@@ -107,38 +91,21 @@ that the specification caps at 350 ps with 80 ps of skew. ``make clock-tree``
 measures it without derates from the committed constraints, whose BUFx4 driver on
 the clock port adds its own delay to those figures.
 
-====== ============ ============= ========= ===================================
-corner mean arrival insertion     skew      source
-====== ============ ============= ========= ===================================
-SS     332.9 ps     469.7 ps      127.2 ps  run cts-2, stock tree, provisional
-TT     .            363.3 ps      102.4 ps  run cts-2, stock tree, provisional
-FF     219.6 ps     305.8 ps      89.5 ps   run cts-2, stock tree, provisional
-SS     274.0 ps     347.8 ps      115.3 ps  final database of fbfbf1d, own trunk
-TT     .            293.5 ps      103.6 ps  final database of fbfbf1d, own trunk
-FF     207.1 ps     266.8 ps      98.4 ps   final database of fbfbf1d, own trunk
-SS     240.4 ps     283.6 ps      59.7 ps   final database of 85643b9, own trunk
-TT     .            233.0 ps      51.1 ps   final database of 85643b9, own trunk
-FF     175.3 ps     209.8 ps      49.3 ps   final database of 85643b9, own trunk
-SS     242.4 ps     296.3 ps      68.7 ps   sixth routed run (14eb37b), own trunk
-TT     .            247.1 ps      62.4 ps   sixth routed run (14eb37b), own trunk
-FF     177.7 ps     223.3 ps      60.1 ps   sixth routed run (14eb37b), own trunk
-====== ============ ============= ========= ===================================
+====== ============ ========= ======
+corner mean arrival insertion skew
+====== ============ ========= ======
+SS     286.3 ps     340.0 ps  73.1 ps
+TT     .            279.1 ps  67.2 ps
+FF     200.2 ps     247.8 ps  64.7 ps
+====== ============ ========= ======
 
-The stock tree missed the specification's insertion at SS and TT and its skew at
-all three corners. The own trunk of the third routed run met the insertion at
-every corner but missed the skew (latest sink ``u_store_buffer.g_slot[13].header_q[0]``,
-earliest ``u_target.head[65]`` at SS), because the router took the trunk's
-east-west runs down to M4. The fifth and sixth routed runs route the clock on M6
-and M7 alone and meet both at every corner. The sixth run's global route keeps 5 %
-of M5 to M7 in reserve instead of 15 %, and its clock nets were routed anew: skew
-at SS rose from 59.7 to 68.7 ps and insertion from 283.6 to 296.3 ps. The chip
-should be built to the sixth run's figures, which release 1.2 repeats. The mean arrivals are those of ``make views``
-(``gab_ss_clocks.txt``, ``gab_ff_clocks.txt``).
+The tree is the one of the plan (Plan, Clocking): an own east-west trunk on M6
+with taps about every 60 um and north-south branches on M7, from which the tree
+builder buffers the registers and SRAM clock pins of each tap. The ECO route stage
+balances the trunk and taps on the extraction of the detailed route.
 
 ``clk_ring`` has no insertion target. Its ports (``ring_*``) have budgets of 1.6 ns
-on each side, and its mean arrival is 157.8 ps at SS and 113.1 ps at FF on the
-sixth routed run's final database (152.0 and 108.0 ps on that of ``85643b9``, 155.0
-and 111.4 ps on that of ``fbfbf1d``, 135.1 and 93.4 ps in run cts-2).
+on each side, and its mean arrival is 220.3 ps at SS and 167.3 ps at FF.
 
 Resets and credits
 ------------------
@@ -186,17 +153,17 @@ The drop of the chip's network down to the bumps adds to the block's own, and th
 two together must stay within the specification's 3 % on each rail. The chip's
 share is what the block's figure leaves.
 
-==== ======= ============================================ ==============================
-rail limit   block's own drop                             chip's share
-==== ======= ============================================ ==============================
-VDD  3 %     2.37 % (estimate for the current grid)       3 % less the block's figure
-VSS  3 %     2.63 % (estimate for the current grid)       3 % less the block's figure
-==== ======= ============================================ ==============================
+==== ======= ================ ===========================
+rail limit   block's own drop chip's share
+==== ======= ================ ===========================
+VDD  3 %     2.72 %           3 % less the block's figure
+VSS  3 %     2.92 %           3 % less the block's figure
+==== ======= ================ ===========================
 
-The figures are OpenROAD's static analysis of the routed database of the Second
-routed run with the current grid built into it, at sign-off's instance power and
-layer resistances (run record Power grid). Sign-off's own ``ir`` check read 8.9 %
-and 10.8 % on that run's earlier grid; it has not yet run on the current one.
+The figures are sign-off's static analysis (``ir``) with the feed points of
+signoff/gab.sources.toml, which ``make power-sources`` writes from these bumps. The
+worst points lie at clock buffers (VDD at ``clkbuf_3_5__f_clk_core_tap_2``, VSS at
+``clk_core_sram_6``). The chip is left 0.28 % on VDD and 0.08 % on VSS.
 
 Keep-outs
 ---------
@@ -230,37 +197,28 @@ means that the model is optimistic. The check fails when a difference exceeds
 50 ps, or 250 ps at ``ring_out_valid``, whose valid has a short path from the ring
 node's output register and a long one from the ring reset synchronizer.
 
-================================ =============== =============== ==================================
-ports                            SS (ps)         FF (ps)         source
-================================ =============== =============== ==================================
-inputs, setup                    17.0 to 35.7    9.3 to 20.4     final database of fbfbf1d
-inputs, hold                     5.6 to 19.8     4.7 to 14.2     final database of fbfbf1d
-other outputs, setup             0.7 to 8.4      0.7 to 11.3     final database of fbfbf1d
-other outputs, hold              7.9 to 35.4     4.4 to 19.1     final database of fbfbf1d
-``ring_out_valid``, setup        0.8             0.8             final database of fbfbf1d
-``ring_out_valid``, hold         135.4           75.6            final database of fbfbf1d
-inputs, setup                    13.4 to 34.6    7.7 to 20.0     final database of 85643b9
-inputs, hold                     4.5 to 17.5     4.1 to 12.1     final database of 85643b9
-other outputs, setup             0.7 to 5.6      0.7 to 5.2      final database of 85643b9
-other outputs, hold              7.5 to 33.4     4.2 to 19.6     final database of 85643b9
-``ring_out_valid``, setup        0.7             0.7             final database of 85643b9
-``ring_out_valid``, hold         135.9           79.0            final database of 85643b9
-inputs, setup                    13.7 to 34.6    7.9 to 20.5     sixth routed run (14eb37b)
-inputs, hold                     4.5 to 16.8     4.2 to 11.7     sixth routed run (14eb37b)
-other outputs, setup             0.6 to 4.6      0.6 to 3.9      sixth routed run (14eb37b)
-other outputs, hold              7.6 to 37.7     4.4 to 23.0     sixth routed run (14eb37b)
-``ring_out_valid``, setup        0.5             0.5             sixth routed run (14eb37b)
-``ring_out_valid``, hold         138.5           80.8            sixth routed run (14eb37b)
-================================ =============== =============== ==================================
+========================== ============= =============
+ports                      SS (ps)       FF (ps)
+========================== ============= =============
+inputs, setup              19.3 to 37.3  11.7 to 21.5
+inputs, hold               8.0 to 23.2   7.2 to 15.7
+other outputs, setup       0.6 to 3.9    0.5 to 4.0
+other outputs, hold        9.1 to 35.7   5.2 to 20.3
+``ring_out_valid``, setup  0.8           0.8
+``ring_out_valid``, hold   300.4 (miss)  186.7
+========================== ============= =============
 
 Inputs read better through the model by about the 5 % derate of their internal
-path and of the clock insertion, which its check arcs do not carry. On the
-early views of run cts-2 the widest output differences were at ``cpu_bvalid``,
-whose port wire had a slew of about 520 ps at SS before electrical repair; on the
-final databases every port but ``ring_out_valid`` lies within 36 ps. The chip should
-keep 50 ps of margin on each path that it times through the model and time the
-hold of ``ring_out_valid`` flat. Its sign-off of the boundary paths should time
-the block flat, from ``gab.v`` and the SPEF of the corner.
+path and of the clock insertion, which its check arcs do not carry. Every port but
+``ring_out_valid`` lies within 38 ps. At ``ring_out_valid`` the model's arc is the
+long path from the ring reset synchronizer (``u_ring_reset.sync_stage_1``), whose
+clock arrives late through a wound branch of the ring clock and whose reset fans
+out through two BUFx2 at up to 197 ps of slew. Hold there is set by the short path
+from ``u_ring_node.out_valid``, so the SS model is 300.4 ps optimistic, over the
+check's 250 ps (signoff/pending). The chip should keep 50 ps of margin on each
+path that it times through the model and time ``ring_out_valid`` flat. Its sign-off
+of the boundary paths should time the block flat, from ``gab.v`` and the SPEF of
+the corner.
 
 ``make views-check-faults`` checks the SS model as if it were the FF one, which is
 what a fast model written with both corners loaded looks like. On the early views
@@ -277,24 +235,19 @@ latch tables are replaced by plain equivalents, because the simulator expands ea
 table instance into code of its own. The target fails when the bench fails, when
 the latency figures are missing, or when they exceed the specification's bounds.
 
-============================== ============ ============= ===================================
-netlist                        read request read response source
-============================== ============ ============= ===================================
-bound (Interface, Latency)     6 cycles     7 cycles      .
-clock tree database of cts-2   5 cycles     5 cycles      ``make netlist-bench`` on its netlist
-final netlist of fbfbf1d       5 cycles     5 cycles      ``make netlist-bench`` on its netlist
-============================== ============ ============= ===================================
+============================== ============ =============
+netlist                        read request read response
+============================== ============ =============
+bound (Interface, Latency)     6 cycles     7 cycles
+final netlist                  5 cycles     6 cycles
+============================== ============ =============
 
-The RTL from ``fbeefa4`` on takes every read response flit through the reorder
-write-hold register and needs 6 cycles for the read response on the bench (5 for
-the request), with 8,055 bytes per 1,000 cycles of sustained load. No final netlist
-of that RTL has been simulated yet.
-
-On the cts-2 netlist the same run gave 8,062 bytes per 1,000 cycles of sustained
-load and 1,000 requests per 1,000 cycles. ``make netlist-bench-faults`` gives the
-target a missing netlist, the bench's atomics run, which prints no latency
-figures, and a netlist whose READ flits leave two cycles late. On the cts-2
-netlist it failed on all three, the last with a request leg of 7 cycles against 6.
+On the final netlist the workload run also gave 8,055 bytes per 1,000 cycles of
+sustained load and 1,000 requests per 1,000 cycles, as on the RTL.
+``make netlist-bench-faults`` gives the target a missing netlist, the bench's
+atomics run, which prints no latency figures, and a netlist whose READ flits leave
+two cycles late. On the netlist of run cts-2 it failed on all three, the last with a
+request leg of 7 cycles against 6.
 
 Estimates
 ---------

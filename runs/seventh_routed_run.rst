@@ -135,6 +135,10 @@ THREADS=8`` (``signoff run --record``, 8 jobs, 67 minutes) ended::
   1.816 m. The figures that ``--record`` wrote equal release 1.1's, so
   ``runs/signoff.csv`` did not change.
 - The lock check had nothing to compare in the worktree, as on release 1.1.
+- The size check of this run judged the cell count against the 220,000 cells that
+  the limits then allowed. Against the specification's estimate of about 50,000
+  standard cells, with 75,000 allowed, the 98,880 logic cells fail it, so the run
+  did not pass sign-off against the specification's limits.
 
 The own scripts (``make signoff-scripts``, run beside the command together with
 ``make views views-check netlist-bench``) passed but for the bus plan, which failed
