@@ -34,7 +34,10 @@ threads, the tree with a buffer on each first-level trunk run, rows grt-27 and
 drt-12 the global and detailed route stages on that tree, and row final-14 the
 flow's extracted figures of its final stage, not sign-off's. Row final-15 gives the
 fifteenth run's final stage on the flow's extraction, and row sign-15 sign-off's
-figures on the same database, with the area of cells and macros as sign-off counts it.
+figures on the same database, with the area of cells and macros as sign-off counts it. Rows
+final-16 and sign-16 are the sixteenth run's, a clean-checkout ``make signoff`` of
+``d42552a`` whose every stage repeats the fifteenth run's figures; its database is
+the one handed over.
 
 ========= ======= ============ ==== ====== ====== ====== ======== ===== ======== ==================
 run       commit  stage        TAGS WNS ps TNS ns hold   overflow DRC   area um2 record
@@ -132,4 +135,6 @@ drt-12    a9514b8 detail route 128  .      .      .      .        0     .       
 final-14  a9514b8 final        128  1.6    0.0    3.0    .        0     35,834   Fourteenth routed run
 final-15  29e58e7 final        128  1.6    0.0    3.0    .        0     35,834   Fifteenth routed run
 sign-15   29e58e7 sign-off     128  1.6    0.0    3.0    .        0     35,631   Fifteenth routed run
+final-16  d42552a final        128  1.6    0.0    3.0    .        0     35,834   Sixteenth routed run
+sign-16   d42552a sign-off     128  1.6    0.0    3.0    .        0     35,631   Sixteenth routed run
 ========= ======= ============ ==== ====== ====== ====== ======== ===== ======== ==================
